@@ -1,0 +1,186 @@
+========================================
+Salamander-SCD interface specification
+========================================
+
+This document gives what is seen at the ports and registers of ``scd``, fully enough to verify the block from it.
+The function behind the figures is given in the Salamander-SCD specification.
+
+Ports
+=====
+
+Every input is registered at the boundary and every output comes from a register.
+
+=========================  =====  ====  ==========  =====================================================
+port                       dir    bits  clock       function
+=========================  =====  ====  ==========  =====================================================
+clk_core                   in     1                 core clock, 841.7 ps
+clk_cfg                    in     1                 register clock, clk_core / 2, rising edges aligned
+rst_core_n                 in     1     clk_core    core reset, active low, synchronous
+rst_cfg_n                  in     1     clk_cfg     register reset, active low, synchronous
+s_axis_pix_tdata           in     16    clk_core    luma in bits 9:0; bits 15:10 are ignored
+s_axis_pix_tvalid          in     1     clk_core    a sample this cycle
+s_axis_pix_tuser           in     1     clk_core    first sample of a frame
+s_axis_pix_tlast           in     1     clk_core    last sample of a line
+m_axis_rec_tdata           out    128   clk_core    frame record
+m_axis_rec_tvalid          out    1     clk_core    record valid
+m_axis_rec_tlast           out    1     clk_core    last record of a mini-GOP
+m_axis_rec_tready          in     1     clk_core    encoders take the record
+s_axil_awaddr              in     12    clk_cfg     AXI4-Lite write address (byte address)
+s_axil_awvalid/awready     in/out 1     clk_cfg
+s_axil_wdata               in     32    clk_cfg
+s_axil_wstrb               in     4     clk_cfg     byte enables
+s_axil_wvalid/wready       in/out 1     clk_cfg
+s_axil_bresp               out    2     clk_cfg     always OKAY (0)
+s_axil_bvalid/bready       out/in 1     clk_cfg
+s_axil_araddr              in     12    clk_cfg
+s_axil_arvalid/arready     in/out 1     clk_cfg
+s_axil_rdata               out    32    clk_cfg
+s_axil_rresp               out    2     clk_cfg     always OKAY (0)
+s_axil_rvalid/rready       out/in 1     clk_cfg
+scan_en                    in     1                 scan shift enable; 0 in functional mode
+scan_in                    in     8                 scan chain inputs
+scan_out                   out    8                 scan chain outputs; 0 in the RTL, driven after stitching
+=========================  =====  ====  ==========  =====================================================
+
+Pixel stream
+------------
+
+The pixel port has no TREADY: a beat with TVALID high is taken in the cycle it is presented. Beats are counted
+into a frame as the Salamander-SCD specification describes under Frame boundaries. The pixel rate is at most one
+sample a cycle, with gaps at any place.
+
+Record stream
+-------------
+
+m_axis_rec follows AXI4-Stream. TDATA and TLAST hold while TVALID is high and TREADY low. TREADY drives the load
+enable of the output register directly, so a record moves in every cycle that TVALID and TREADY are both high, and
+records can leave back to back. Records leave in coding order.
+
+AXI4-Lite
+---------
+
+The slave takes one write and one read at a time. AWREADY and WREADY are high while the slave is idle and has not
+yet taken that channel's beat. The write takes effect at the edge after both beats have been taken, and BVALID
+rises with it. ARREADY is high while no read response is pending. RVALID rises in the cycle after the address is
+taken, with the register as it stood at the edge that took it. BREADY and RREADY drive the load enables of the
+response registers directly. WSTRB selects the bytes that are written. Unmapped addresses read as zero and ignore
+writes. Every response is OKAY.
+
+Registers
+=========
+
+Byte addresses on s_axil. RW registers hold settings, RO registers read the core, W1C bits clear when written
+with 1.
+
+=======  ================  ====  ===========  =================================================================
+address  name              type  reset        fields
+=======  ================  ====  ===========  =================================================================
+0x000    ID                RO    0x53434401   block identifier
+0x004    STATUS            W1C   0            sticky error flags, see below
+0x008    FRAME_SIZE        RW    0x08700F00   15:0 active width W, 31:16 active height H
+0x00C    SCALE             RW    0x00000005   2:0 scale exponent k (s = 2^k)
+0x010    CUT_SAD_THR       RW    0x00018000   21:0 SAD1 threshold of a cut candidate
+0x014    CUT_HD_THR        RW    0x00400000   25:0 HD threshold of a cut candidate and a flash
+0x018    FLASH_SAD_THR     RW    0x00008000   21:0 SAD2 threshold of a flash
+0x01C    FADE_THR          RW    0x00000804   6:0 weight threshold FADE_W_THR, 14:8 offset threshold FADE_O_THR
+0x020    WEIGHT_FLOOR      RW    0x00000010   6:0 lowest derived weight that the search uses
+0x024    GOP               RW    0x031E0078   15:0 KEY_INTERVAL, 23:16 KEY_WINDOW, 26:24 MAX_B
+0x040    FRAMES            RO    0            frames started
+0x044    PIXELS            RO    0            pixels counted into open frames
+0x048    ANALYSIS_LAST     RO    0            cycles of the last analysis
+0x04C    ANALYSIS_MAX      RO    0            longest analysis since core reset
+0x050    CANDIDATES        RO    0            candidates evaluated, scaled to 64 lanes
+0x054    SEARCH_CYCLES     RO    0            cycles from first to last candidate of each pass, summed
+0x058    RECORDS           RO    0            records emitted
+0x05C    MV_SUM            RO    0            15:0 MV_SUM_X, 31:16 MV_SUM_Y of the last analysed frame
+=======  ================  ====  ===========  =================================================================
+
+Unused bits read as zero. Counters are 32 bits and wrap; they count clk_core events and reset with rst_core_n.
+MAX_B values over 4 act as 4. A KEY_INTERVAL of 0 or 1 makes every frame that is not a flash a key frame.
+
+STATUS bits:
+
+===  ========  ==================================================================
+bit  name      set when
+===  ========  ==================================================================
+0    SHORT     a frame is cut short by an early TUSER
+1    LINE      TLAST is missing at the end of a line or present elsewhere
+2    EXCESS    a beat arrives while no frame is open
+3    SIZE      a start of frame is rejected for its geometry
+4    OVERRUN   a start of frame arrives while the previous frame is being analysed
+5    FULL      a record is discarded because the record store is full
+===  ========  ==================================================================
+
+Record format
+=============
+
+One 128-bit record a frame, little-endian bit numbering in TDATA.
+
+=========  ============  ===============================================================
+bits       field         meaning
+=========  ============  ===============================================================
+15:0       FRAME         frame number, 0 for the first frame after core reset, wraps
+17:16      TYPE          0 key, 1 I, 2 P, 3 B
+18         CUT           confirmed cut
+19         FLASH         flash
+20         FADE          fade
+21         ERROR         flagged record (frame cut short, bad, rejected or overrun)
+22         ANALYSED      the frame was searched (h = 2 and no error)
+23         reserved      0
+30:24      WEIGHT        weight used by the search; 64 when not analysed
+31         reserved      0
+39:32      OFFSET        offset used by the search, two's complement; 0 when not analysed
+65:40      HD            histogram difference
+87:66      SAD1          sum of block minima against weighted n-1
+109:88     SAD2          sum of block minima against n-2
+122:110    MOTION        sum of |dx| + |dy| of the best candidates against n-1
+127:123    reserved      0
+=========  ============  ===============================================================
+
+Figures of a frame that was not analysed are zero. A flagged record is a key frame with ERROR set.
+
+Resets
+======
+
+Core reset alone
+----------------
+
+While rst_core_n is low, every clk_core register takes its reset value: no frame is open, the history count is 0,
+the frame index and frame number are 0, the record store is empty, counters are zero and m_axis_rec_tvalid is low.
+Pixel beats are ignored and set no flag. Records not yet emitted are lost. The register file keeps its settings and
+sticky bits. A beat presented in the first cycle with rst_core_n high is taken: if it carries TUSER it starts frame
+0. The first frame after a core reset is a key frame.
+
+Register reset alone
+--------------------
+
+While rst_cfg_n is low, every clk_cfg register takes its reset value, the sticky bits clear, and the AXI4-Lite ready
+and valid outputs are low, so no transfer is taken. A transfer in progress is dropped without a response. In the
+first clk_cfg cycle after the release the ready outputs are still low; from the second they follow the rules above,
+so a request presented in the first cycle is taken one cycle later. The core keeps running. It reads the reset
+settings at the next start of frame, and if W, H or k then differ from the previous frame's, the history clears.
+Core events during the register reset are lost. Counters are not touched.
+
+Where requests meet
+===================
+
+==============================================  ===============================================================
+case                                            outcome
+==============================================  ===============================================================
+read and write of one register at one edge      the read returns the value before the write
+sticky set and write-1-to-clear at one edge     the bit stays set
+setting written during a frame                  acts from the next start of frame
+setting written at the edge that takes a        acts from the following frame
+start-of-frame beat
+two core events of one kind in adjacent cycles  the bit sets; nothing else is recorded
+write and read beats arriving together          independent; the read returns the value before the write if
+                                                both are taken at the same edge
+thumbnail macro wanted by the downscaler and    only after an overrun; the downscaler is served and the
+the aborted search in one cycle                 search's data is discarded
+histogram word counted by adjacent pixels       the bypass forwards the last written word; counts are exact
+next histogram still being cleared at a start   the clear stops; that frame has h = 0 and its histogram is
+of frame                                        never read
+record written while one is emitted             the write is served first; the emission waits a cycle
+record store full                               the new record is discarded and FULL sets
+counter read while it counts                    the value at the clk_cfg edge that takes the read
+==============================================  ===============================================================

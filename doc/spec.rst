@@ -1,0 +1,442 @@
+==============================
+Salamander-SCD specification
+==============================
+
+Salamander-SCD analyses every frame of one 4Kp120 or 8Kp30 luma stream and tells the rendition encoders how to
+code each frame. While a frame arrives it builds an 8-bit thumbnail of at most 120 x 68 pixels and a histogram of
+16 bins in each of 4 x 4 regions. After the last active pixel it compares the thumbnail with the two previous ones
+by block search, marks the frame as a cut, flash or fade, and turns those marks into a frame-type schedule that it
+emits in coding order, one 128-bit record a frame. It is one flat ASAP7 block, level ``scd``, top module ``scd``,
+clocked at 1.188 GHz.
+
+The ports, registers, record format and reset behaviour are given in the Salamander-SCD interface specification.
+This document gives the function, the units, the memories, the clocking and the floorplan. Where both say
+something, the interface specification binds.
+
+Frame timing
+============
+
+Both input formats use a 1.188 GHz pixel clock with one sample a cycle.
+
+========  ============  ============  ===================================
+format    total raster  active        vertical blanking
+========  ============  ============  ===================================
+4Kp120    4400 x 2250   3840 x 2160   90 lines, 396,000 cycles
+8Kp30     8800 x 4500   7680 x 4320   180 lines, 1,584,000 cycles
+========  ============  ============  ===================================
+
+4Kp120 sets every cycle budget. During the active part of frame n the downscaler writes thumbnail n and the
+histogram engine counts histogram n. Analysis of frame n starts after its last active pixel, because the weight
+needs the whole frame, and must end before the first active pixel of frame n+1, which starts to overwrite
+thumbnail and histogram n-2. That leaves 396,000 cycles at 4Kp120.
+
+Frames and history
+==================
+
+Frame boundaries
+----------------
+
+A frame starts at a beat with TUSER set. Its geometry (active width W, active height H, scale exponent k with
+scale s = 2^k) is copied from the registers at that beat, together with every other setting, so a register written
+during a frame acts from the next start of frame. The thumbnail is Wt = ceil(W / s) by Ht = ceil(H / s) pixels.
+A setting is rejected at the start of frame when k > 6, Wt > 120, Ht > 68, Wt < 8 or Ht < 8. A rejected frame sets
+the error flag SIZE, yields a flagged record at once, and its pixels are ignored up to the next TUSER.
+
+Pixels are positioned by the block's own x and y counters. TLAST is only checked: a TLAST that is missing at
+x = W-1 or present elsewhere sets the error flag LINE and marks the frame bad. A frame closes at its last active
+pixel (x = W-1, y = H-1) or at a TUSER that arrives before it, whichever comes first. A frame closed by an early
+TUSER is cut short: it sets the error flag SHORT, and the TUSER beat starts the next frame. Beats that arrive while
+no frame is open (after a close, after a core reset, or before the first TUSER) are dropped and set the error flag
+EXCESS. Beats of a rejected frame set no flag.
+
+Every frame that starts yields exactly one record. A frame that is cut short, marked bad, rejected, or whose
+analysis is overtaken by the next frame's start gets a flagged record (error bit set, all figures zero) and clears
+the history.
+
+History
+-------
+
+Each frame has a history count h of 0, 1 or 2, the number of valid frames before it that it may be compared with.
+h is 0 for the first frame after a core reset, for a frame after a flagged frame, and for a frame whose W, H or k
+differs from the previous frame's, because thumbnails of different geometry cannot be compared. Otherwise h is one
+more than the previous frame's, at most 2. Only a frame with h = 2 is analysed. A frame with h < 2 is not searched
+and is neither a cut nor a flash nor a fade. Its figures are zero and its weight is 64.
+
+Memory rotation
+---------------
+
+The three thumbnail macros and the three histogram macros rotate roles. A frame index (0, 1, 2) advances at every
+start of frame, and frame n uses the macros of its index. Analysis latches the indices of n, n-1 and n-2 when it
+starts, so a new frame cannot rotate them under it. Nothing is copied between macros.
+
+Downscaler
+==========
+
+The downscaler builds the thumbnail from box sums of s x s input pixels. Box column bc = x >> k and box row
+br = y >> k. Within a line, the s pixels of a box column are added into a horizontal sum (at most 64 x 1023,
+16 bits). The column-sum macro holds one running sum per box column (address bc, bits 22:0 of the word). On the
+first line of a box row the horizontal sum is written; on later lines the stored sum is read, added and written;
+on the last line of the box row the total is formed and turned into a thumbnail pixel. At s = 1 the macro is not
+used and every pixel is its own box.
+
+A box at the right or bottom edge may hold fewer columns c or rows r than s. The total is divided by
+2^(ceil(log2 c) + ceil(log2 r)) and by 4 (10 to 8 bits) with rounding half up and saturation at 255::
+
+    shift = ceil_log2(c) + ceil_log2(r) + 2
+    pixel = min(255, (total + 2^(shift-1)) >> shift)
+
+For full boxes this is the mean. For a remainder that is a power of two (16 lines at 4K with s = 32, 32 lines at 8K
+with s = 64, 2 lines for 270 lines at s = 4) it is the mean too. For any other remainder the pixel is the sum over
+the next power of two, so it is darker by c x r over the rounded-up count. The rounding add on a full 64 x 64 box
+needs 23 bits.
+
+Thumbnail pixels are stored in tiles of 8 x 4 pixels, one 256-bit word each. Tile (tx, ty) = (x >> 3, y >> 2) of the
+thumbnail is at address ty x 15 + tx, so 120 x 68 uses 255 words. Pixel (x, y) lies in bits
+64 (y mod 4) + 8 (x mod 8) + 7 down to 64 (y mod 4) + 8 (x mod 8). The downscaler collects eight pixels of one tile
+row (fewer in the last tile column) and writes them into the tile: on tile row 0 the word is written with the
+other rows zero, on rows 1 to 3 it is read, merged and written back. The macro has no write mask, and only the
+downscaler uses thumbnail n during active video, so the read-modify-write is safe. Bits for columns past Wt are
+zero and never read.
+
+Each thumbnail pixel p is also sent to the histogram engine's moment sums.
+
+Histogram engine
+================
+
+The histogram engine counts every active pixel of the full frame. The bin is luma bits 9:6. The region is
+rx + 4 ry, with rx the number of the boundaries W, 2W and 3W that 4x reaches or passes, and ry likewise with
+H and 4y. A histogram macro word holds the two counts of bins 2j and 2j+1 of one region at address 8 region + j:
+the even bin in bits 21:0, the odd bin in bits 43:22, and bits 63:44 zero. Counts are 22 bits, which holds the
+2,073,600 pixels of an 8K region.
+
+The count pipeline reads a word, adds one to a count and writes it back through the bit mask of that count. It takes
+one pixel a cycle. A pixel whose word is still being written by one of the two pixels before it takes that word from
+the write stage instead of the macro. The bypass compares word addresses, not bins, and forwards the whole word,
+because the two bins of one word alternate on a flat area with noise. The new word is fed back to the next pixel
+within one cycle.
+
+The engine also forms the thumbnail moments S = sum p and Q = sum p^2 over the Wt x Ht thumbnail pixels
+(21 and 30 bits).
+
+During analysis the engine reads histograms n and n-1 word by word and forms
+
+    HD = sum over 16 regions and 16 bins of | h_n - h_n-1 |
+
+(26 bits). After each frame closes it clears the histogram macro of the next frame (128 writes of zero). A start of
+frame ends the clear early; the frame it would have served then has h = 0, and its histogram is never read.
+
+Search engine
+=============
+
+Weight and offset
+-----------------
+
+With N = Wt x Ht and V = N x Q - S^2 (exact, at most 43 bits), the luma weight of frame n against n-1 is
+
+    w = round(64 x sqrt(V_n / V_n-1)), saturated to 0 .. 127
+
+computed exactly as the largest w in 0 .. 127 with w = 0 or (2w - 1)^2 x V_n-1 <= 16384 x V_n. A zero V_n-1
+gives w = 64. This is rounding half up. The offset is
+
+    o = floor((2 x num + den) / (2 x den)), saturated to -128 .. 127
+    num = 64 x S_n - w x S_n-1,  den = 64 x N
+
+which is round(mean_n - w x mean_n-1 / 64) with rounding half up. When w is below the register WEIGHT_FLOOR, the
+search uses w = 64 and the offset computed with w = 64 instead. A hard cut to a flat or dark picture then keeps its
+difference in SAD1, while the end of a real fade, whose pictures are nearly flat, stays low. The record carries the
+weight and offset that the search used; the fade test uses the derived weight. The weight unit is sequential and
+takes under 200 cycles.
+
+Block search
+------------
+
+The thumbnail is cut into nbx x nby blocks of 8 x 8, nbx = ceil(Wt / 8) and nby = ceil(Ht / 8), 15 x 9 = 135 at
+120 x 68. Blocks are taken in raster order. Each block of frame n is searched over all (2R+1)^2 displacements
+(dx, dy) with |dx|, |dy| <= R, first against the weighted thumbnail n-1 and then against the plain thumbnail n-2.
+Every pixel read outside a thumbnail, in the block or in a reference, takes the value of the nearest edge pixel
+(coordinates clamped to 0 .. Wt-1 and 0 .. Ht-1). The weighted reference pixel is
+clamp(((w x p + 32) >> 6) + o, 0, 255), computed once as a pixel enters the search window.
+
+The SAD of a candidate is the sum of the 64 absolute differences. The best candidate of a block has the lowest SAD,
+then the lowest |dx| + |dy|, then the earliest in raster order of (dy, dx). The engine reports
+
+=================  =====  ==================================================================
+figure             bits   definition
+=================  =====  ==================================================================
+SAD1               22     sum over blocks of the best SAD against weighted n-1
+SAD2               22     sum over blocks of the best SAD against n-2
+MOTION             13     sum over blocks of |dx| + |dy| of the best candidate against n-1
+MV_SUM_X           16     signed sum over blocks of dx of the best candidate against n-1
+MV_SUM_Y           16     signed sum over blocks of dy of the best candidate against n-1
+=================  =====  ==================================================================
+
+Lanes and search range
+----------------------
+
+``LANES`` sets the size: each lane is one absolute difference feeding the adder tree.
+
+=====  ==  =================  ==========================================
+LANES  R   candidates/cycle   search cycles at 120 x 68
+=====  ==  =================  ==========================================
+32     12  1/2                135 x 2 x 625 x 2 = 337,500
+64     16  1                  135 x 2 x 1089 = 294,030
+128    24  2                  135 x 2 x 49 x 25 = 330,750
+=====  ==  =================  ==========================================
+
+This revision builds LANES = 64 with R = 16 (see the runs table for the cell count that kept it).
+
+Candidates are swept one row of dx at a time. A working strip of 8 rows x (8 + 2R) pixels shifts one column a
+candidate, so each lane reads a fixed strip position and no wide multiplexer sits in front of the lanes. A shadow
+strip holds the next row set unshifted and takes one new window row during each sweep, so the next dy row starts
+without a bubble. The window loader registers raw tile words at the macros' read pins into a tile buffer. Edge
+replication and the weight follow in two pipeline stages between the tile buffer and the shadow strip, eight
+pixels a cycle, because an 8 x 7 multiply cannot share a cycle with the macro's clock-to-output. The adder tree is
+pipelined, and the running minimum is a one-cycle loop: a compare of the key (SAD, |dx| + |dy|) against the best so
+far and a select. The raster tie-break follows from the sweep order, since only a strictly lower key replaces the
+best.
+
+Analysis budget
+---------------
+
+At 4Kp120 with 64 lanes:
+
+=====================================================  ===========
+phase                                                  cycles
+=====================================================  ===========
+weight and offset                                      200
+search, 270 passes x 1089 candidates                   294,030
+window and block loads not hidden, 270 x 60 at most    16,200
+histogram difference (parallel to the weight unit)     0
+classification, record, GOP step                       100
+total                                                  310,530
+=====================================================  ===========
+
+That is 78% of the 396,000 cycles. The bench measures the longest analysis and prints it.
+
+Classifier
+==========
+
+For each analysed frame n the classifier compares against the thresholds copied at n's start:
+
+- HD over threshold: HD > CUT_HD_THR.
+- Flash of n-1: n-1 was analysed, its HD was over threshold, and SAD2 of n < FLASH_SAD_THR. This holds whatever SAD1
+  of n-1 was, so a brightness flash that the weight cancels is still a flash.
+- Cut candidate n: SAD1 > CUT_SAD_THR and HD over threshold, and n-1 is not a flash. The frame after a flash
+  matches the frame before it, so it is never a cut candidate.
+- Fade n: n is not a cut candidate and |w - 64| > FADE_W_THR or |o| > FADE_O_THR, with the derived weight w.
+- A flash of n-1 removes the fade marks of n-1 and n.
+
+A cut candidate n-1 is a confirmed cut unless it is a flash. The marks of frame n-1 are therefore final once frame n
+is classified, and its record then goes to the GOP restructurer. A frame that is not analysed closes the marks of
+the frame before it as they stand. A flagged frame is passed on at once, after the record of the frame before it.
+
+GOP restructurer
+================
+
+Frame types
+-----------
+
+The restructurer decides each frame's type when its marks are final. Let d be the number of frames since the last
+key frame (1 for the frame after it), K = KEY_INTERVAL, Wk = KEY_WINDOW:
+
+1. Key: a flagged frame, a frame with h = 0, a confirmed cut with d + Wk >= K, or a frame with d >= K that is not a
+   flash. A key frame restarts d. A due key frame that falls on a flash moves to the next frame that is not a flash.
+2. I: a confirmed cut that is not a key frame.
+3. Otherwise an inter frame, P or B by its place in a mini-GOP. A flash is an ordinary inter frame.
+
+Mini-GOPs
+---------
+
+Inter frames gather in the open mini-GOP. It closes when it holds min(MAX_B, 4) + 1 frames, or when a key or I frame
+is decided. The last frame of a closed mini-GOP is its P anchor and the others are B. A key or I frame forms a group
+of one. So the last frame before a key frame or cut becomes a P frame, and all earlier frames are emitted before the
+key frame or cut, and no B frame refers across a segment boundary.
+
+Each group is emitted anchor first, then its B frames in display order. TLAST marks the last record of a group.
+
+Record store
+------------
+
+Decided records are written into a 64-slot ring in the record macro (slot i at words 4i and 4i+1, low word first;
+words 4i+2 and 4i+3 are not used). An anchor bit a slot marks group ends. A group is emitted once its anchor slot
+is written. A record leaves at most MAX_B + 2 frames after its analysis when TREADY is high, so the ring holds the
+look-ahead and about 58 frames of output backpressure. When the ring is full and a record must be written, that
+record is discarded, the error flag FULL is set, and the frame takes no part in type decisions. The records of the
+last frames stay in the ring until later frames decide them. A core reset discards them.
+
+Frame control and counters
+==========================
+
+Frame control rotates the frame index, tracks h, starts the histogram clear after each close, and sequences the
+analysis: it waits for the downscaler and the count pipeline to drain, then runs the weight unit and the histogram
+difference together, then the search, then the classifier and the GOP step. A start of frame during analysis
+aborts it and sets the error flag OVERRUN.
+
+It also holds the performance counters on clk_core, which the register file reads:
+
+==================  ==============================================================================
+counter             counts
+==================  ==============================================================================
+FRAMES              frames started (TUSER beats that opened a frame, rejected frames included)
+PIXELS              pixels counted into open frames
+ANALYSIS_LAST       cycles of the last analysis, from the cycle after the last active pixel to the
+                    cycle that hands the frame's marks to the classifier's output
+ANALYSIS_MAX        the largest ANALYSIS_LAST since core reset
+CANDIDATES          candidates evaluated, times 64 / LANES
+SEARCH_CYCLES       cycles from the first to the last candidate of each pass, both included, summed
+RECORDS             records emitted
+==================  ==============================================================================
+
+The bench prints analysis_cycles = ANALYSIS_MAX, pixels_per_cycle = PIXELS over the active beats it presented, and
+candidates_per_cycle = CANDIDATES / SEARCH_CYCLES.
+
+Clocks, resets and modes
+========================
+
+=========  ===========  ===========================================  ================================
+clock      period       source                                       domain
+=========  ===========  ===========================================  ================================
+clk_core   841.7 ps     port                                         everything but the register file
+clk_cfg    1683.4 ps    port; clk_core / 2 outside, rising edges     register file and AXI4-Lite
+                        aligned
+=========  ===========  ===========================================  ================================
+
+The clocks are related. Every crossing is timed as a synchronous path, with no synchronizer, false path or clock
+group between them. The clk_cfg tree is balanced to clk_core's insertion delay so the crossings need no hold
+buffers in bulk. Crossing rules:
+
+- A setting written on clk_cfg is a level that stays for at least two clk_core edges. The core only samples it, at
+  a start of frame.
+- A core event is stretched to exactly two clk_core cycles, which covers exactly one clk_cfg edge at either phase.
+  Its sticky bit lives in the register file, and a set wins over a write-1-to-clear in the same cycle.
+- Counters run on clk_core. The register file reads them as core-to-cfg paths, each value as it stood at the
+  clk_cfg edge that took it.
+
+rst_core_n and rst_cfg_n are active low and synchronous to their own clocks, because ASAP7 scan flip-flops have no
+asynchronous reset. What each reset does alone is given in the interface specification.
+
+=====  =========  =========  ========
+mode   clk_core   clk_cfg    scan_en
+=====  =========  =========  ========
+func   841.7 ps   1683.4 ps  0
+shift  10 ns      10 ns      1
+=====  =========  =========  ========
+
+Scan and clock gating
+---------------------
+
+Full scan: every flip-flop is swapped for a scan flip-flop after the floorplan and stitched by location after the
+first global placement, in eight chains that never mix clk_core and clk_cfg. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, with the test enable on scan_en, so every gate is open in shift.
+
+==================  =================================================================
+gate                open while
+==================  =================================================================
+search datapath     analysis runs the search
+box sums            a frame is open and until the downscaler drains
+histogram           a frame is open, the count pipeline drains, the difference or the clear runs
+record store        a record is being decided, written or emitted
+==================  =================================================================
+
+Units
+=====
+
+=================  ===============================================================  =======================
+unit               job                                                              memories
+=================  ===============================================================  =======================
+pix_in             pixel port registers, x and y counters, frame state, TUSER and   none
+                   TLAST checks, geometry copy and check at start of frame
+downscaler         box sums, rounding to 8 bits, tile writes                        column sums, thumbnail n
+hist_engine        bin counts with bypass, moments, histogram difference, clear     histograms
+search_engine      weight unit, window loader, lanes and adder tree, running        thumbnails (read)
+                   minimum
+classifier         cut, flash and fade marks, record fields                         none
+gop_restructurer   types, mini-GOPs, record store, coding-order output port         record store
+frame_ctrl         frame index, history, analysis sequencing, settings copy,        none
+                   event stretching, counters
+cfg_regs           AXI4-Lite slave, register file, sticky bits, counter reads       none
+=================  ===============================================================  =======================
+
+Every input port is registered at the boundary and every output port comes from a register. The ready inputs
+(m_axis_rec_tready, s_axil_bready, s_axil_rready) drive the load enables of their holding registers directly,
+because a registered ready would repeat or drop a transfer.
+
+Memories
+========
+
+=====================  =====  ====================  =============================================
+macro                  count  role                  word
+=====================  =====  ====================  =============================================
+fakeram7_128x64        1      column sums           one box column's running sum, bits 22:0
+fakeram7_256x256       3      thumbnails            one tile of 8 x 4 pixels
+fakeregfile_128x64     3      histograms            two 22-bit counts of one region
+fakeram_256x64         1      record store          a quarter of a 64-slot record ring
+=====================  =====  ====================  =============================================
+
+Each macro type sits behind one wrapper (sram_128x64, sram_256x256, regfile_128x64, sram_256x64). Every wrapper
+has a read latency of one cycle: read data is valid in the cycle after the read was presented. A wrapper's read
+data is only defined in that cycle. A read of the single-port macros in a write cycle, and a read of the register
+file address that is written at the same edge, return the old word in the project's models; the RTL never uses
+either. All macro clocks are clk_core, ungated.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The first synthesis gives the standard-cell area; the runs table records it. The outline adds allowances for what
+synthesis does not see:
+
+- the scan swap, about 0.073 um2 a flip-flop;
+- five hold buffers on each macro input, because fakeram inputs need about 50 ps of hold at every corner;
+- the clock trees and the repair that follows placement.
+
+The eight macros cover 10,285 um2 (3 x 33.25 x 84.0, 16.72 x 21.6, 3 x 8.36 x 33.6 and 16.72 x 42.0). With the
+standard-cell area A including the allowances, the core area at 56% utilization is (A + 10,285) / 0.56. The core
+height comes from the macro stack: thumbnails 0 and 1 stacked are 168.0 um, so the core is 168.0 um high with both
+flush with its edges. Only the width follows from the area. At the planned 8,000 um2 of cells plus about 1,600 um2
+of allowances, that is about 35,500 um2, 211 um wide, an aspect ratio of 1.26. The floorplan script derives and
+prints these figures from the synthesized netlist.
+
+Placement
+---------
+
+- West: pix_in, the box sums of the downscaler with the column-sum macro, and the histogram engine with its three
+  register files, pins facing east into the logic.
+- Centre: thumbnails 0 and 1 stacked against the west region with pins facing east, and thumbnail 2 against the
+  east region with pins facing west. The search engine fills the channel between them, about 60 um at 64 lanes,
+  with the window loader against the read-data pins. The tile writer sits at the write pins, so only thumbnail
+  pixels and their coordinates cross from the west.
+- East: classifier, GOP restructurer and the record macro, with the record output registers at the east edge.
+- North-east, above thumbnail 2: the register file under the AXI4-Lite pins.
+
+Macros are R0 or MY only, flush with the core edge or at least 14 um from it so that rows keep their taps, with a
+halo in front of each pin edge for the hold buffers.
+
+Pins: pixel stream west, records east, AXI4-Lite north, clocks, resets and scan south.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, vertical M5 and horizontal M6 straps (also over the macros,
+reaching their M4 pins), and horizontal M8 and vertical M9 straps. The M9 straps are the block's supply pins. M8 is
+joined to the M5 straps it crosses and M9 to M6, because M6 and M8 both run horizontally. The drop target is 3% per
+rail at the slow corner, counting the macros at 2.0 mW (256 x 256), 0.8 mW (256 x 64) and 0.5 mW (128 x 64 and the
+register files). We expect about 25 mW at SS, about 40 mA at 0.63 V, against 18.9 mV.
+
+Timing targets
+==============
+
+All at SS, 0.63 V, 100 C; hold also at FF.
+
+- clk_core 841.7 ps, clk_cfg 1683.4 ps; setup uncertainty 25 ps and 50 ps, hold 8 ps; 5% on-chip variation early
+  and late, 10% on the macros, whose only timing view is typical.
+- Pixel stream input 337 ps; record outputs and TREADY 463 ps; AXI4-Lite 842 ps each way, all counted from the
+  mean clock arrival at the registers.
+- SLVT at most 28% of cells, LVT unrestricted.
+- Utilization 56%, aspect ratio at most 1.5.
+- Static IR drop within 3% per rail.
+
+The two one-cycle loops, the histogram bypass and the running minimum, must close in 841.7 ps within the SLVT cap.
+m_axis_rec_tready has 841.7 - 463 - 25 = 354 ps to reach the load enables of the record output register.
