@@ -1,0 +1,204 @@
+# STAGE INPUT AND OUTPUT
+proc read_libraries {} {
+    foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc read_physical_libraries {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    foreach master $::memory_masters { read_lef $::platform_dir/lef/$master.lef }
+}
+
+proc open_stage {previous} {
+    read_libraries
+    read_db $::build_dir/$previous.odb
+    read_constraints
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+    set_global_routing_layer_adjustment [join $::signal_layers -] $::routing_adjustment
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+# CONSTRAINTS
+# Every name in the constraints must match an object: a query that matches nothing stops the stage.
+proc strict_query {query words} {
+    set flags {}
+    set patterns {}
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word in {-of_objects -filter}} {
+            return [::strict::$query {*}$words]
+        } elseif {[string match -* $word]} {
+            lappend flags $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    foreach pattern $patterns {
+        if {[llength [::strict::$query {*}$flags -quiet $pattern]] == 0} {
+            error "constraint names nothing: $query $pattern"
+        }
+    }
+    return [::strict::$query {*}$words]
+}
+
+# The flow leaves the scan enable free, so that shift paths get hold repair with the functional ones.
+proc read_constraints {} {
+    namespace eval ::strict {}
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::strict::$query
+        proc ::$query {args} "strict_query $query \$args"
+    }
+    set failed [catch {read_sdc $::func_sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict::$query ::$query
+    }
+    if {$failed} { error $message }
+    unset_case_analysis [get_ports $::scan_enable_port]
+    source $::rc_script
+    set_dont_use $::dont_use
+}
+
+# NETS
+# Port net, made if missing
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# NETLIST FIGURES
+proc microns {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+proc macro_instances {} {
+    lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }
+}
+
+# Data inputs of a memory; its clock pins (clk, rclk, wclk) need no hold buffers.
+proc input_count {master} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT" && ![string match *clk [$mterm getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc is_tap {inst} {
+    expr {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}}
+}
+
+# Areas and counts of the loaded design
+proc design_figures {} {
+    set figures [dict create cell_area 0.0 tap_area 0.0 cells 0 slvt_cells 0 plain_flops 0 scan_flops 0 \
+                     macro_area 0.0 macro_inputs 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
+            dict incr figures macro_inputs [input_count $master]
+        } elseif {[is_tap $inst]} {
+            dict set figures tap_area [expr {[dict get $figures tap_area] + $area}]
+        } elseif {[$master getType] ne "CORE_SPACER"} {
+            dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
+            dict incr figures cells
+            if {[string match *_SL $name]} { dict incr figures slvt_cells }
+            if {[regexp $::flop_pattern $name]} { dict incr figures plain_flops }
+            if {[regexp $::scan_flop_pattern $name]} { dict incr figures scan_flops }
+        }
+    }
+    return $figures
+}
+
+# ALLOWANCES
+# Cell area still to come: scan swap, hold buffers, clock tree
+proc allowances {figures} {
+    set flops [expr {[dict get $figures plain_flops] + [dict get $figures scan_flops]}]
+    set scan [expr {[dict get $figures plain_flops] * ([master_area $::scan_flop] - [master_area $::plain_flop])}]
+    set hold [expr {[dict get $figures macro_inputs] * $::hold_buffers_per_input * [master_area $::hold_buffer]}]
+    set clock_buffers [expr {int(ceil($::clock_tree_levels_factor * $flops / $::sinks_per_clock_buffer))}]
+    set clock [expr {$clock_buffers * [master_area $::clock_buffer]}]
+    dict create scan $scan hold $hold clock $clock
+}
+
+# Registers by unit prefix: the synthesized netlist keeps hierarchical names on registers only.
+proc register_share {prefixes} {
+    set matched 0
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp $::flop_pattern $name] && ![regexp $::scan_flop_pattern $name]} continue
+        incr total
+        foreach prefix $prefixes {
+            if {[string match $prefix.* [$inst getName]]} { incr matched; break }
+        }
+    }
+    if {$matched == 0} { error "no register matches the units $prefixes" }
+    expr {double($matched) / $total}
+}
+
+# PINS
+# Even spread in group and bit order
+proc spread_pins {side groups low high} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach group $groups {
+        set bits [lsort -dictionary [lmap bterm [$block getBTerms] {
+            set name [$bterm getName]
+            expr {$name eq $group || [string match "$group\\\[*\\\]" $name] ? $name : [continue]}
+        }]]
+        if {![llength $bits]} { error "no port named $group" }
+        lappend ports {*}$bits
+    }
+    set layer $::pin_layer($side)
+    set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set die [$block getDieArea]
+    set step [expr {($high - $low) / [llength $ports]}]
+    set place $low
+    foreach port $ports {
+        set along [expr {$place + $step / 2}]
+        switch $side {
+            west  { set location [list [microns [$die xMin]] $along]; set size [list $::pin_length $width] }
+            east  { set location [list [microns [$die xMax]] $along]; set size [list $::pin_length $width] }
+            south { set location [list $along [microns [$die yMin]]]; set size [list $width $::pin_length] }
+            north { set location [list $along [microns [$die yMax]]]; set size [list $width $::pin_length] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set place [expr {$place + $step}]
+    }
+    return [llength $ports]
+}
+
+# REPORTS
+proc report_figures {stage} {
+    set block [ord::get_db_block]
+    set figures [design_figures]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set used [expr {[dict get $figures cell_area] + [dict get $figures tap_area] + [dict get $figures macro_area]}]
+    puts [format "%s: core %.2f x %.2f um, utilization %.1f%%, %d cells, SLVT %.1f%%, %d scan and %d plain flops" \
+              $stage [microns [$core dx]] [microns [$core dy]] [expr {100 * $used / $core_area}] \
+              [dict get $figures cells] [expr {100.0 * [dict get $figures slvt_cells] / max(1, [dict get $figures cells])}] \
+              [dict get $figures scan_flops] [dict get $figures plain_flops]]
+}
