@@ -1,0 +1,42 @@
+# EQUIVALENCE
+# eqcheck proves the last netlist of the flow equal to the RTL, register by register, with the scan enable
+# held low and the scan outputs taken off both sides. It refuses a path through a symbolic link and inputs in
+# its working folder, so it runs in the real folder with its inputs one level below.
+EQUIV_TOOL := eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_STAGE ?= scan_stitch
+EQUIV_DIR = $(FLOW_BUILD)/equivalence
+EQUIV_THREADS ?= $(THREADS)
+EQUIV_WALL_S ?= 1800
+EQUIV_LIBS = $(shell tclsh flow/liberty_list.tcl)
+
+.PHONY: equivalence
+
+equivalence: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	    $(call run_layout,flow/export_netlist.tcl,$(EQUIV_DIR)/export.log)
+	$(SYNTH_TOOL) ref --top scd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'scd'"; \
+	  echo "verilog_design2_top: 'scd'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIV_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_cfg']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	    || { tail -n 30 run.log; echo "equivalence: the netlist of $(EQUIV_STAGE) is not proved equal to the RTL"; exit 1; }
+	@tail -n 3 $(EQUIV_DIR)/run.log
