@@ -298,7 +298,11 @@ module downscaler (
   always_comb begin
     slot = tp_col[2:0];
     slice_next = (slot == 3'd0) ? 64'd0 : slice;
-    slice_next[8 * slot +: 8] = tp_value;
+    for (int index = 0; index < 8; index++) begin
+      if (slot == 3'(index)) begin
+        slice_next[8 * index +: 8] = tp_value;
+      end
+    end
     slice_end = (slot == 3'd7) | (tp_col == thumb_w_m1);
     tile_base = {tp_row[6:2], 4'd0} - {4'd0, tp_row[6:2]};
     tile_addr = 8'(tile_base + {5'd0, tp_col[6:3]});
