@@ -1,0 +1,131 @@
+include tools/checks.mk
+
+CHECKS_BUILD := build/checks
+CHECK_LOGS := $(CHECKS_BUILD)/logs
+CHECK_CASES := $(CHECKS_BUILD)/cases
+CHECK_RUN = python3 checks/run_check.py --timeout $(CHECK_TIMEOUT_S)
+
+CHECK_TARGETS := check-slvt check-search-cycles check-reset-x check-scan-shift
+CASE_TARGETS := check-slvt-bad check-search-cycles-bad check-reset-x-bad check-scan-shift-bad
+
+.PHONY: checks $(CHECK_TARGETS) $(CASE_TARGETS)
+
+# Every check and every failing case, run to the end whatever fails.
+checks:
+	@failed=0; for target in $(CHECK_TARGETS) $(CASE_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target; then echo "pass $$target"; \
+	    else echo "FAIL $$target"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$(( $(words $(CHECK_TARGETS) $(CASE_TARGETS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# STAGE OUTPUTS
+# The checks read what the flow left and build none of it: a missing input fails the check.
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+from_stitch = $(if $(filter scan_stitch,$(firstword $(1))),$(1),$(if $(1),$(call from_stitch,$(wordlist 2,$(words $(1)),$(1)))))
+LATEST_STAGES = final $(strip $(call reverse,$(LAYOUT_STAGES)))
+STITCHED_STAGES = final $(strip $(call reverse,$(call from_stitch,$(LAYOUT_STAGES))))
+
+# SLVT SHARE
+# Standard cells of the synthesized netlist and of the latest layout DEF, read against the kit's LEF
+# classes. Taps, fillers and decaps are left out of both counts: they carry no logic, only the layout has
+# them, and their number follows the core area, so counting them would dilute the share as the die grows.
+SLVT_CHECK = python3 checks/slvt_share.py --lef-dir $(PLATFORM_DIR)/lef
+
+check-slvt:
+	@mkdir -p $(CHECK_LOGS)
+	$(SLVT_CHECK) --netlist $(FLOW_BUILD)/synth.v --layout $(foreach stage,$(LATEST_STAGES),$(FLOW_BUILD)/$(stage).def) \
+	    | tee $(CHECK_LOGS)/slvt.log
+
+# Half of the RVT cells of the synthesized netlist turned SLVT must fail on the share alone.
+check-slvt-bad:
+	@mkdir -p $(CHECK_LOGS) $(CHECK_CASES)
+	python3 tests/cases/slvt_over_cap.py $(FLOW_BUILD)/synth.v $(CHECK_CASES)/slvt_over_cap.v
+	@if $(SLVT_CHECK) --netlist $(CHECK_CASES)/slvt_over_cap.v > $(CHECK_LOGS)/slvt_over_cap.log 2>&1; then \
+	    cat $(CHECK_LOGS)/slvt_over_cap.log; echo "the check passed a netlist with half its RVT cells SLVT"; exit 1; fi
+	@cat $(CHECK_LOGS)/slvt_over_cap.log
+	@test "$$(grep -c FAIL $(CHECK_LOGS)/slvt_over_cap.log)" = 2
+	@grep -Eq '^slvt netlist FAIL  [0-9.]+% SLVT, limit 28%' $(CHECK_LOGS)/slvt_over_cap.log
+
+# SEARCH CYCLES
+# The bench's per-frame search figures scaled to the full thumbnail. LOG is any bench run that prints
+# them; without it, the bench's workload run is made here.
+SEARCH_LOG = $(or $(LOG),$(CHECK_LOGS)/workload.log)
+
+$(CHECK_LOGS)/workload.log: $(BENCH_BUILD)/obj/Vscd_tb FORCE
+	@mkdir -p $(CHECK_LOGS)
+	$< +test=workload > $@ 2>&1 || true
+
+check-search-cycles: $(if $(LOG),,$(CHECK_LOGS)/workload.log)
+	@mkdir -p $(CHECK_LOGS)
+	python3 checks/search_cycles.py $(SEARCH_LOG) | tee $(CHECK_LOGS)/search_cycles.log
+
+# A small written run whose blocks take too long once scaled to 135 must fail on the budget alone.
+check-search-cycles-bad:
+	@mkdir -p $(CHECK_LOGS)
+	@if python3 checks/search_cycles.py tests/cases/search_cycles_over.txt > $(CHECK_LOGS)/search_cycles_over.log 2>&1; then \
+	    cat $(CHECK_LOGS)/search_cycles_over.log; echo "the check passed a search over the analysis budget"; exit 1; fi
+	@cat $(CHECK_LOGS)/search_cycles_over.log
+	@test "$$(grep -c FAIL $(CHECK_LOGS)/search_cycles_over.log)" = 2
+	@grep -Eq '^search       FAIL  [0-9,]+ cycles scaled to 135 blocks, over 396,000' $(CHECK_LOGS)/search_cycles_over.log
+
+# RESET
+# Both resets from an all-unknown start in four states, on the RTL with the project's models.
+CHECK_MODELS = $(sort $(wildcard models/*.sv))
+reset_x_run = $(CHECK_RUN) --name "RESET X" --item reset-x --log $(2) -- \
+    $(call check_simulation,reset_x_tb,$(CHECK_MODELS) $(1) checks/reset_x_tb.sv)
+
+check-reset-x:
+	@mkdir -p $(CHECK_LOGS)
+	$(call reset_x_run,$(RTL_FILES),$(CHECK_LOGS)/reset_x.log)
+
+# The read response valid of the register file without its reset value must fail on that output.
+LOST_RESET_RTL := $(CHECK_CASES)/rtl_lost_reset
+check-reset-x-bad:
+	@rm -rf $(LOST_RESET_RTL)
+	@mkdir -p $(CHECK_LOGS) $(LOST_RESET_RTL)
+	cp $(RTL_FILES) $(LOST_RESET_RTL)/
+	sed -i -f tests/cases/lost_reset.sed $(LOST_RESET_RTL)/cfg_regs.sv
+	@if cmp -s rtl/cfg_regs.sv $(LOST_RESET_RTL)/cfg_regs.sv; then echo "the case left cfg_regs.sv as it was"; exit 1; fi
+	@if $(call reset_x_run,$(addprefix $(LOST_RESET_RTL)/,$(notdir $(RTL_FILES))),$(CHECK_LOGS)/reset_x_lost_reset.log) \
+	    > $(CHECK_LOGS)/reset_x_lost_reset.out; then \
+	    cat $(CHECK_LOGS)/reset_x_lost_reset.out; echo "the check passed RTL with a lost reset"; exit 1; fi
+	@cat $(CHECK_LOGS)/reset_x_lost_reset.out
+	@grep -q '^reset-x      FAIL  s_axil_rvalid unknown' $(CHECK_LOGS)/reset_x_lost_reset.out
+	@! grep -q 'time-out\|exited\|no verdict' $(CHECK_LOGS)/reset_x_lost_reset.out
+
+# SCAN SHIFT
+# The netlist of the latest stitched database, with the chains' lengths and inversions walked in the
+# same database and held against the stitch stage's log, shifted with the kit's cell models where they
+# lie and the project's memory models.
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_DBS = $(foreach stage,$(STITCHED_STAGES),$(FLOW_BUILD)/$(stage).odb)
+KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+    $(PLATFORM_DIR)/verilog/stdcell/empty.v
+MEMORY_MODELS = $(sort $(wildcard models/fake*.sv))
+scan_shift_run = $(CHECK_RUN) --name "SCAN SHIFT" --item scan-shift --log $(2) -- \
+    $(call check_gate_simulation,scan_shift_tb,$(KIT_CELL_MODELS) $(MEMORY_MODELS) $(1) checks/scan_shift_tb.sv,$(SCAN_BUILD)/chains.f)
+
+define scan_netlist
+@mkdir -p $(CHECK_LOGS) $(SCAN_BUILD)
+SCAN_DBS="$(SCAN_DBS)" SCAN_NETLIST=$(SCAN_BUILD)/scan.v SCAN_CHAINS=$(SCAN_BUILD)/chains.f \
+    SCAN_STITCH_LOG=$(FLOW_BUILD)/logs/scan_stitch.log \
+    $(CHECK_RUN) --name "SCAN NETLIST" --item scan-chains --log $(CHECK_LOGS)/scan_netlist.log -- \
+    $(call check_layout_script,checks/scan_netlist.tcl)
+endef
+
+check-scan-shift:
+	$(scan_netlist)
+	$(call scan_shift_run,$(SCAN_BUILD)/scan.v,$(CHECK_LOGS)/scan_shift.log)
+
+# One flop's scan input tied low in a copy of the netlist must fail on its own chain alone.
+check-scan-shift-bad:
+	$(scan_netlist)
+	@mkdir -p $(CHECK_CASES)
+	python3 tests/cases/scan_cut_link.py $(SCAN_BUILD)/scan.v $(CHECK_CASES)/scan_cut_link.v
+	@if $(call scan_shift_run,$(CHECK_CASES)/scan_cut_link.v,$(CHECK_LOGS)/scan_cut_link.log) \
+	    > $(CHECK_LOGS)/scan_cut_link.out; then \
+	    cat $(CHECK_LOGS)/scan_cut_link.out; echo "the check passed a chain with a cut link"; exit 1; fi
+	@cat $(CHECK_LOGS)/scan_cut_link.out
+	@test "$$(grep -c '^scan-shift   FAIL  chain' $(CHECK_LOGS)/scan_cut_link.out)" = 1
+	@test "$$(grep -c '^scan-shift   pass  chain' $(CHECK_LOGS)/scan_cut_link.out)" = 7

@@ -1,0 +1,1 @@
+/^ *s_axil_rvalid <= 1'b0;$/d
