@@ -790,6 +790,7 @@ package scd_suite_pkg;
       logic [31:0] pixels;
       logic [31:0] candidates;
       logic [31:0] search_cycles;
+      logic [31:0] search_before;
       longint search_floor = longint'(135) * 2 * CANDIDATES_PER_PASS;
       watchdog_limit = 2_300_000;
       picture.kind = SCENE_MIXED;
@@ -801,10 +802,19 @@ package scd_suite_pkg;
       picture.noise_seed = 5;
       shape.line_gap = 40;
       configure(240, 136, 1);
+      search_before = 0;
       for (int index = 0; index < 4; index++) begin
         send_frame(picture, shape);
         pixel_idle(396_000);
         picture = shifted(picture, 2, 1);
+
+        // Per-frame search figures, which a script scales to the full thumbnail
+        read_register(REG_SEARCH_CYCLES, search_cycles);
+        if (search_cycles != search_before) begin
+          $display("FIGURE search_blocks %0d", ((240 / 2 + 7) / 8) * ((136 / 2 + 7) / 8));
+          $display("FIGURE search_cycles %0d", search_cycles - search_before);
+        end
+        search_before = search_cycles;
       end
 
       read_register(REG_ANALYSIS_MAX, analysis_max);
