@@ -63,8 +63,8 @@ The slave takes one write and one read at a time. AWREADY and WREADY are high wh
 yet taken that channel's beat. The write takes effect at the edge after both beats have been taken, and BVALID
 rises with it. ARREADY is high while no read response is pending. RVALID rises in the cycle after the address is
 taken, with the register as it stood at the edge that took it. BREADY and RREADY drive the load enables of the
-response registers directly. WSTRB selects the bytes that are written. Unmapped addresses read as zero and ignore
-writes. Every response is OKAY.
+response registers directly. WSTRB selects the bytes that are written. Unmapped and unaligned addresses read as zero and
+ignore writes. Every response is OKAY.
 
 Registers
 =========

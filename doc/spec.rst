@@ -223,7 +223,8 @@ For each analysed frame n the classifier compares against the thresholds copied 
   of n-1 was, so a brightness flash that the weight cancels is still a flash.
 - Cut candidate n: SAD1 > CUT_SAD_THR and HD over threshold, and n-1 is not a flash. The frame after a flash
   matches the frame before it, so it is never a cut candidate.
-- Fade n: n is not a cut candidate and |w - 64| > FADE_W_THR or |o| > FADE_O_THR, with the derived weight w.
+- Fade n: n is not a cut candidate and |w - 64| > FADE_W_THR or |o| > FADE_O_THR, with the derived weight w
+  and the offset that the search used.
 - A flash of n-1 removes the fade marks of n-1 and n.
 
 A cut candidate n-1 is a confirmed cut unless it is a flash. The marks of frame n-1 are therefore final once frame n
@@ -236,7 +237,8 @@ GOP restructurer
 Frame types
 -----------
 
-The restructurer decides each frame's type when its marks are final. Let d be the number of frames since the last
+The restructurer decides each frame's type when its marks are final, with the GOP settings copied at that
+frame's own start. Let d be the number of frames since the last
 key frame (1 for the frame after it), K = KEY_INTERVAL, Wk = KEY_WINDOW:
 
 1. Key: a flagged frame, a frame with h = 0, a confirmed cut with d + Wk >= K, or a frame with d >= K that is not a
@@ -270,7 +272,12 @@ Frame control and counters
 Frame control rotates the frame index, tracks h, starts the histogram clear after each close, and sequences the
 analysis: it waits for the downscaler and the count pipeline to drain, then runs the weight unit and the histogram
 difference together, then the search, then the classifier and the GOP step. A start of frame during analysis
-aborts it and sets the error flag OVERRUN.
+aborts it and sets the error flag OVERRUN. A start of frame that is rejected during an analysis is an overrun too. A start of frame
+that arrives while a frame that is not analysed is still draining leaves that frame's record as it is, and the
+new frame then has h = 0.
+
+Results pass to the classifier through a queue of four frames. Only a burst of flagged frames a few cycles long can
+fill it; a frame that finds it full loses its record and sets FULL.
 
 It also holds the performance counters on clk_core, which the register file reads:
 
@@ -281,7 +288,7 @@ FRAMES              frames started (TUSER beats that opened a frame, rejected fr
 PIXELS              pixels counted into open frames
 ANALYSIS_LAST       cycles of the last analysis, from the cycle after the last active pixel to the
                     cycle that hands the frame's marks to the classifier's output
-ANALYSIS_MAX        the largest ANALYSIS_LAST since core reset
+ANALYSIS_MAX        the largest ANALYSIS_LAST since core reset; only a completed analysis updates either
 CANDIDATES          candidates evaluated, times 64 / LANES
 SEARCH_CYCLES       cycles from the first to the last candidate of each pass, both included, summed
 RECORDS             records emitted

@@ -1,0 +1,75 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/flow.mk
+include tools/eqcheck.mk
+include flow/flow.mk
+-include checks/checks.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+MODELS := $(sort $(wildcard models/*.sv))
+BENCH_FILES := tb/scd_scene.sv tb/scd_model.sv tb/scd_suite.sv tb/scd_bus.sv tb/scd_tb.sv
+BENCH_TESTS := workload flash gop scales ready malformed overrun bins registers resets settings full
+BENCH_BUILD := build/bench
+SIGNOFF_CONFIG := signoff/scd.toml
+SIGNOFF_JOBS ?= 4
+VERILATOR_JOBS ?= 4
+
+.PHONY: all lint bench sim ci signoff signoff-early signoff-ci clean-bench
+
+all: place
+
+# RTL CHECKS
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module scd $(MODELS) $(RTL)
+
+# BENCH
+# The bench's own build with the project's models of the memories and the clock-gate cell. The
+# simulator's closing report lines start with a dash and are not the bench's.
+$(BENCH_BUILD)/bench.stamp: FORCE
+	$(call stamp,$(RTL) $(MODELS) $(BENCH_FILES))
+
+$(BENCH_BUILD)/obj/Vscd_tb: $(BENCH_BUILD)/bench.stamp
+	verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal --top-module scd_tb \
+	    -Mdir $(BENCH_BUILD)/obj $(MODELS) $(RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	    || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
+
+sim: $(BENCH_BUILD)/obj/Vscd_tb
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(BENCH_BUILD)/obj/Vscd_tb +verilator+quiet +test=$(TEST) > $(BENCH_BUILD)/logs/$(TEST).log 2>&1 || true
+	@tail -n 5 $(BENCH_BUILD)/logs/$(TEST).log
+	@test "$$(grep -v '^- ' $(BENCH_BUILD)/logs/$(TEST).log | tail -n 1)" = "BENCH PASS"
+
+bench: $(BENCH_BUILD)/obj/Vscd_tb
+	@mkdir -p $(BENCH_BUILD)/logs
+	@failed=0; for test in $(BENCH_TESTS); do \
+	    $(BENCH_BUILD)/obj/Vscd_tb +verilator+quiet +test=$$test > $(BENCH_BUILD)/logs/$$test.log 2>&1 || true; \
+	    last="$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$test.log | tail -n 1)"; \
+	    if [ "$$last" = "BENCH PASS" ]; then echo "pass $$test"; else echo "FAIL $$test: $$last"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$(( $(words $(BENCH_TESTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-bench:
+	rm -rf $(BENCH_BUILD)
+
+# SIGN-OFF
+# CI: the lock, the design description and the bench on RTL with its mutants; then the flow through global
+# placement, the equivalence of that netlist with the RTL, the early sign-off on the placed DEF and the
+# floorplan check with its failing case.
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+signoff-early: $(FLOW_BUILD)/scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci-early
+
+ci: signoff-ci
+	$(MAKE) gpl
+	$(MAKE) equivalence
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
+	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks

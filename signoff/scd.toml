@@ -1,0 +1,80 @@
+include = "signoff/scd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/scd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scd_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# PORTS
+# Driver and load are the specification's boundary conditions for every port.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The resets are synchronous inputs on their own clocks and take the budget of the interface on that clock.
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.337]
+
+[[timing.port]]
+name = ["rst_cfg_n"]
+modes = ["func"]
+input_ns = [0.0, 0.842]
+
+# The tester drives and samples the scan ports with 30% of the period each way.
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["s_axis_pix_*", "rst_core_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.337]
+
+[[timing.port]]
+name = ["m_axis_rec_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.463]
+output_ns = [0.0, 0.463]
+
+[[timing.port]]
+name = ["s_axil_*", "rst_cfg_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.842]
+output_ns = [0.0, 0.842]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
