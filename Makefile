@@ -30,7 +30,7 @@ $(BENCH_BUILD)/bench.stamp: FORCE
 	$(call stamp,$(RTL) $(MODELS) $(BENCH_FILES))
 
 $(BENCH_BUILD)/obj/Vscd_tb: $(BENCH_BUILD)/bench.stamp
-	verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal --top-module scd_tb \
+	verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal --x-assign unique --x-initial unique --top-module scd_tb \
 	    -Mdir $(BENCH_BUILD)/obj $(MODELS) $(RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
 
@@ -54,11 +54,11 @@ clean-bench:
 	rm -rf $(BENCH_BUILD)
 
 # SIGN-OFF
-# CI: the lock, the design description and the bench on RTL with its mutants; then the flow through global
+# CI: the lock, the design description and the bench on RTL with its coverage and mutants; then the flow through global
 # placement, the equivalence of that netlist with the RTL, the early sign-off on the placed DEF and the
 # floorplan check with its failing case.
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 signoff-early: $(FLOW_BUILD)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci-early

@@ -383,7 +383,7 @@ fakeram_256x64         1      record store          a quarter of a 64-slot recor
 Each macro type sits behind one wrapper (sram_128x64, sram_256x256, regfile_128x64, sram_256x64). Every wrapper
 has a read latency of one cycle: read data is valid in the cycle after the read was presented. A wrapper's read
 data is only defined in that cycle. A read of the single-port macros in a write cycle, and a read of the register
-file address that is written at the same edge, return the old word in the project's models; the RTL never uses
+file address that is written at the same edge, return an unknown word in the project's models. The RTL never uses
 either. All macro clocks are clk_core, ungated.
 
 Floorplan

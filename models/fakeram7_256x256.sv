@@ -10,12 +10,14 @@ module fakeram7_256x256 (
 
   logic [255:0] mem [256];
 
-  // A write cycle also reads, and the read returns the old word
+  // The read data of a write cycle is unknown. The design must not use it.
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
       end
     end
   end

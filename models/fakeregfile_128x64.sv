@@ -14,9 +14,14 @@ module fakeregfile_128x64 (
   logic [63:0] mem [128];
 
   // READ PORT
+  // Both ports run on clk_core. A read of the address written at the same edge returns an unknown word.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 

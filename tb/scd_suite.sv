@@ -572,6 +572,35 @@ package scd_suite_pkg;
       read_busy = 1'b0;
     endtask
 
+    // A write whose data beat is presented alone, and its address the given number of clk_cfg cycles later.
+    task axi_write_data_first(logic [11:0] address, logic [31:0] data, int lead);
+      int waited = 0;
+      while (write_busy) cfg_step();
+      write_busy = 1'b1;
+      cfg_step();
+      bus.s_axil_wdata = data;
+      bus.s_axil_wstrb = 4'hF;
+      bus.s_axil_wvalid = 1'b1;
+      @(posedge bus.clk_cfg);
+      if (!bus.s_axil_wready) fail("write data beat not taken alone");
+      #(skew_ns);
+      bus.s_axil_wvalid = 1'b0;
+      repeat (lead) cfg_step();
+      bus.s_axil_awaddr = address;
+      bus.s_axil_awvalid = 1'b1;
+      @(posedge bus.clk_cfg);
+      if (!bus.s_axil_awready) fail("write address beat not taken after its data");
+      #(skew_ns);
+      bus.s_axil_awvalid = 1'b0;
+      do begin
+        @(posedge bus.clk_cfg);
+        waited++;
+      end while (!(bus.s_axil_bvalid && bus.s_axil_bready) && waited < 100);
+      if (waited >= 100) fail($sformatf("no write response for %03h", address));
+      #(skew_ns);
+      write_busy = 1'b0;
+    endtask
+
     // Transfers that must be taken at a given clk_cfg edge.
     task axi_write_at(logic [11:0] address, logic [31:0] data, longint take);
       at_cycle(take - 2);
@@ -945,12 +974,15 @@ package scd_suite_pkg;
       finish_test();
     endtask
 
-    // Partial last box row at scale 4, and scale 64 with partial boxes and saturated full boxes.
+    // Partial last box row at scale 4, scale 64 with partial boxes and saturated full boxes, and an odd
+    // height whose last box row holds three lines.
     task test_scales();
       scene picture = texture(61, 2, 200, 500, 4);
       scene coarse = texture(67, 6, 500, 600, 3);
+      scene fine = texture(71, 2, 200, 600, 2);
       frame_shape partial = new(240, 270);
       frame_shape coarse_shape = new(451, 450);
+      frame_shape odd = new(75, 43);
       watchdog_limit = 2_000_000;
       configure(240, 270, 2);
       for (int index = 0; index < 3; index++) begin
@@ -962,7 +994,12 @@ package scd_suite_pkg;
         play(coarse, coarse_shape);
         coarse = shifted(coarse, 64, 0);
       end
-      expect_count("analysed frames", model.analyses, 2);
+      configure(75, 43, 2);
+      for (int index = 0; index < 4; index++) begin
+        play(fine, odd);
+        fine = shifted(fine, 4, 4);
+      end
+      expect_count("analysed frames", model.analyses, 4);
       finish_test();
     endtask
 
@@ -1205,6 +1242,29 @@ package scd_suite_pkg;
         axi_read_at(address_of(REG_CUT_SAD_THR), planned, early);
       join
 
+      // read at the first edge after the write's effect
+      planned = next_cfg_edge(bus.cycle + 20);
+      fork
+        axi_write_at(address_of(REG_CUT_SAD_THR), 32'h0000_0999, planned);
+        axi_read_at(address_of(REG_CUT_SAD_THR), planned + 4, value);
+      join
+      if (value != 32'h0000_0999) fail($sformatf("read after the write's effect edge returned %08h", value));
+
+      // data beat ahead of its address beat, after a write to another register
+      write_register(REG_CUT_SAD_THR, 32'h0000_0555);
+      fork
+        axi_write_data_first(address_of(REG_FLASH_SAD_THR), 32'h0000_0AAA, 6);
+        begin
+          repeat (3) cfg_step();
+          read_register(REG_CUT_SAD_THR, value);
+          if (value != 32'h0000_0555) fail($sformatf("CUT_SAD_THR %08h while a data beat waits for its address", value));
+        end
+      join
+      read_register(REG_CUT_SAD_THR, value);
+      if (value != 32'h0000_0555) fail($sformatf("CUT_SAD_THR %08h after a write to another register", value));
+      read_register(REG_FLASH_SAD_THR, value);
+      if (value != 32'h0000_0AAA) fail($sformatf("FLASH_SAD_THR %08h after a data beat ahead of its address", value));
+
       // write-1-to-clear with byte strobes
       stray_beat_at(bus.cycle + 4, 1'b0);
       pixel_idle(40);
@@ -1403,6 +1463,23 @@ package scd_suite_pkg;
         play(picture, shape);
       end
       expect_count("analysed frames", model.analyses, 2);
+
+      // one-cycle core reset while records wait behind a low TREADY, TUSER in the first cycle after it
+      record_ready_percent = 0;
+      for (int index = 0; index < 8; index++) begin
+        picture = shifted(picture, 1, 1);
+        play(picture, shape);
+      end
+      if (!bus.m_axis_rec_tvalid) fail("no record waiting before the one-cycle core reset");
+      bus.rst_core_n = 1'b0;
+      core_step();
+      bus.rst_core_n = 1'b1;
+      record_ready_percent = 100;
+      for (int index = 0; index < 4; index++) begin
+        picture = shifted(picture, 1, 1);
+        play(picture, shape);
+      end
+      expect_count("analysed frames after the one-cycle core reset", model.analyses, 2);
       finish_test();
     endtask
 
