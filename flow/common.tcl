@@ -3,18 +3,40 @@ proc read_libraries {} {
     foreach lib $::slow_libs { read_liberty $lib }
 }
 
+# From the clock tree on, every stage times and repairs the slow and the fast corner together.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+}
+
 proc read_physical_libraries {} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }
     foreach master $::memory_masters { read_lef $::platform_dir/lef/$master.lef }
 }
 
-proc open_stage {previous} {
-    read_libraries
+proc open_stage {previous {corners single}} {
+    if {$corners eq "both"} { read_corner_libraries } else { read_libraries }
     read_db $::build_dir/$previous.odb
     read_constraints
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
     set_global_routing_layer_adjustment [join $::signal_layers -] $::routing_adjustment
+}
+
+# Stages behind the clock tree: both corners, port budgets from the mean clock arrival, clock wires as the
+# tree's layer, and the memories' hold margin.
+proc open_tree_stage {previous} {
+    set ::clock_tree_built 1
+    open_stage $previous both
+    set_wire_rc -clock -layer $::clock_wire_layer
+    foreach inst [macro_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set_clock_uncertainty -hold $::memory_hold_uncertainty [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
 }
 
 proc save_stage {name} {
@@ -45,7 +67,8 @@ proc strict_query {query words} {
     return [::strict::$query {*}$words]
 }
 
-# The flow leaves the scan enable free, so that shift paths get hold repair with the functional ones.
+# The flow leaves the scan enable free, so that shift paths get hold repair with the functional ones. Its
+# setup counts only in shift mode, at 10 ns, so the flow leaves that out rather than time it at 841.7 ps.
 proc read_constraints {} {
     namespace eval ::strict {}
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
@@ -60,8 +83,17 @@ proc read_constraints {} {
     }
     if {$failed} { error $message }
     unset_case_analysis [get_ports $::scan_enable_port]
+    set_false_path -setup -from [get_ports $::scan_enable_port]
     source $::rc_script
     set_dont_use $::dont_use
+}
+
+# Markers in a report of the router's checker
+proc count_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
 }
 
 # NETS
@@ -191,6 +223,18 @@ proc spread_pins {side groups low high} {
 }
 
 # REPORTS
+# Worst slack and total negative slack of setup and hold at each corner
+proc report_corners {stage} {
+    foreach scene [sta::scenes] {
+        set slacks {}
+        foreach side {max min} {
+            lappend slacks [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+        }
+        puts [format "%s: %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $stage [$scene name] {*}$slacks]
+    }
+}
+
 proc report_figures {stage} {
     set block [ord::get_db_block]
     set figures [design_figures]

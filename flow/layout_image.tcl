@@ -1,11 +1,14 @@
 source flow/settings.tcl
 source flow/common.tcl
 read_physical_libraries
-read_def $build_dir/detail_place.def
+read_def $::env(IMAGE_DEF)
 
-# Cells, memories and pins only: the metal layers would hide the placement.
+# Cells, memories and pins, with the routing and cut layers in IMAGE_LAYERS only: on a placed design the
+# metal would hide the placement.
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} { lappend options -display_option [list Layers/[$layer getName] false] }
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $::env(IMAGE_LAYERS)} {
+        lappend options -display_option [list Layers/[$layer getName] false]
+    }
 }
-save_image -width 1200 {*}$options $build_dir/scd_placed.png
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)

@@ -36,8 +36,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays between the upper layers break the cut spacing rules, so their cuts are spread.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $top_cut_pitch $top_cut_pitch]
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch [list $top_cut_pitch $top_cut_pitch]
+# A stack from M5 to M8 lands on M6, and one from M6 to M9 on M7, as wide as the upper strap; the deck
+# allows those layers 640 nm across, so the stacks take fewer rows or columns of cuts. The wide V6 cuts
+# that the via rules would pick stand 34 nm apart, under the deck's 45 nm, and are left out.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $top_cut_pitch $top_cut_pitch] -max_rows $top_stack_cuts
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch [list $top_cut_pitch $top_cut_pitch] \
+    -max_columns $top_stack_cuts -dont_use_vias {M7_M6widePWR.*}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $top_cut_pitch $top_cut_pitch]
 
 # MEMORY GRID

@@ -13,6 +13,8 @@ foreach flavour {LVT RVT SLVT} {
     }
 }
 foreach master $memory_masters { lappend slow_libs $platform_dir/lib/NLDM/$master.lib }
+# The fast corner reads the same groups at FF. The memories have one typical view, which serves both corners.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 set rc_script $platform_dir/setRC.tcl
 set func_sdc constraints/scd_func.sdc
 set site asap7sc7p5t
@@ -72,6 +74,7 @@ set strap(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set top_strap_width 1.6
 set top_strap_pitch 21.6
 set top_cut_pitch 0.114
+set top_stack_cuts 5
 set macro_grid_halo 1.08
 set supply_pin_layer M9
 
@@ -90,6 +93,27 @@ set scan_chains 8
 set cfg_chain 7
 set scan_band_rows 10
 set scan_enable_port scan_en
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the tree runs, not by the platform's value for all wires.
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+# A memory clock pin loads 25 fF, as much as fifty register clock pins.
+set memory_clock_buffers(single) BUFx12f_ASAP7_75t_R
+set memory_clock_buffers(double) BUFx16f_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# TIMING REPAIR
+# Pin uncertainty replaces the clock's: at the memories' clock pins the specification's 8 ps of hold
+# uncertainty and 20 ps of margin for their typical-only view.
+set setup_margin 5
+set hold_margin 5
+set memory_hold_uncertainty 28
+
+# FILL
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # DERIVED SIZES
 # Worked out from the synthesized netlist by the floorplan and macro stages, and printed by both.
