@@ -2,8 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 include tools/flow.mk
-include tools/eqcheck.mk
 include flow/flow.mk
+include tools/eqcheck.mk
 -include checks/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
