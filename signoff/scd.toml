@@ -18,9 +18,11 @@ sdc = ["constraints/scd_shift.sdc"]
 # MEMORIES
 [[macro]]
 name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -78,3 +80,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp*", "s_axil_rresp*"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_pix_tdata[10]", "s_axis_pix_tdata[11]", "s_axis_pix_tdata[12]", "s_axis_pix_tdata[13]", "s_axis_pix_tdata[14]", "s_axis_pix_tdata[15]"]
+reason = "luma is 10 bits in the low bits of the 16-bit TDATA; the interface specification says bits 15:10 are ignored"
