@@ -1,0 +1,75 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup slack is at SS in func mode, hold at FF
+(the worst corner), both as the run's own timer gave them; sign-off figures are marked. Areas are standard-cell
+area without fill and taps, and the utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 14 10 8 10 9 9 14
+
+   * - run
+     - what changed
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - P1
+     - first synthesis and placement of the whole RTL, LANES = 64
+     - detailed placement
+     - 0 ps (ideal clocks; -65.0 ps at global placement)
+     - 0
+     - not timed
+     - none reported
+     - not run
+     - 54.6% placed, core 193.4 x 168.5 um
+   * - C1
+     - CI from a clean clone
+     - scan stitching
+     - early sign-off: sdc, constrained, exceptions pass
+     - 
+     - 
+     - 
+     - 
+     - floorplan check passes
+   * - R1
+     - clock trees, routing, GDS
+     - GDS
+     - +30.3 ps (sign-off)
+     - 0
+     - +7.4 ps (sign-off)
+     - 0
+     - 1,621 markers
+     - 7,706.9 um2, 56.4%
+   * - R2
+     - power-grid via stacks, one clock branch a memory
+     - GDS
+     - +36.5 ps (sign-off)
+     - 0
+     - +7.3 ps (sign-off)
+     - 0
+     - 0
+     - 7,619.2 um2, 56.1%
+   * - S1
+     - whole sign-off on R2
+     - sign-off
+     - +36.5 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 45,117 placed cells
+
+Records:
+
+- p1_first_placement.rst: cell count by unit and the choice of LANES.
+- m1_mutants.rst: the mutant runs on the RTL as Yosys reads it, and the survivors.
+- r1_first_route.rst: power-grid DRC, clock port skew and parasitics.
+- s1_signoff.rst: the whole sign-off run and what it left open.
+
+The picture scd_routed.png shows R2 with the signal layers M2 to M7.
