@@ -70,6 +70,11 @@ ci: signoff-ci
 	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks
+# The whole sign-off: the flow to GDS and the hand-off views, the sign-off command, then the project's own checks
+# and the floorplan check. Each is run to its end, and the target fails if any of them failed.
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch || status=1; \
+	exit $$status

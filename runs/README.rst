@@ -64,6 +64,15 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 45,117 placed cells
+   * - S2
+     - bench inputs by nonblocking copies; structure, gatesim, power, ir on R2
+     - sign-off, four checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 1.89%, 54.8 mW
 
 Records:
 
@@ -71,5 +80,6 @@ Records:
 - m1_mutants.rst: the mutant runs on the RTL as Yosys reads it, and the survivors.
 - r1_first_route.rst: power-grid DRC, clock port skew and parasitics.
 - s1_signoff.rst: the whole sign-off run and what it left open.
+- s2_gatesim_power.rst: the gate-level runs, power and static drop after the bench fix.
 
 The picture scd_routed.png shows R2 with the signal layers M2 to M7.
