@@ -440,7 +440,9 @@ All at SS, 0.63 V, 100 C; hold also at FF.
 - clk_core 841.7 ps, clk_cfg 1683.4 ps; setup uncertainty 25 ps and 50 ps, hold 8 ps; 5% on-chip variation early
   and late, 10% on the macros, whose only timing view is typical.
 - Pixel stream input 337 ps; record outputs and TREADY 463 ps; AXI4-Lite 842 ps each way, all counted from the
-  mean clock arrival at the registers.
+  mean clock arrival at the registers. Each reset takes the input budget of the interface on its clock, and the
+  scan ports 30% of the 10 ns shift period each way.
+- Every input port, the clocks included, is driven by a BUFx4_ASAP7_75t_R, and every output port drives 4 fF.
 - SLVT at most 28% of cells, LVT unrestricted.
 - Utilization 56%, aspect ratio at most 1.5.
 - Static IR drop within 3% per rail.
