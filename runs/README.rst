@@ -73,6 +73,15 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 
      - 
      - IR drop 1.89%, 54.8 mW
+   * - S3
+     - whole sign-off on R2 with the bench of S2, recorded
+     - SIGNOFF PASS
+     - +36.5 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 7,619.2 um2, 56.1%
 
 Records:
 
@@ -81,5 +90,8 @@ Records:
 - r1_first_route.rst: power-grid DRC, clock port skew and parasitics.
 - s1_signoff.rst: the whole sign-off run and what it left open.
 - s2_gatesim_power.rst: the gate-level runs, power and static drop after the bench fix.
+- s3_signoff.rst: the whole sign-off run that passed.
+
+runs/signoff.csv holds the main figures of S3, written by the sign-off command.
 
 The picture scd_routed.png shows R2 with the signal layers M2 to M7.

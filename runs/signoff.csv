@@ -1,0 +1,18 @@
+name,figure,value
+scd,bench_analysis_cycles,296101
+scd,bench_candidates_per_cycle,1
+scd,bench_pixels_per_cycle,1
+scd,bench_search_blocks,135
+scd,bench_search_cycles,294030
+scd,cell_area_um2,7619.16
+scd,core_area_um2,32133.9
+scd,die_area_um2,33704.3
+scd,excepted_endpoints,0
+scd,exceptions,2
+scd,hold_slack_ns,0.007315
+scd,period_ns,0.8417
+scd,power_mw,54.8409
+scd,setup_slack_ns,0.036496
+scd,synth_cells,38156
+scd,timed_endpoints,47792
+scd,wire_length_um,324784

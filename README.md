@@ -9,13 +9,13 @@ at 1.188 GHz, with eight SRAM macros and 64 SAD lanes, configured over AXI4-Lite
 
 ![Routed layout](runs/scd_routed.png)
 
-The sign-off status is given under Status below.
+The block is signed off: the whole sign-off run S3 ended in SIGNOFF PASS (see Status).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | slack +36.5 ps | S1 |
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | slack +36.5 ps | S3 |
 | hold at FF and SS | 8 ps uncertainty | slack +7.3 ps at FF, +19.9 ps at SS | S1 |
 | clk_cfg | 1683.4 ps, 50 ps uncertainty, related to clk_core | met in the same analysis; shift mode met at 10 ns | S1 |
 | port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met, port skew 15.3 ps | S1 |
@@ -25,7 +25,7 @@ The sign-off status is given under Status below.
 | cells | about 50,000 placed (estimate) | 45,117 placed with LANES = 64 | S1 |
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7, 0 router violations | S1 |
 | DRC and LVS | no class of error beyond a stock block's | pass | S1 |
-| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate | S2 |
+| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate | S2, S3 |
 | analysis cycles | at most 396,000 | 296,101 | bench workload |
 | pixels per cycle | 1 | 1.000 | bench workload |
 | candidates per cycle | at least 0.95 | 1.000 | bench workload |
@@ -37,8 +37,9 @@ the memories' typical-only views and the specification's macro figures, so they 
 
 ## Status
 
-The last whole sign-off run is recorded in `runs/README.rst`; `signoff/pending` lists each open item with its
-figure and reason. The project's own checks (SLVT share, scaled search cycles, four-state reset, scan shift
+The whole sign-off run S3 passed every check in both modes (func and shift) at SS, TT and FF, with antenna not
+applicable on this kit. `signoff/pending` holds one row of the project's own: the locked limits plan 100,000
+cells where the requirements plan about 50,000. The project's own checks (SLVT share, scaled search cycles, four-state reset, scan shift
 through all eight chains, and the floorplan check) pass, and each fails on its bad input in `tests/cases/`.
 
 ## Building
