@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include checks/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
