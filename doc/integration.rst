@@ -69,5 +69,6 @@ Power
 =====
 
 The supply pins are the vertical M9 straps. The static drop limit of 3% per rail is the whole chip's: the block's
-own drop, fed at its M9 pins, adds to the drop of the top's grid down to those pins. The block's share is given
-with the whole sign-off run in runs/README.rst, so the top keeps its own grid within the rest.
+own drop, fed at its M9 pins, adds to the drop of the top's grid down to those pins. At SS the block draws an
+estimated 54.8 mW on the workload, 45.0 mW of it in the memories, and its own drop is 1.89% (11.9 mV) with ideal
+supplies at its pins (run S3). The top therefore keeps its own grid within the remaining 1.1%.

@@ -340,7 +340,7 @@ first global placement, in eight chains that never mix clk_core and clk_cfg. Clo
 gate                open while
 ==================  =================================================================
 search datapath     analysis runs the search
-box sums            a frame is open and until the downscaler drains
+box sums            pixels arrive or work of the frame is pending
 histogram           a frame is open, the count pipeline drains, the difference or the clear runs
 record store        a record is being decided, written or emitted
 ==================  =================================================================
