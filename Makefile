@@ -4,7 +4,6 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/flow.mk
 include tools/equivalence.mk
--include checks/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard models/*.sv))
@@ -14,6 +13,9 @@ BENCH_BUILD := build/bench
 SIGNOFF_CONFIG := signoff/scd.toml
 SIGNOFF_JOBS ?= 4
 VERILATOR_JOBS ?= 4
+
+# The checks' rules name the bench build, so they come after it is set.
+-include checks/checks.mk
 
 .PHONY: all lint bench sim ci signoff signoff-early signoff-ci clean-bench
 
