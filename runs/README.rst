@@ -82,6 +82,15 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 7,619.2 um2, 56.1%
+   * - S4
+     - make signoff from a clean checkout, with its own build folder
+     - SIGNOFF PASS; own checks pass after a Makefile fix
+     - +36.5 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - final DEF identical to R2
 
 Records:
 
@@ -90,7 +99,7 @@ Records:
 - r1_first_route.rst: power-grid DRC, clock port skew and parasitics.
 - s1_signoff.rst: the whole sign-off run and what it left open.
 - s2_gatesim_power.rst: the gate-level runs, power and static drop after the bench fix.
-- s3_signoff.rst: the whole sign-off run that passed.
+- s3_signoff.rst: the whole sign-off run that passed, and S4, the same from a clean checkout.
 
 runs/signoff.csv holds the main figures of S3, written by the sign-off command.
 

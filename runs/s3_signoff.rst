@@ -30,3 +30,13 @@ mutants                     30 of 30, 18 of 20
 
 The pending list holds one row of the project's own, on the planned cell count of the locked limits; it names
 no sign-off item.
+
+S4: the same from a clean checkout
+==================================
+
+``make signoff`` was then run in a fresh clone with an empty build folder: synthesis through GDS and the views,
+the sign-off command, the project's own checks and the floorplan check. The rebuilt final DEF is byte for byte the
+one of R2. The sign-off command ended in SIGNOFF PASS with 29 checks passed, the record check included against
+runs/signoff.csv. Of the project's own checks, seven passed and check-search-cycles failed to start: its rule for
+the bench binary was read before the bench's build folder was set. With the include moved, that check builds the
+bench and passes in the same clone (296,101 of 396,000); the other seven were not run again.

@@ -9,7 +9,8 @@ at 1.188 GHz, with eight SRAM macros and 64 SAD lanes, configured over AXI4-Lite
 
 ![Routed layout](runs/scd_routed.png)
 
-The block is signed off: the whole sign-off run S3 ended in SIGNOFF PASS (see Status).
+The block is signed off: `make signoff` from a clean checkout (run S4) ended in SIGNOFF PASS, and the project's
+own checks pass (see Status).
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ the memories' typical-only views and the specification's macro figures, so they 
 
 ## Status
 
-The whole sign-off run S3 passed every check in both modes (func and shift) at SS, TT and FF, with antenna not
+The whole sign-off runs S3 and S4 (S4 from a clean checkout) passed every check in both modes (func and shift) at SS, TT and FF, with antenna not
 applicable on this kit. `signoff/pending` holds one row of the project's own: the locked limits plan 100,000
 cells where the requirements plan about 50,000. The project's own checks (SLVT share, scaled search cycles, four-state reset, scan shift
 through all eight chains, and the floorplan check) pass, and each fails on its bad input in `tests/cases/`.
