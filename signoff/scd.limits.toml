@@ -66,3 +66,9 @@ min = 1.0
 [[goal]]
 figure = "bench_candidates_per_cycle"
 min = 0.95
+
+# OUTLINE
+# The die that the specification's 56% utilization gives to the design at RTL freeze (195.05 x 172.80 um).
+[[goal]]
+figure = "die_area_um2"
+max = 33710
