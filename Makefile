@@ -16,6 +16,7 @@ VERILATOR_JOBS ?= 4
 
 # The checks' rules name the bench build, so they come after it is set.
 -include checks/checks.mk
+-include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
 .PHONY: all lint bench sim ci signoff signoff-early signoff-ci clean-bench
 
@@ -57,8 +58,8 @@ clean-bench:
 
 # SIGN-OFF
 # CI: the lock, the design description and the bench on RTL with its coverage and mutants; then the flow through global
-# placement, the equivalence of that netlist with the RTL, the early sign-off on the placed DEF and the
-# floorplan check with its failing case.
+# placement, the equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the
+# floorplan check with its failing case, and the frozen outline's failing case.
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
@@ -71,12 +72,16 @@ ci: signoff-ci
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
+	$(MAKE) check-outline-bad
 
 # The whole sign-off: the flow to GDS and the hand-off views, the sign-off command, then the project's own checks
-# and the floorplan check. Each is run to its end, and the target fails if any of them failed.
+# and the floorplan check on the final layout with their failing cases. Each is run to its end, and the target
+# fails if any of them failed.
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
+	$(MAKE) check-floorplan-routed-bad || status=1; \
+	$(MAKE) check-outline-bad || status=1; \
 	exit $$status

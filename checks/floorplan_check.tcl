@@ -12,6 +12,7 @@ set aspect_limit 1.5
 set edge_gap 14.0
 set orientations {R0 MY}
 set chain_count 8
+set signal_bottom M2
 set signal_top M7
 set supply_layers {M8 M9}
 set port_sides {
@@ -31,8 +32,13 @@ proc verdict {item ok text} {
 }
 
 # DESIGN
-read_physical_libraries
-read_def $::env(CHECK_DEF)
+# A routed database is read as saved, since its DEF leaves out the keep-outs; the DEF gives the wiring.
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+} else {
+    read_physical_libraries
+    read_def $::env(CHECK_DEF)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -42,17 +48,40 @@ set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 proc um {value} { expr {$value / double($::dbu)} }
 
+# A database with routed signal nets is judged as the layout handed off.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+puts "layout: [expr {$routed ? {routed} : {placed}}], $::env(CHECK_DEF)"
+
+# OUTLINE
+# The die and the core are the frozen figures of the flow's settings.
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set same 1
+foreach value $outline frozen [list 0 0 {*}$frozen_die] { if {abs($value - $frozen) > 0.0005} { set same 0 } }
+foreach value $core_box frozen $frozen_core { if {abs($value - $frozen) > 0.0005} { set same 0 } }
+verdict outline $same [format "die %.3f x %.3f um, core from %.3f %.3f to %.3f %.3f um (frozen die %s, core %s)" \
+    [lindex $outline 2] [lindex $outline 3] {*}$core_box $frozen_die $frozen_core]
+
 # UTILIZATION
-# Cells, taps and memories over the core, plus the hold buffers and clock tree still to come.
+# Cells, taps and memories over the core. A placed design still adds the hold buffers and the clock tree; a
+# routed one has them, and fillers are not counted.
 set figures [design_figures]
 set allowance [allowances $figures]
 set core_area [expr {$core_width * $core_height}]
 set placed [expr {[dict get $figures cell_area] + [dict get $figures tap_area] + [dict get $figures macro_area]}]
-set projected [expr {($placed + [dict get $allowance hold] + [dict get $allowance clock]) / $core_area}]
+if {$routed} {
+    set projected [expr {$placed / $core_area}]
+    set text [format "%.1f%% with the clock trees and repairs in place" [expr {100 * $projected}]]
+} else {
+    set projected [expr {($placed + [dict get $allowance hold] + [dict get $allowance clock]) / $core_area}]
+    set text [format "%.1f%% placed, %.1f%% with hold buffers and clock tree" [expr {100 * $placed / $core_area}] \
+                  [expr {100 * $projected}]]
+}
 verdict utilization [expr {abs($projected - $utilization_target) <= $utilization_band}] \
-    [format "%.1f%% placed, %.1f%% with hold buffers and clock tree, target %.0f%% +- %.1f" \
-         [expr {100 * $placed / $core_area}] [expr {100 * $projected}] [expr {100 * $utilization_target}] \
-         [expr {100 * $utilization_band}]]
+    [format "%s, target %.0f%% +- %.1f" $text [expr {100 * $utilization_target}] [expr {100 * $utilization_band}]]
 verdict utilization [expr {$target_utilization == $utilization_target}] "flow setting $target_utilization"
 
 # ASPECT RATIO
@@ -107,7 +136,7 @@ foreach inst [macro_instances] {
     set depth [um [$found getDX]]
     set cells 0.0
     foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock] || [is_tap $other]} continue
+        if {[[$other getMaster] isBlock] || [is_tap $other] || [[$other getMaster] getType] eq "CORE_SPACER"} continue
         set cell [$other getBBox]
         set dx [expr {min([$cell xMax], [$found xMax]) - max([$cell xMin], [$found xMin])}]
         set dy [expr {min([$cell yMax], [$found yMax]) - max([$cell yMin], [$found yMin])}]
@@ -268,14 +297,43 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high "net [$net getName] on [[$shape getTechLayer] getName]" }
-    }
+
+# Signal wiring is read from the DEF's nets, where each routed wire names its layer and each via its name.
+# A via alone on M1 is pin access, not wiring.
+set bottom_level [[$tech findLayer $signal_bottom] getRoutingLevel]
+set file [open $::env(CHECK_DEF)]
+set text [read $file]
+close $file
+set nets_start [string first "\nNETS " $text]
+set nets_end [string first "\nEND NETS" $text]
+if {$routed && ($nets_start < 0 || $nets_end < $nets_start)} { error "no NETS section in $::env(CHECK_DEF)" }
+set nets_text [string range $text $nets_start $nets_end]
+unset text
+set wires [dict create]
+set point {\( [\d*]+ [\d*]+(?: [\d*]+)? \)}
+foreach {- layer} [regexp -all -inline "(?:ROUTED|FIXED|COVER|NEW) (\\w+)(?: TAPER| TAPERRULE \\S+| STYLE \\d+)* $point (?:\\(|RECT)" $nets_text] {
+    dict incr wires $layer
+}
+set vias [dict create]
+foreach {- name} [regexp -all -inline -line {\) ([A-Za-z]\w*)(?: ;)?\s*$} $nets_text] { dict incr vias $name }
+unset nets_text
+set wrong_layers {}
+dict for {layer count} $wires {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level < $bottom_level || $level > $top_level} { lappend wrong_layers "$count wires on $layer" }
+}
+set via_tops {}
+dict for {name count} $vias {
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} { set via [$block findVia $name] }
+    if {$via eq "NULL"} { error "unknown via $name in the nets" }
+    set top [[$via getTopLayer] getName]
+    if {$top ni $via_tops} { lappend via_tops $top }
+    if {[[$via getTopLayer] getRoutingLevel] > $top_level} { lappend wrong_layers "$count vias $name up to $top" }
+}
+if {$routed} {
+    verdict layers [expr {![llength $wrong_layers] && [dict size $wires]}] \
+        "signal wires on [lsort [dict keys $wires]], vias up to [lindex [lsort $via_tops] end][expr {[llength $wrong_layers] ? ": [join $wrong_layers {, }] outside $signal_bottom to $signal_top" : ""}]"
 }
 set supply_layers_used {}
 foreach net {VDD VSS} {

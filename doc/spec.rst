@@ -406,6 +406,16 @@ flush with its edges. Only the width follows from the area. At the planned 8,000
 of allowances, that is about 35,500 um2, 211 um wide, an aspect ratio of 1.26. The floorplan script derives and
 prints these figures from the synthesized netlist.
 
+Frozen outline
+--------------
+
+The outline was fixed at RTL freeze from the floorplan of run R2 and is the contract with the top level: a die of
+195.048 x 172.800 um (33,704 um2, within the goal of at most 33,710 um2), a core of 190.728 x 168.480 um inside a
+2.16 um margin, and the pin places of the pin table in the integration notes. The floorplan stage still derives
+the core from the netlist of the day and prints it, and it stops with a plain message when that netlist no longer
+fits the frozen core at 56% utilization and an aspect ratio of at most 1.5. The pin stage places every port at its
+recorded place. Neither moves with the netlist.
+
 Placement
 ---------
 

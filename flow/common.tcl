@@ -190,36 +190,27 @@ proc register_share {prefixes} {
     expr {double($matched) / $total}
 }
 
-# PINS
-# Even spread in group and bit order
-proc spread_pins {side groups low high} {
-    set block [ord::get_db_block]
-    set ports {}
-    foreach group $groups {
-        set bits [lsort -dictionary [lmap bterm [$block getBTerms] {
-            set name [$bterm getName]
-            expr {$name eq $group || [string match "$group\\\[*\\\]" $name] ? $name : [continue]}
-        }]]
-        if {![llength $bits]} { error "no port named $group" }
-        lappend ports {*}$bits
+# KEEP-OUTS
+# Room in front of a memory's pin edge for five hold buffers on each input at the keep-out fill
+proc keepout_depth {master} {
+    set hold_area [expr {$::hold_buffers_per_input * [master_area $::hold_buffer]}]
+    set width [expr {[input_count $master] * $hold_area / ($::keepout_fill * [microns [$master getHeight]])}]
+    expr {max($::min_keepout, ceil($width / $::site_width) * $::site_width)}
+}
+
+# A soft blockage of the memory's own along its pin edge, east when mirrored (MY) and west in R0. Soft, so
+# hold buffers and repair can still use it.
+proc add_keepout {inst} {
+    set box [$inst getBBox]
+    set depth [keepout_depth [$inst getMaster]]
+    if {[$inst getOrient] eq "MY"} {
+        set region [list [microns [$box xMax]] [microns [$box yMin]] \
+                        [expr {[microns [$box xMax]] + $depth}] [microns [$box yMax]]]
+    } else {
+        set region [list [expr {[microns [$box xMin]] - $depth}] [microns [$box yMin]] \
+                        [microns [$box xMin]] [microns [$box yMax]]]
     }
-    set layer $::pin_layer($side)
-    set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
-    set die [$block getDieArea]
-    set step [expr {($high - $low) / [llength $ports]}]
-    set place $low
-    foreach port $ports {
-        set along [expr {$place + $step / 2}]
-        switch $side {
-            west  { set location [list [microns [$die xMin]] $along]; set size [list $::pin_length $width] }
-            east  { set location [list [microns [$die xMax]] $along]; set size [list $::pin_length $width] }
-            south { set location [list $along [microns [$die yMin]]]; set size [list $width $::pin_length] }
-            north { set location [list $along [microns [$die yMax]]]; set size [list $width $::pin_length] }
-        }
-        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
-        set place [expr {$place + $step}]
-    }
-    return [llength $ports]
+    create_blockage -region $region -inst [$inst getName] -soft
 }
 
 # REPORTS

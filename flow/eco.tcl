@@ -75,7 +75,11 @@ puts [format "to repair: setup %.1f ps, hold %.1f ps, %d pins over a limit" $set
 # they touched, and the rows are filled again. Without one the stage hands on its input unchanged.
 if {$setup >= 0 && $hold >= 0 && !$limits} {
     puts "nothing to repair"
-    foreach suffix {odb def} { file copy -force $build_dir/fill.$suffix $build_dir/eco.$suffix }
+    # A copy keeps its source's date, which would leave it older than this stage's stamp.
+    foreach suffix {odb def} {
+        file copy -force $build_dir/fill.$suffix $build_dir/eco.$suffix
+        file mtime $build_dir/eco.$suffix [clock seconds]
+    }
 } else {
     remove_fillers
     repair_routed_timing -setup_margin $setup_target -hold_margin $hold_target -extract_args [list -ext_model_file $rules]

@@ -1,6 +1,15 @@
 source flow/settings.tcl
 source flow/common.tcl
 open_tree_stage eco
+
+# KEEP-OUTS
+# The router drops placement blockages. The memories' keep-outs are put back, as the macro stage made them,
+# so that the hand-off database shows them.
+foreach inst [macro_instances] {
+    set owned 0
+    foreach blockage [[ord::get_db_block] getBlockages] { if {[$blockage getInstance] eq $inst} { set owned 1 } }
+    if {!$owned} { add_keepout $inst }
+}
 save_stage final
 
 # NETLIST

@@ -9,12 +9,9 @@ link_design $top
 read_constraints
 
 # OUTLINE
+# The derived sizes are printed and held against the frozen outline, which is what the floorplan takes.
 derive_sizes
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
-    -core_area [list $core_margin $core_margin $core_right $core_top]
+initialize_floorplan -site $site -die_area [list 0 0 {*}$frozen_die] -core_area $frozen_core
 source $platform_dir/openRoad/make_tracks.tcl
 
 report_figures floorplan

@@ -20,21 +20,12 @@ proc instances_of {master} {
 }
 
 # Places a memory with its pin edge facing east (MY) or west (R0), and keeps the room in front of that
-# edge free of placed logic. The keep-out is soft, so hold buffers and repair can still use it.
+# edge free of placed logic.
 proc place_memory {name x y orientation} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     set inst [[ord::get_db_block] findInst $name]
     $inst setPlacementStatus FIRM
-    set box [$inst getBBox]
-    set depth $::keepout([[$inst getMaster] getName])
-    if {$orientation eq "MY"} {
-        set region [list [microns [$box xMax]] [microns [$box yMin]] \
-                        [expr {[microns [$box xMax]] + $depth}] [microns [$box yMax]]]
-    } else {
-        set region [list [expr {[microns [$box xMin]] - $depth}] [microns [$box yMin]] \
-                        [microns [$box xMin]] [microns [$box yMax]]]
-    }
-    create_blockage -region $region -inst $name -soft
+    add_keepout $inst
 }
 
 # WEST COLUMN

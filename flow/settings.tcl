@@ -28,6 +28,12 @@ set max_aspect 1.5
 set stack_masters {fakeram7_256x256 fakeram7_256x256}
 set min_macro_edge_gap 14.0
 set core_margin 2.16
+
+# FROZEN OUTLINE
+# The die, the core and the pin places are the contract with the top level, recorded at RTL freeze from the
+# floorplan of run R2. The netlist of the day must fit them at the target utilization; it never moves them.
+set frozen_die {195.048 172.800}
+set frozen_core {2.160 2.160 192.888 170.640}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_halo 1.08
@@ -60,12 +66,6 @@ set pin_layer(east) M4
 set pin_layer(north) M5
 set pin_layer(south) M5
 set pin_length 0.192
-set pin_groups(west) {s_axis_pix_tdata s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast}
-set pin_groups(east) {m_axis_rec_tdata m_axis_rec_tvalid m_axis_rec_tlast m_axis_rec_tready}
-set pin_groups(north) {s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb s_axil_wvalid
-    s_axil_wready s_axil_bresp s_axil_bvalid s_axil_bready s_axil_araddr s_axil_arvalid s_axil_arready
-    s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready}
-set pin_groups(south) {scan_in scan_en rst_core_n clk_core clk_cfg rst_cfg_n scan_out}
 
 # POWER GRID
 set rail_width 0.018
@@ -157,12 +157,34 @@ proc derive_sizes {} {
         set core_width [expr {ceil($area / $core_height / $::site_width) * $::site_width}]
     }
 
+    # The netlist must fit the frozen core at the target utilization and aspect ratio; the regions are then
+    # laid out across the frozen core, not the derived one.
+    set needed [expr {($cells + $tap_area + $macros) / $::target_utilization}]
+    lassign $::frozen_core frozen_left frozen_bottom frozen_right frozen_top
+    set frozen_width [expr {$frozen_right - $frozen_left}]
+    set frozen_height [expr {$frozen_top - $frozen_bottom}]
+    puts [format "derived core %.3f x %.3f um, %.0f um2 needed at %.0f%%; frozen core %.3f x %.3f um, %.0f um2, utilization %.1f%%" \
+              $core_width $core_height $needed [expr {100 * $::target_utilization}] $frozen_width $frozen_height \
+              [expr {$frozen_width * $frozen_height}] \
+              [expr {100 * ($cells + $tap_area + $macros) / ($frozen_width * $frozen_height)}]]
+    set tolerance [expr {$::site_width / 2}]
+    if {$core_width > $frozen_width + $tolerance || $core_height > $frozen_height + $tolerance} {
+        error [format "the netlist no longer fits the frozen outline: at %.0f%% utilization and aspect at most %.1f it needs a core of %.3f x %.3f um (%.0f um2), the frozen core is %.3f x %.3f um (%.0f um2)" \
+                   [expr {100 * $::target_utilization}] $::max_aspect $core_width $core_height $needed \
+                   $frozen_width $frozen_height [expr {$frozen_width * $frozen_height}]]
+    }
+    if {max($frozen_width, $frozen_height) / min($frozen_width, $frozen_height) > $::max_aspect} {
+        error [format "the frozen core %.3f x %.3f um is over the aspect limit of %.1f" $frozen_width $frozen_height $::max_aspect]
+    }
+    set core_width $frozen_width
+    set core_height $frozen_height
+    set rows [expr {int(round($core_height / $::row_height))}]
+
     # Keep-outs in front of each memory's pin edge: room for the hold buffers of its inputs.
     set hold_area [expr {$::hold_buffers_per_input * [master_area $::hold_buffer]}]
     foreach name $::memory_masters {
         set master [$db findMaster $name]
-        set width [expr {[input_count $master] * $hold_area / ($::keepout_fill * [microns [$master getHeight]])}]
-        set keepout($name) [expr {max($::min_keepout, ceil($width / $::site_width) * $::site_width)}]
+        set keepout($name) [keepout_depth $master]
     }
 
     # Region widths: the search channel holds its share of the cells and the thumbnails' hold buffers at
