@@ -5,8 +5,11 @@ CHECK_LOGS := $(CHECKS_BUILD)/logs
 CHECK_CASES := $(CHECKS_BUILD)/cases
 CHECK_RUN = python3 checks/run_check.py --timeout $(CHECK_TIMEOUT_S)
 
-CHECK_TARGETS := check-slvt check-search-cycles check-reset-x check-scan-shift
-CASE_TARGETS := check-slvt-bad check-search-cycles-bad check-reset-x-bad check-scan-shift-bad
+# The view checks, the timing margins and the clock report read the last whole sign-off run as well.
+CHECK_TARGETS := check-slvt check-search-cycles check-reset-x check-scan-shift check-abstract check-gds \
+    check-liberty check-sdc margins clock-report
+CASE_TARGETS := check-slvt-bad check-search-cycles-bad check-reset-x-bad check-scan-shift-bad check-abstract-bad \
+    check-gds-bad check-liberty-bad check-sdc-bad margins-bad
 
 .PHONY: checks $(CHECK_TARGETS) $(CASE_TARGETS)
 

@@ -14,7 +14,8 @@ export SYNTH_REPORTS := $(FLOW_BUILD)/reports
 
 .DELETE_ON_ERROR:
 .PHONY: synth gpl place layout-image check-floorplan check-floorplan-bad FORCE
-.PHONY: cts route eco final views routed-image
+.PHONY: cts route eco final views update-views routed-image layout-picture check-outline-bad
+.PHONY: check-floorplan-routed-bad record-pins
 
 synth: $(FLOW_BUILD)/synth.v
 gpl: $(FLOW_BUILD)/global_place.odb
@@ -65,10 +66,19 @@ before_fill := detail_route
 before_eco := fill
 before_final := eco
 input_floorplan := $(FLOW_BUILD)/synth.v
+inputs_pins := flow/pin_places.tcl
 
-# The ECO stage also reads the parasitics of the last full sign-off, so new ones run it again.
+# The ECO stage also reads the parasitics of the last full sign-off, so new ones run it again. They are
+# hashed without their date line: a new sign-off run of the same layout leaves the stage as it is.
 export ECO_SIGNOFF ?= build/signoff/scd
-inputs_eco := $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef)
+ECO_SPEFS = $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef)
+inputs_eco := $(FLOW_BUILD)/eco_parasitics.sum
+
+$(FLOW_BUILD)/eco_parasitics.sum: FORCE
+	@mkdir -p $(@D)
+	@for spef in $(ECO_SPEFS); do echo $$spef; grep -v '^\*DATE' $$spef | sha256sum; done > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
 
 define layout_stage
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(before_$(1)).stamp FORCE
@@ -81,6 +91,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp $(or $(input_$(1)),$(FLOW_BUILD
 $(FLOW_BUILD)/$(1).def: $(FLOW_BUILD)/$(1).odb ;
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/eco_parasitics.sum
 
 # PICTURES
 # The placed design shows cells alone; the routed one, small, also shows the signal layers.
@@ -98,6 +109,13 @@ $(FLOW_BUILD)/scd_routed.png: $(FLOW_BUILD)/routed_image.stamp $(FLOW_BUILD)/fin
 	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=600 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
 	    $(call run_viewer,flow/layout_image.tcl,$(FLOW_BUILD)/logs/routed_image.log)
 
+# The floorplan picture for the README colours cells by unit. It reads the final DEF as it stands and
+# names no stage as a prerequisite, so that drawing it never starts the flow.
+layout-picture:
+	python3 flow/layout_picture.py $(FLOW_BUILD)/final.def runs/scd_layout.png --settings flow/settings.tcl \
+	    --lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(foreach memory,fakeram7_128x64 fakeram7_256x256 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
+
 # GDS
 # KLayout merges the final DEF with the kit's cell layouts.
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp FORCE
@@ -109,21 +127,40 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/final.def
 
 # HAND-OFF VIEWS
 # GDS, abstract, one timing model per corner (each from a session of its own), netlist, parasitics and
-# constraints of the final layout.
+# the constraints of each mode, all of the final layout.
 VIEWS := $(FLOW_BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/scd,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc)
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/scd,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/scd_$(mode).sdc)
 views: $(VIEW_FILES)
 
 $(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/final.stamp FORCE
-	$(call stamp,flow/views_abstract.tcl flow/views_liberty.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk $<)
+	$(call stamp,flow/views_abstract.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/views_parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk flow/flow.mk $<)
 
-$(VIEWS)/scd.lef $(VIEWS)/scd.sdc &: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb
+# The tools open each file with a line that names them and their build. It gives way to a line naming the
+# make target, so that a rebuild gives the same bytes and the abstract, the models and the constraints name
+# no tool.
+view_note = Written by make views from the final layout of scd.
+define plain_view
+sed -i -e '/generated-by: /d' -e '/^# libraries: /d' $(1)
+sed -i -e '1i $(if $(filter .lib,$(suffix $(1))),/* $(view_note) */,# $(view_note))' $(1)
+! grep -H -n -i -E '$(SYNTH_TOOL)|$(LAYOUT_TOOL)' $(1)
+endef
+
+$(VIEWS)/scd.lef: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/views_abstract.tcl,$(FLOW_BUILD)/logs/views_abstract.log)
+	$(call plain_view,$@)
 
-$(VIEWS)/scd_%.lib: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb
+$(VIEWS)/scd_%.lib: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb $(VIEWS)/scd_%.spef
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(call run_layout,flow/views_liberty.tcl,$(FLOW_BUILD)/logs/views_liberty_$*.log)
+	$(call plain_view,$@)
+
+$(VIEWS)/scd_%.sdc: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb $(VIEWS)/scd_slow.spef $(VIEWS)/scd_fast.spef
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=$* $(call run_layout,flow/views_sdc.tcl,$(FLOW_BUILD)/logs/views_sdc_$*.log)
+	$(call plain_view,$@)
 
 $(VIEWS)/scd.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(VIEWS)
@@ -133,16 +170,26 @@ $(VIEWS)/scd.v: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(FLOW_BUILD)/final.v $@
 
-$(VIEWS)/scd_%.spef: $(FLOW_BUILD)/final.odb
+# The abstract, the models and the constraints are committed in views/, and each whole sign-off run holds
+# them equal to a new build. This copies them there after a build of the committed flow.
+VIEWS_COMMITTED := scd.lef scd_slow.lib scd_fast.lib scd_func.sdc scd_shift.sdc
+update-views: $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED))
+	cp $^ views/
+
+# The parasitics are extracted from the final DEF, as the top reads the layout, not taken from the router's
+# database.
+$(VIEWS)/scd_slow.spef $(VIEWS)/scd_fast.spef &: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.def
 	@mkdir -p $(VIEWS)
-	cp $(FLOW_BUILD)/final_$*.spef $@
+	$(call run_viewer,flow/views_parasitics.tcl,$(FLOW_BUILD)/logs/views_parasitics.log)
 
 # FLOORPLAN CHECK
-# Holds the placed design (CHECK_STAGE=scan_stitch after the global placement alone) and the flow's
-# settings to the floorplan and scan targets.
-check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).def
-	CHECK_DEF=$< $(call run_viewer,checks/floorplan_check.tcl,$(FLOW_BUILD)/logs/check_floorplan.log)
-	@grep -E 'FAIL|CHECK' $(FLOW_BUILD)/logs/check_floorplan.log
+# Holds a stage's database and the flow's settings to the floorplan, scan and routing targets: the stitched
+# design in CI (CHECK_STAGE=scan_stitch after the global placement alone), the final one in the whole sign-off.
+# The database keeps the keep-outs, which a routed DEF leaves out; the DEF gives the wiring.
+check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	CHECK_DB=$< CHECK_DEF=$(FLOW_BUILD)/$(CHECK_STAGE).def \
+	    $(call run_layout,checks/floorplan_check.tcl,$(FLOW_BUILD)/logs/check_floorplan_$(CHECK_STAGE).log)
+	@grep -E 'FAIL|CHECK' $(FLOW_BUILD)/logs/check_floorplan_$(CHECK_STAGE).log
 
 # A pixel port moved to the east edge must fail the check on that port alone.
 check-floorplan-bad: $(FLOW_BUILD)/$(CHECK_STAGE).def
@@ -155,3 +202,40 @@ check-floorplan-bad: $(FLOW_BUILD)/$(CHECK_STAGE).def
 	@grep -E 'FAIL|CHECK' $(FLOW_BUILD)/logs/check_pin_wrong_side.log
 	@test "$$(grep -c FAIL $(FLOW_BUILD)/logs/check_pin_wrong_side.log)" = 2
 	@grep -q 'pins .*FAIL .*s_axis_pix_tvalid on the east side, not west' $(FLOW_BUILD)/logs/check_pin_wrong_side.log
+
+# On the final layout, thumbnail 0 without its keep-out must fail on that keep-out alone, and one signal
+# wire moved up to M8 on the layers alone.
+check-floorplan-routed-bad: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	CASE_INPUT=$< CASE_OUTPUT=$(FLOW_BUILD)/cases/keepout_lost.odb \
+	    $(call run_layout,tests/cases/keepout_lost.tcl,$(FLOW_BUILD)/logs/case_keepout_lost.log)
+	@if CHECK_DB=$(FLOW_BUILD)/cases/keepout_lost.odb CHECK_DEF=$(FLOW_BUILD)/final.def \
+	    $(LAYOUT_COMMAND) checks/floorplan_check.tcl > $(FLOW_BUILD)/logs/check_keepout_lost.log 2>&1; then \
+	    echo "the check passed a memory without its keep-out"; exit 1; fi
+	@grep -E 'FAIL|CHECK' $(FLOW_BUILD)/logs/check_keepout_lost.log
+	@test "$$(grep -c FAIL $(FLOW_BUILD)/logs/check_keepout_lost.log)" = 2
+	@grep -q '^keep-out .*FAIL .*u_thumb_0.u_macro has no keep-out' $(FLOW_BUILD)/logs/check_keepout_lost.log
+	python3 tests/cases/wire_on_m8.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/cases/wire_on_m8.def
+	@if CHECK_DB=$< CHECK_DEF=$(FLOW_BUILD)/cases/wire_on_m8.def \
+	    $(LAYOUT_COMMAND) checks/floorplan_check.tcl > $(FLOW_BUILD)/logs/check_wire_on_m8.log 2>&1; then \
+	    echo "the check passed a signal wire on M8"; exit 1; fi
+	@grep -E 'FAIL|CHECK' $(FLOW_BUILD)/logs/check_wire_on_m8.log
+	@test "$$(grep -c FAIL $(FLOW_BUILD)/logs/check_wire_on_m8.log)" = 2
+	@grep -q '^layers .*FAIL .*1 wires on M8 outside M2 to M7' $(FLOW_BUILD)/logs/check_wire_on_m8.log
+
+# FROZEN OUTLINE
+# A netlist with about 2.5% more cell area must stop the floorplan stage on the frozen outline.
+check-outline-bad: $(FLOW_BUILD)/synth.v
+	@mkdir -p $(FLOW_BUILD)/cases/outline/logs
+	python3 tests/cases/outline_overfull.py $< $(FLOW_BUILD)/cases/outline_overfull.v
+	@if FLOW_BUILD=$(FLOW_BUILD)/cases/outline FLOW_NETLIST=$(FLOW_BUILD)/cases/outline_overfull.v \
+	    $(LAYOUT_COMMAND) flow/floorplan.tcl > $(FLOW_BUILD)/logs/case_outline_overfull.log 2>&1; then \
+	    echo "the floorplan took a netlist that no longer fits the frozen outline"; exit 1; fi
+	@grep -o 'the netlist no longer fits the frozen outline.*' $(FLOW_BUILD)/logs/case_outline_overfull.log
+
+# FROZEN PIN PLACES
+# Writes the pin table from a placed DEF. Only for a deliberate change of the contract with the top level.
+RECORD_DEF ?= $(FLOW_BUILD)/pins.def
+record-pins:
+	RECORD_DEF=$(RECORD_DEF) RECORD_TABLE=flow/pin_places.tcl \
+	    $(call run_viewer,flow/record_pins.tcl,$(FLOW_BUILD)/logs/record_pins.log)

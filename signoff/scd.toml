@@ -74,6 +74,20 @@ modes = ["shift"]
 input_ns = [0.0, 0.842]
 output_ns = [0.0, 0.842]
 
+# HAND-OFF VIEWS
+# The committed abstract, timing models and constraints equal the ones that make views builds from the final layout.
+[[rebuilt]]
+committed = "views/scd.lef"
+built = "build/flow/views/scd.lef"
+
+[[rebuilt]]
+committed = "views/scd_*.lib"
+built = "build/flow/views/scd_*.lib"
+
+[[rebuilt]]
+committed = "views/scd_*.sdc"
+built = "build/flow/views/scd_*.sdc"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
