@@ -2,48 +2,110 @@
 Integration notes
 =================
 
-These notes are for the owner of the transcoder's top level, who places ``scd`` as a hard macro. Figures come from
-the runs named in runs/README.rst.
+These notes are for the owner of the transcoder's top level, who places ``scd`` as a hard macro. The block is
+195.048 x 172.800 um, with its signal pins on M4 (west and east edges) and M5 (north and south edges) and its
+supply pins on M9. Unless a figure names another run, it comes from the whole sign-off run S5 on the final layout
+(runs/README.rst).
 
 Views
 =====
 
-``make views`` writes the hand-off set into build/flow/views:
+``make views`` writes the hand-off set into build/flow/views. The abstract, the timing models and the constraints
+are also committed in views/, and each whole sign-off run holds them equal to a new build.
 
-===============  ==============================================================================
-file             contents
-===============  ==============================================================================
-scd.gds          the merged layout, standard cells kept as instances
-scd.lef          the abstract: outline, pins, obstructions on M1 to M7, supply pins on M9
-scd_slow.lib     timing model at SS (0.63 V, 100 C), written in a session with that corner alone
-scd_fast.lib     timing model at FF, written in a session of its own
-scd.v            the final netlist, with scan
-scd_slow.spef,   parasitics of the final layout at each corner
-scd_fast.spef
-scd.sdc          the functional constraints as the block was closed
-===============  ==============================================================================
+================  ==============  ===========================================================================
+file              committed       contents
+================  ==============  ===========================================================================
+scd.gds           no (86 MB)      the merged layout: standard cells from the kit's GDS, top cell ``scd``
+scd.lef           views/          outline, one pin per port, obstructions on M1 to M9, supply pins on M9
+scd_slow.lib      views/          timing model at SS (0.63 V, 100 C), written in a session with that corner alone
+scd_fast.lib      views/          timing model at FF, written in a session of its own
+scd_func.sdc      views/          the functional constraints as the block was signed off, written flat
+scd_shift.sdc     views/          the scan-shift constraints, written flat
+scd.v             no (5.7 MB)     the final netlist, with scan, without taps and fillers
+scd_slow.spef,    no (77 MB each) parasitics extracted from the final DEF with the kit's rules; the rules hold one
+scd_fast.spef                     model, so both files carry the same extraction
+================  ==============  ===========================================================================
 
-The timing models are written from constraints without the driving cell of the clock ports, so that the driver is
-not counted twice when the top adds its own.
+Each view has been checked as the top uses it (``make checks`` after a whole sign-off run):
 
-Clocks and resets
-=================
+- The abstract against the final DEF: outline, every pin with the DEF's layer, rectangle and planned side,
+  obstructions over every layer that the block uses, supply pins on M9 along the M9 straps.
+- The GDS in KLayout: one top cell ``scd``, every pin labelled on its pin layer at the abstract's position, no
+  empty cell but the memories.
+- The timing models in OpenSTA, in a small top that drives every input with a BUFx4_ASAP7_75t_R, loads every
+  output with 4 fF and applies the port budgets below. Every timed port has setup and hold arcs, or a
+  clock-to-output arc, on its own clock, and each interface's slack agrees with the block's sign-off once the
+  insertion delay that the model folds in is taken out (the check states its tolerance).
+- The constraints with the netlist and parasitics views: the worst setup and hold slack of each mode at SS and FF
+  are sign-off's within 1 ps.
 
-- clk_core is the 1.188 GHz pixel clock. clk_cfg must be clk_core divided by two outside the block, with rising
-  edges aligned at the block's pins. Every crossing between the two is a synchronous path timed in the block, so
-  the top must deliver both clocks with the same insertion delay at the pins (within the skew the top's own
-  budget allows). The block balances clk_cfg's tree to clk_core's inside.
-- rst_core_n and rst_cfg_n are synchronous and active low, each driven from a register on its own clock. Either
-  may be asserted alone; the interface specification says what each does.
-- In scan shift both clocks run at 100 MHz and scan_en is 1. Chains 0 to 6 are on clk_core, chain 7 on clk_cfg;
-  scan_in[i] feeds chain i and scan_out[i] ends it. ASAP7 scan flip-flops have only an inverted output, so a chain
-  may invert its data; the scan shift check reports each chain's length and polarity.
+The kit has no layout for the four memory masters (fakeram7_256x256, fakeram_256x64, fakeram7_128x64,
+fakeregfile_128x64). They are black boxes in scd.gds, referenced but not defined, and sign-off's DRC and LVS take
+them as their LEF pins. The top must merge the memories' own layout when one exists.
+
+The timing models carry the block's 5% on-chip variation in their setup and hold arcs but not in their
+clock-to-output arcs, so the top must derate the model's delays as it derates its own cells. The shift-mode
+constraints time the registers behind the four clock gates only where the gate's clock arc is unconditional;
+with the kit's Liberty as shipped, OpenSTA leaves them untimed in shift mode, as the sign-off's own reading does
+not.
+
+Outline and pins
+================
+
+The outline and the pin places were frozen at RTL freeze and are the contract with the top level. The
+floorplan takes them from fixed figures, so later netlists cannot move them.
+
+.. include:: pin_table.rst
+
+Pixel pins are on the west edge, record pins on the east edge, AXI4-Lite on the north edge, and clocks, resets and
+scan on the south edge. The encoders sit across the die from the pixel source, which is why the records leave
+from the east edge with the larger output budget.
+
+Keep-out and routing over the block
+-----------------------------------
+
+The abstract obstructs M1 to M9 over the whole outline, so the top routes no signal across the block. Pins are
+reached from outside the edge on their own layer, so we ask for a placement halo of 5 um around the outline, in
+which the top may route but not place. The block's rows stop 2.16 um inside its outline. The top's M9 supply
+straps may run over the block only on the block's own M9 straps, which are its supply pins.
+
+Clocks
+======
+
+clk_core is the 1.188 GHz pixel clock. clk_cfg must be clk_core divided by two outside the block, with rising
+edges aligned at the block's pins. Every crossing between the two is a synchronous path timed inside the block.
+
+Insertion delay from the clock pin to the sinks (``make clock-report``, each corner in a session of its own on the
+final database and the parasitics view):
+
+=========  =======================  ====================  ====================
+clock      sinks                    SS (ps)               FF (ps)
+=========  =======================  ====================  ====================
+clk_core   10,975 registers         295 to 317, mean 305  162 to 185, mean 178
+clk_core   memory clock pins        278 to 312            147 to 161
+clk_cfg    246 registers            310 to 312, mean 311  169 to 172, mean 171
+=========  =======================  ====================  ====================
+
+Sign-off counts the port budgets from the mean arrival at the registers, which it reads as 304.8 ps (clk_core)
+and 311.0 ps (clk_cfg) at SS and 177.6 ps and 170.4 ps at FF, the figures of the report above. The memories are
+clocked up to 27 ps ahead of the registers, inside the block's own timing. The timing models fold these delays into
+their arcs, so a top that balances its own registers against the models needs no further figure. A top that
+balances by insertion delay must balance its registers that talk to the block against the means above, and must
+give the block's two clocks the same arrival at its pins.
+
+The block tolerates a skew between the two clocks at its pins of at most 40.8 ps with clk_cfg late and 24.6 ps
+with clk_cfg early, the hold slack of the worst crossing paths at FF after the 8 ps hold uncertainty (run S5,
+margins by class). At SS the same paths allow 99.3 ps and 62.8 ps. Setup leaves far more. We ask the top to keep
+the skew between clk_core and clk_cfg at the block's pins within 20 ps each way, to leave room for its own
+variation.
 
 Port timing
 ===========
 
-Budgets are counted from the mean clock arrival at the block's registers, so the top's budgets and the block's
-clock insertion delay add. The block was closed with these external delays:
+Every input, the clocks included, is driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF. Budgets are
+external delays counted from the mean clock arrival at the block's registers, so the top's budgets and the block's
+insertion delay add.
 
 =======================  ==========  ===========================================================
 ports                    clock       external delay
@@ -58,17 +120,62 @@ scan_*                   own clock   30% of the 10 ns shift period each way
 m_axis_rec_tready drives the load enable of the record output register directly. A registered TREADY at the top
 would repeat or drop records.
 
-Placement and pins
-==================
+Hold margin
+-----------
 
-Pixel pins are on the west edge, record pins on the east edge, AXI4-Lite on the north edge, and clocks, resets
-and scan on the south edge. The encoders sit across the die from the pixel source, which is why the records leave
-from the east edge with the larger output budget.
+The worst hold slack inside the block is +7.3 ps at FF, on scan links that func mode still times; the worst port
+hold path is the AXI4-Lite input s_axil_wstrb[0] at +9.6 ps, and outputs have at least +42.1 ps (run S5, margins
+by class). Flat timing of a block inside a top has read hold 4 to 6 ps worse than the block alone, so the top
+should leave at least 10 ps of hold margin on the paths into the block's inputs and keep its clock skew to the
+block within the figures above.
+
+Resets
+======
+
+rst_core_n and rst_cfg_n are synchronous and active low, each driven from a register on its own clock. Either may
+be asserted alone:
+
+- rst_core_n alone resets every clk_core register: no frame is open, the history and the record store are empty,
+  the counters are zero and m_axis_rec_tvalid is low. Records not yet emitted are lost. The register file keeps
+  its settings, and the first frame after the release is a key frame.
+- rst_cfg_n alone resets the register file: the settings return to their reset values, the sticky bits clear and
+  the AXI4-Lite ready and valid outputs are low, so a transfer in progress is dropped. The core keeps running and
+  reads the settings at the next start of frame.
+
+The interface specification gives the full rules, in its section on resets.
+
+Scan
+====
+
+There are eight chains, stitched by location. Chains 0 to 6 are on clk_core and chain 7 on clk_cfg; scan_in[i]
+feeds chain i and scan_out[i] ends it. scan_en is active high and reaches every scan flip-flop through its own
+buffer tree. In shift mode both clocks run at 100 MHz and scan_en is 1.
+
+=======  ========  ========  =============
+chain    clock     flops     polarity
+=======  ========  ========  =============
+0        clk_core  1,567     inverting
+1 to 6   clk_core  1,568     not inverting
+7        clk_cfg   246       not inverting
+=======  ========  ========  =============
+
+ASAP7 scan flip-flops have only an inverted output, so a chain inverts its data when it holds an odd number of
+inversions along its links. The scan shift check shifts a pattern through each chain with the kit's cell models
+and reports its length and polarity.
 
 Power
 =====
 
-The supply pins are the vertical M9 straps. The static drop limit of 3% per rail is the whole chip's: the block's
-own drop, fed at its M9 pins, adds to the drop of the top's grid down to those pins. At SS the block draws an
-estimated 54.8 mW on the workload, 45.0 mW of it in the memories, and its own drop is 1.89% (11.9 mV) with ideal
-supplies at its pins (run S3). The top therefore keeps its own grid within the remaining 1.1%.
+The supply pins VDD and VSS are the block's vertical M9 straps, 1.6 um wide at a 21.6 um pitch, nine for each net.
+Inside, the grid has M1 and M2 rails, M5 and M6 straps and M8 straps joined to the M9 ones.
+
+At SS the block draws an estimated 54.8 mW on the bench's workload, 45.0 mW of it in the memories. The memories'
+share is the sum of two parts, as the sign-off command computes it: the kit's typical-only Liberty at the
+workload's activity (36.2 mW), and the specification's fixed figures on top (2.0 mW for each 256 x 256 thumbnail,
+0.8 mW for the 256 x 64 record store, 0.5 mW for the 128 x 64 column-sum memory and each register file, 8.8 mW in
+all). The static drop used the same power for each instance. Counted at the specification's figures alone, the
+block would draw about 18.6 mW. The figure is therefore an estimate above the specification's basis.
+
+The static drop limit of 3% per rail is the whole chip's. The block's own drop, with ideal supplies at its M9
+pins, is 1.89% (11.9 mV) on VDD and 1.32% on VSS, at the histogram register files. The top must keep its own grid
+down to the block's pins within the remaining 1.1%.

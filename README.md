@@ -39,8 +39,7 @@ the memories' typical-only views and the specification's macro figures, so they 
 ## Status
 
 The whole sign-off runs S3 and S4 (S4 from a clean checkout) passed every check in both modes (func and shift) at SS, TT and FF, with antenna not
-applicable on this kit. `signoff/pending` holds one row of the project's own: the locked limits plan 100,000
-cells where the requirements plan about 50,000. The project's own checks (SLVT share, scaled search cycles, four-state reset, scan shift
+applicable on this kit. Nothing is pending. The project's own checks (SLVT share, scaled search cycles, four-state reset, scan shift
 through all eight chains, and the floorplan check) pass, and each fails on its bad input in `tests/cases/`.
 
 ## Building
@@ -74,3 +73,9 @@ OpenROAD, KLayout and Verilator, and the synthesis, layout, simulation and equiv
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | the runs table, run records, report excerpts and the layout picture |
+
+## Notes
+
+- The locked limits plan 100,000 cells where the requirements plan about 50,000 (an estimate). The design has
+  45,117 placed cells with LANES = 64 (run S1), so the size bar that follows from the plan binds nothing. This
+  stood as a row of the project's own in the pending list until release 1.0 and names no open item.
