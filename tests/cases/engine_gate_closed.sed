@@ -1,0 +1,1 @@
+s/^    \.cancel       (abort),$/    .cancel       (1'b0),/

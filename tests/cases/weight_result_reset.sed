@@ -1,0 +1,1 @@
+s/^      w_derived <= 7'd64;$/      w_derived <= 7'd0;/
