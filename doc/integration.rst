@@ -16,14 +16,14 @@ are also committed in views/, and each whole sign-off run holds them equal to a 
 ================  ==============  ===========================================================================
 file              committed       contents
 ================  ==============  ===========================================================================
-scd.gds           no (86 MB)      the merged layout: standard cells from the kit's GDS, top cell ``scd``
+scd.gds           no (90 MB)      the merged layout: standard cells from the kit's GDS, top cell ``scd``
 scd.lef           views/          outline, one pin per port, obstructions on M1 to M9, supply pins on M9
 scd_slow.lib      views/          timing model at SS (0.63 V, 100 C), written in a session with that corner alone
 scd_fast.lib      views/          timing model at FF, written in a session of its own
 scd_func.sdc      views/          the functional constraints as the block was signed off, written flat
 scd_shift.sdc     views/          the scan-shift constraints, written flat
-scd.v             no (5.7 MB)     the final netlist, with scan, without taps and fillers
-scd_slow.spef,    no (77 MB each) parasitics extracted from the final DEF with the kit's rules; the rules hold one
+scd.v             no (6.0 MB)     the final netlist, with scan, without taps and fillers
+scd_slow.spef,    no (81 MB each) parasitics extracted from the final DEF with the kit's rules; the rules hold one
 scd_fast.spef                     model, so both files carry the same extraction
 ================  ==============  ===========================================================================
 
