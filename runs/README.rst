@@ -91,6 +91,51 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - final DEF identical to R2
+   * - F1
+     - frozen outline and pin places, keep-outs back in the final database, floorplan check on it
+     - GDS
+     - +36.5 ps (sign-off of R2)
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - every DEF and the GDS identical to R2
+   * - V1
+     - hand-off views with the constraints of each mode and sign-off's extraction; view checks
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views rebuild byte for byte
+   * - S5
+     - whole sign-off on F1 with the hand-off views, recorded; margins by class and clock report
+     - SIGNOFF PASS
+     - +36.5 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 33,704 um2 die, 56.1%
+   * - M2
+     - the two surviving mutants proved equal to the RTL by k-induction
+     - formal proofs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S6
+     - release 1.0: make signoff from a clean checkout, then the release bars
+     - SIGNOFF PASS with --release
+     - +36.5 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 33,704 um2 die, 56.1%
 
 Records:
 
@@ -100,7 +145,15 @@ Records:
 - s1_signoff.rst: the whole sign-off run and what it left open.
 - s2_gatesim_power.rst: the gate-level runs, power and static drop after the bench fix.
 - s3_signoff.rst: the whole sign-off run that passed, and S4, the same from a clean checkout.
+- f1_frozen_outline.rst: the frozen outline, its failing case, and the floorplan check on the final layout.
+- v1_views.rst: the hand-off views and the checks that read them as the top does.
+- s5_signoff.rst: the whole sign-off run on the final layout with the views, and the power basis.
+- s5_margins.rst: the worst path of each class at SS and FF, and the skew between the clocks that the block
+  tolerates.
+- m2_survivors.rst: the two surviving mutants.
+- s6_release.rst: release 1.0 from a clean checkout.
 
-runs/signoff.csv holds the main figures of S3, written by the sign-off command.
+runs/signoff.csv holds the main figures of S5, written by the sign-off command.
 
-The picture scd_routed.png shows R2 with the signal layers M2 to M7.
+The picture scd_layout.png shows the floorplan of F1 by unit, with the memories named; scd_routed.png shows R2
+with the signal layers M2 to M7.

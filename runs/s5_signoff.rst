@@ -66,4 +66,6 @@ What was not checked
 ====================
 
 - Power is at SS only, as the limits ask; glitch power is not counted.
+- The sign-off command's own notes: DRC ran on a seeded sample of the die's windows, and equivalence left 52
+  of 35,222 compare points (the window loader's weight products) to random simulation.
 - The drop is static, with ideal supplies at the block's M9 pins.
