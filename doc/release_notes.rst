@@ -4,7 +4,8 @@ Release notes for 1.0
 
 Release 1.0 of ``scd`` is the scene-cut and fade detector with GOP restructurer at 64 SAD lanes, hardened as one
 flat ASAP7 block at 1.188 GHz, as built from commit ef61bde. Run S6 built it from a clean checkout with
-``make signoff`` and then ran ``signoff run --release``. Both ended in SIGNOFF PASS, with nothing pending.
+``make signoff``, and run S7 held that build to the release bars with ``signoff run --release``. Both ended in
+SIGNOFF PASS, with nothing pending.
 
 Hand-off set
 ============

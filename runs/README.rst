@@ -128,7 +128,16 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 
      - 
    * - S6
-     - release 1.0: make signoff from a clean checkout, then the release bars
+     - release 1.0: make signoff from a clean checkout
+     - SIGNOFF PASS, own checks pass
+     - +36.5 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 33,704 um2 die, 56.1%
+   * - S7
+     - release bars (--release) on the build of S6
      - SIGNOFF PASS with --release
      - +36.5 ps
      - 0
@@ -151,7 +160,7 @@ Records:
 - s5_margins.rst: the worst path of each class at SS and FF, and the skew between the clocks that the block
   tolerates.
 - m2_survivors.rst: the two surviving mutants.
-- s6_release.rst: release 1.0 from a clean checkout.
+- s6_release.rst: release 1.0 from a clean checkout (S6) and the release bars on that build (S7).
 
 runs/signoff.csv holds the main figures of S5, written by the sign-off command.
 

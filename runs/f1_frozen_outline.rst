@@ -1,6 +1,6 @@
-=====================================================
+==============================================================
 F1: frozen outline and the floorplan check on the final layout
-=====================================================
+==============================================================
 
 The outline and the pin places became fixed figures: the die of 195.048 x 172.800 um and the core inside a
 2.16 um margin stand in the flow's settings, and the 277 pin places in a table written once from the pin stage of

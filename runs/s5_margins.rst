@@ -1,6 +1,6 @@
-===========================================
+========================================
 S5: margins by path class after sign-off
-===========================================
+========================================
 
 We sorted the timing of the S5 sign-off of the final layout into path classes and read the worst path of each
 class in full, to see where the margin of the final layout sits and what limits it. The sign-off's own timing

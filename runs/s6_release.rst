@@ -1,14 +1,14 @@
-=====================================
-S6: release 1.0 from a clean checkout
-=====================================
+============================================
+S6 and S7: release 1.0 from a clean checkout
+============================================
 
-A fresh clone of commit ef61bde, with an empty build folder behind its build/ link, ran ``make signoff`` and then
-``signoff run signoff/scd.toml --release``, the release bars, under which nothing may be open. The pending list
+A fresh clone of commit ef61bde, with an empty build folder behind its build/ link, ran ``make signoff`` (S6) and
+then ``signoff run signoff/scd.toml --release`` (S7), the release bars, under which nothing may be open. The pending list
 was empty: its one row of the project's own, on the locked plan of 100,000 cells, named no open item and moved to
 the README's notes.
 
-make signoff
-============
+S6: make signoff
+================
 
 Synthesis through the GDS and the views took 4 minutes at 8 threads. The final DEF and GDS are again byte
 for byte those of R2. The sign-off command, at 4 jobs, took 70 minutes::
@@ -24,8 +24,8 @@ the ones just built. The project's own checks of that commit then passed, 19 of 
 survivor proofs came in a later commit, and M2 records them), the floorplan check passed on the final database,
 and its two bad inputs and the outline's failed as they should.
 
-The release bars
-================
+S7: the release bars
+====================
 
 ``signoff run signoff/scd.toml --release -j 8`` took 37 minutes, and its report says release true::
 

@@ -1,6 +1,6 @@
-===========================================
+====================================================
 V1: the hand-off views, checked as the top uses them
-===========================================
+====================================================
 
 ``make views`` built the views of the final layout of F1, and the project's view checks ran on them against the
 sign-off reports of S5 (and, before it, of S3 on the same layout). Each check also ran on its bad input.

@@ -18,13 +18,13 @@ restructurer, frame control and register file in the east. Registers take their 
 from its neighbours in the netlist. Pixels enter on the west edge, records leave on the east edge, AXI4-Lite is on
 the north edge, and clocks, resets and scan are on the south edge.
 
-Release 1.0 is the design signed off by run S6: `make signoff` from a clean checkout of commit ef61bde and
-`signoff run --release` both ended in SIGNOFF PASS. The release notes (`doc/release_notes.rst`) list the hand-off
+Release 1.0 is the design signed off by runs S6 and S7: `make signoff` from a clean checkout of commit ef61bde
+(S6) and `signoff run --release` on that build (S7) both ended in SIGNOFF PASS. The release notes (`doc/release_notes.rst`) list the hand-off
 set and the known limitations.
 
 ## Targets and results
 
-Figures from the release run S6 unless another run is named; `runs/README.rst` describes each run.
+Figures from run S6, the clean checkout of the release, unless another run is named (S7 gave the same); `runs/README.rst` describes each run.
 
 | target | specification | result | run |
 |---|---|---|---|
