@@ -4,6 +4,9 @@ import os
 import re
 import sys
 
+import verdicts
+from verdicts import CannotRun, verdict
+
 # Planned pin sides and layers
 PIN_PLAN = [
     ("s_axis_pix_*", "west", "M4"),
@@ -15,19 +18,6 @@ PIN_PLAN = [
 ]
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
-
-failures = 0
-
-
-def verdict(item, ok, text):
-    global failures
-    print(f"{item:<12} {'pass' if ok else 'FAIL'}  {text}")
-    if not ok:
-        failures += 1
-
-
-class CannotRun(Exception):
-    pass
 
 
 def listed(names, limit=8):
@@ -605,8 +595,8 @@ def main():
         check_supplies(macro, units, def_pins, straps)
     except (CannotRun, OSError, UnicodeDecodeError, ValueError, IndexError) as problem:
         verdict("abstract", False, f"cannot run: {problem}")
-    print("ABSTRACT CHECK FAIL" if failures else "ABSTRACT CHECK PASS")
-    return 1 if failures else 0
+    print("ABSTRACT CHECK FAIL" if verdicts.failures else "ABSTRACT CHECK PASS")
+    return 1 if verdicts.failures else 0
 
 
 if __name__ == "__main__":

@@ -7,16 +7,9 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-from abstract_check import CannotRun, listed, microns, on_grid, read_lef, the_macro
-
-failures = 0
-
-
-def verdict(item, ok, text):
-    global failures
-    print(f"{item:<12} {'pass' if ok else 'FAIL'}  {text}")
-    if not ok:
-        failures += 1
+import verdicts
+from abstract_check import listed, microns, on_grid, read_lef, the_macro
+from verdicts import CannotRun, verdict
 
 
 # LAYER MAP
@@ -202,8 +195,8 @@ def main():
         check_pins(layout, top, mapping, macro, grid)
     except (CannotRun, OSError, UnicodeDecodeError, ValueError, IndexError) as problem:
         verdict("gds", False, f"cannot run: {problem}")
-    print("GDS CHECK FAIL" if failures else "GDS CHECK PASS")
-    return 1 if failures else 0
+    print("GDS CHECK FAIL" if verdicts.failures else "GDS CHECK PASS")
+    return 1 if verdicts.failures else 0
 
 
 if __name__ == "__main__":

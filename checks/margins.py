@@ -3,18 +3,8 @@ import os
 import re
 import sys
 
-failures = 0
-
-
-def verdict(item, ok, text):
-    global failures
-    print(f"{item:<12} {'pass' if ok else 'FAIL'}  {text}")
-    if not ok:
-        failures += 1
-
-
-class CannotRun(Exception):
-    pass
+import verdicts
+from verdicts import CannotRun, verdict
 
 
 # CLASSES
@@ -476,8 +466,8 @@ def main():
         print_skew(worst)
     except (CannotRun, OSError, UnicodeDecodeError, ValueError) as problem:
         verdict("margins", False, f"cannot run: {problem}")
-    print("MARGINS CHECK FAIL" if failures else "MARGINS CHECK PASS")
-    return 1 if failures else 0
+    print("MARGINS CHECK FAIL" if verdicts.failures else "MARGINS CHECK PASS")
+    return 1 if verdicts.failures else 0
 
 
 if __name__ == "__main__":

@@ -3,7 +3,8 @@ import re
 import sys
 import textwrap
 
-from abstract_check import CannotRun, grid_rect, microns, read_lef, side_of, the_macro
+from abstract_check import grid_rect, microns, read_lef, side_of, the_macro
+from verdicts import CannotRun
 
 SIDES = ["west", "east", "north", "south"]
 SUPPLY_USES = ("POWER", "GROUND")

@@ -1,24 +1,14 @@
 import re
 import sys
 
+import verdicts
+from verdicts import CannotRun, verdict
+
 # The specification's analysis budget at 4Kp120, and the blocks of a full 120 x 68 thumbnail.
 BUDGET_CYCLES = 396_000
 FULL_BLOCKS = 135
 
 FIGURE = re.compile(r"^FIGURE (search_blocks|search_cycles|analysis_cycles) (\d+)$")
-
-failures = 0
-
-
-def verdict(item, ok, text):
-    global failures
-    print(f"{item:<12} {'pass' if ok else 'FAIL'}  {text}")
-    if not ok:
-        failures += 1
-
-
-class CannotRun(Exception):
-    pass
 
 
 # BENCH FIGURES
@@ -87,8 +77,8 @@ def main():
                     f"{per_block:.1f} a block measured on {count}, plus {overhead} outside the search ({path})")
         except (CannotRun, OSError) as problem:
             verdict("search", False, f"cannot run: {problem}")
-    print("SEARCH CYCLES CHECK FAIL" if failures else "SEARCH CYCLES CHECK PASS")
-    return 1 if failures else 0
+    print("SEARCH CYCLES CHECK FAIL" if verdicts.failures else "SEARCH CYCLES CHECK PASS")
+    return 1 if verdicts.failures else 0
 
 
 if __name__ == "__main__":

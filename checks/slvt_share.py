@@ -4,24 +4,14 @@ import os
 import re
 import sys
 
+import verdicts
+from verdicts import CannotRun, verdict
+
 # The specification's cap on SLVT cells, in percent of the standard cells.
 SLVT_LIMIT_PCT = 28.0
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 PHYSICAL_ONLY = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
-
-failures = 0
-
-
-def verdict(item, ok, text):
-    global failures
-    print(f"{item:<12} {'pass' if ok else 'FAIL'}  {text}")
-    if not ok:
-        failures += 1
-
-
-class CannotRun(Exception):
-    pass
 
 
 # LIBRARY CLASSES
@@ -225,8 +215,8 @@ def main():
             raise CannotRun("neither a netlist nor a layout given")
     except (CannotRun, OSError, UnicodeDecodeError) as problem:
         verdict("slvt", False, f"cannot run: {problem}")
-    print("SLVT CHECK FAIL" if failures else "SLVT CHECK PASS")
-    return 1 if failures else 0
+    print("SLVT CHECK FAIL" if verdicts.failures else "SLVT CHECK PASS")
+    return 1 if verdicts.failures else 0
 
 
 if __name__ == "__main__":

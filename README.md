@@ -40,7 +40,7 @@ Figures from run S6, the clean checkout of the release, unless another run is na
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7, 0 router violations | S6, floorplan check |
 | DRC and LVS | no class of error beyond a stock block's | pass | S6 |
 | static IR drop | 3% per rail | 1.89% (11.9 mV), estimate | S6 |
-| power at SS | (recorded) | 54.8 mW on the workload, estimate | S6 |
+| power at SS | no target; the drop limit counts it | 54.8 mW on the workload, estimate | S6 |
 | analysis cycles | at most 396,000 | 296,101 | bench workload, S6 |
 | pixels per cycle | 1 | 1.000 | bench workload, S6 |
 | candidates per cycle | at least 0.95 | 1.000 | bench workload, S6 |
