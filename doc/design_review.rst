@@ -126,3 +126,155 @@ Second review
      - serious
      - Below WEIGHT_FLOOR the search uses w = 64 and the offset from the means (Search engine).
      - bench ``flash`` (cut to flat)
+
+Review of the splice-point change
+=================================
+
+Release 1.1 adds KEY_AT, a forced key frame at a splice point, as a functional ECO on the routed 1.0 database. The
+plan was reviewed against the 1.0 RTL before any RTL was written. Below, E0 is the clk_core edge that takes the
+forced frame's start-of-frame beat and En the n-th clk_core edge after it. Frame control sees the start at E3, so
+k1 is high from E3 to E4 and k2 from E4 to E5. Rows marked "none (plan holds)" are cases that the bench must still
+cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - E0 falls between clk_cfg edges, so the clk_cfg edges are E1, E3 and E5. The register file samples the clear
+       low at E3, where k1 rises, and high at E5, so ARM clears at E5, the third clk_cfg edge after E0. The KEY_AT
+       paragraph says the second, which holds only when E0 is itself a clk_cfg edge (clear at E4).
+     - moderate
+     - The clear is taken at the first clk_cfg edge at least four clk_core cycles after E0, which is E4 or E5
+       (interface specification, Registers). The plan is unchanged.
+     - bench ``splice_phase``: KEY_AT read at every clk_cfg edge from E0 to E6, with E0 on and between clk_cfg edges
+   * - 18
+     - TUSER beats at E0 and E1, with E0 a clk_cfg edge, and KEY_AT written at E0 from ARM = 1, FRAME = n to ARM = 0.
+       The snapshot that frame n's start uses at E3 was reloaded at E2 by frame n+1's beat, from the sample taken at
+       E1 after the write. Frame n is therefore not forced, and its flagged record lacks FORCED. A write of ARM = 1,
+       FRAME = n at E0 forces n and clears ARM, although Where requests meet says that n is not forced and ARM stays
+       set. The 1.0 RTL of pix_in and frame_ctrl shows the same reload in the simulator. With MAX_B written at E0,
+       frame 0 takes the old value alone and the new one when a second beat follows at E1. No 1.0 record shows it,
+       because the first of two adjacent starts is always flagged and its settings copy is never used.
+     - minor
+     - Plan change: frame control copies key_frame, key_arm and key_count through three stages that load every cycle
+       (E0, E1, E2) and matches the last at sof_any, in place of the beat_q snapshot. This takes 54 flip-flops in
+       place of 36. Two adjacent starts can then both be forced. The clear is then three cycles long and covers two
+       clk_cfg edges, each with its own count (E4 with the first, E6 with the second). Stated in the KEY_AT bullet of
+       Clocks, resets and modes and a new row of Where requests meet.
+     - bench ``splice_back_to_back``: TUSER in adjacent cycles at both phases, the first start rejected or cut short,
+       KEY_AT written at E0
+   * - 19
+     - E0 between clk_cfg edges, key_count = 1, and rst_core_n first low at E4. If taken_count resets with the core,
+       the register file compares 0 with 1 at E5 and keeps ARM. Frame numbers restart at 0, so frame n is forced a
+       second time n frames after the release, although the clear should still arrive.
+     - moderate
+     - Plan change: taken_count has no reset and loads only on a hit, like k1 and k2 (specification, Clocks, resets
+       and modes).
+     - bench ``splice_core_reset``
+   * - 20
+     - rst_core_n first low at E1, E2 or E3. The pixel port drops the beat, or frame control drops the start because
+       hit needs rst_n high at E3, so no clear is sent and ARM stays set. From E4 on, the clear arrives. The core
+       reset row speaks of a self-clear under way without saying from which edge, so the bench has no expected value
+       for E1 to E4.
+     - minor
+     - The core reset row of Where requests meet gives the edges: ARM clears when rst_core_n is high from E0 to E3.
+       The plan is unchanged.
+     - bench ``splice_core_reset``: reset first low at each edge from E0 to E5, at both phases
+   * - 21
+     - After power-up k1, k2 and taken_count are unknown. A core reset of one clk_core cycle at edge R sets k1 to 0
+       but leaves k2 unknown until R+1. If R+1 is a clk_cfg edge and ARM was written 1 before, ARM becomes unknown in
+       a four-state gate-level run. In silicon ARM clears when the random k2 is 1 and the random taken_count equals
+       key_count.
+     - minor
+     - A core reset lasts at least two clk_core cycles, which sets k1 and k2 to 0 (interface specification, Core
+       reset alone). The plan is unchanged.
+     - bench ``splice_power_up`` in four states: ARM written before a two-cycle core reset, and never unknown
+   * - 22
+     - Frame n is forced at E0, a clk_cfg edge, and the host writes KEY_AT at E2 with WSTRB = 0000 or 0100. key_count
+       toggles and the clear at E4 is dropped. ARM stays 1 with FRAME = n, so n is met again 65,536 frames later (546
+       s at 4Kp120) as a key frame that nobody asked for.
+     - minor
+     - Plan change: key_count toggles only on a KEY_AT write that sets WSTRB bit 0, 1 or 3. A write without those
+       bits leaves the clear to act (interface specification, Registers).
+     - bench ``splice_strobe``
+   * - 23
+     - Frame n is forced at E0, and the host writes FRAME = m at E2 with WSTRB = 0011. ARM keeps its old 1, the clear
+       is dropped and frame m is forced. With WSTRB = 1000, FRAME keeps n. This needs KEY_AT in the byte merge of
+       cfg_regs. With the 1.0 default of zero there, every FRAME-only write would clear ARM.
+     - none (plan holds)
+     - As the last row of Where requests meet says.
+     - bench ``splice_strobe``
+   * - 24
+     - Two KEY_AT writes between the copy and the clear would restore the one-bit count and let the clear undo the
+       second. The register file completes at most one write in three clk_cfg cycles. With AWVALID, WVALID and BREADY
+       held high, the 1.0 register file writes at clk_cfg edges 4, 7, 10 and so on. Besides the clear's own edge,
+       where the write wins, the window has two clk_cfg edges (E0 and E2, or E1 and E3), so at most one write lands
+       in it.
+     - none (plan holds)
+     - None. A faster write path would need a wider count.
+     - bench ``splice_write_window``: one write at each clk_cfg edge from E-2 to E6 at both phases, ARM written 0 and
+       1, and writes as fast as the slave takes them
+   * - 25
+     - Register reset first low at a clk_cfg edge from E0 to E4. The frame keeps its copy from E0 and is forced. ARM
+       reads 0 after the reset, and the clear finds ARM at 0 or the reset still low. The first write after the
+       release takes effect at the third clk_cfg edge after the reset's last edge, which is past the clear.
+     - none (plan holds)
+     - The register reset row of Where requests meet says that a start taken at or before the reset's first edge can
+       still be forced.
+     - bench ``splice_cfg_reset``
+   * - 26
+     - K = 30, Wk = 5, MAX_B = 2, and a frame that is not a cut is forced at d = 27. It is a key frame with FORCED, d
+       restarts, and the key frame that was due at d = 30 falls away. The next interval key frame comes 30 frames
+       after the forced one. key_due and cut_in_window are taken in DECIDE_IDLE from the frame's own d_next and are
+       used only in the type terms, so the forced term needs nothing more.
+     - none (plan holds)
+     - As GOP restructurer, Frame types, rule 1.
+     - bench ``splice_gop``
+   * - 27
+     - A frame is forced on a confirmed cut at d = 10, outside the window. It is a key frame with CUT and FORCED, and
+       is_intra is 0. A frame forced on a flash at d = K is a key frame with FLASH. The next frame has d = 1 and is
+       not a key frame. A frame forced one frame after a key frame forms a second group of one.
+     - none (plan holds)
+     - As GOP restructurer, Frame types.
+     - bench ``splice_gop``
+   * - 28
+     - MAX_B = 4, frames f1 to f4 are open (group_count 4), and f5 is forced. The low-word write of f5 sets the
+       anchor bit of f4's slot, and its high-word write sets its own. The stream is f4 (P), then f1, f2 and f3 (B,
+       TLAST on f3), then f5 (key, TLAST). With MAX_B = 0 every inter frame is a P frame, group_count stays 0, no
+       anchor is set at the slot before the forced frame, and the forced frame leaves alone with TLAST.
+     - none (plan holds)
+     - As GOP restructurer, Mini-GOPs and Record store.
+     - bench ``splice_order``
+   * - 29
+     - A forced frame is cut short, marked bad, overrun, or rejected for SIZE, and frame 0 is forced after a core
+       reset (h = 0). Each is a key frame with ERROR and FORCED where flagged. The flagged fields, a constant in 1.0,
+       take bit 23 from cur, and push_b takes hit for the rejected start.
+     - none (plan holds)
+     - As Record format and Where requests meet.
+     - bench ``splice_flagged``
+   * - 30
+     - A forced rejected start ends a burst of flagged starts that fills the frame queue. A forced frame is decided
+       while TREADY has been low for 64 records. In both cases FULL sets, ARM has cleared and no key frame is made.
+       The open mini-GOP and d go on without the frame, and the next key frame comes at d >= K. Only the FRAME
+       numbers of the records show the host which frame was lost.
+     - none (plan holds)
+     - As Where requests meet says.
+     - bench ``splice_full``
+   * - 31
+     - The plan adds 65 flip-flops (83 with row 18) and about 300 gates. SDFHx1_ASAP7_75t_R is 1.35 x 0.27 um, 0.3645
+       um2, in the kit's LEF, and the gates of the 1.0 layout average 0.105 um2, which gives 56 to 62 um2 in all. The
+       1.0 record field flop rec_fields[23] already exists. In the routed 1.0 layout, the filler within 10 um of each
+       unit's flip-flops is 2,697 um2 for frame_ctrl (1,073 um2 around its settings copy), 1,223 um2 for cfg_regs,
+       1,060 um2 for the classifier and 1,875 um2 for the GOP restructurer (825 um2 around its type decision). Local
+       use there is 36% to 57%. The core has 13,251 um2 of filler and 7,748 um2 of cells in 20,999 um2 of rows.
+     - none (plan holds)
+     - None for room. The ECO stitches the 18 clk_cfg flip-flops into chain 7 and the others into the clk_core
+       chains, keeps new cells off SLVT, and times the new core-to-cfg path at 841.7 ps. That path runs from k1, k2
+       and taken_count through the count compare to ARM.
+     - ECO run: placement displacement, scan shift check, timing of the ARM clear path

@@ -85,6 +85,8 @@ address  name              type  reset        fields
 0x01C    FADE_THR          RW    0x00000804   6:0 weight threshold FADE_W_THR, 14:8 offset threshold FADE_O_THR
 0x020    WEIGHT_FLOOR      RW    0x00000010   6:0 lowest derived weight that the search uses
 0x024    GOP               RW    0x031E0078   15:0 KEY_INTERVAL, 23:16 KEY_WINDOW, 26:24 MAX_B
+0x028    KEY_AT            RW    0            15:0 FRAME of a frame to be coded as a key frame, 31 ARM
+                                              (release 1.1 on)
 0x040    FRAMES            RO    0            frames started
 0x044    PIXELS            RO    0            pixels counted into open frames
 0x048    ANALYSIS_LAST     RO    0            cycles of the last analysis
@@ -97,6 +99,16 @@ address  name              type  reset        fields
 
 Unused bits read as zero. Counters are 32 bits and wrap; they count clk_core events and reset with rst_core_n.
 MAX_B values over 4 act as 4. A KEY_INTERVAL of 0 or 1 makes every frame that is not a flash a key frame.
+
+KEY_AT names a splice point. It is copied at each start of frame with the other settings. When the copy has ARM
+set and its FRAME equals the FRAME number of the frame that starts (rejected starts included), that frame is
+forced: it is coded as a key frame whatever the classifier finds, and its record sets FORCED. ARM then clears by
+itself, so the host can arm the next splice point. The clear is a clk_core event that the register file takes at
+the first clk_cfg edge four or more clk_core cycles after the edge that took the forced frame's start-of-frame
+beat: four when that edge is also a clk_cfg edge, five when it is not. A write of KEY_AT with WSTRB bit 0, 1 or 3
+set, at any clk_cfg edge from that beat's edge up to the clear's own edge, cancels the clear, so ARM holds what was
+written. A write that sets none of those bits leaves the clear to act. FRAME is compared on all 16 bits, so a
+FRAME that has passed is met again when the frame number wraps.
 
 STATUS bits:
 
@@ -126,7 +138,7 @@ bits       field         meaning
 20         FADE          fade
 21         ERROR         flagged record (frame cut short, bad, rejected or overrun)
 22         ANALYSED      the frame was searched (h = 2 and no error)
-23         reserved      0
+23         FORCED        the frame was forced by KEY_AT (release 1.1 on; 0 in release 1.0)
 30:24      WEIGHT        weight used by the search; 64 when not analysed
 31         reserved      0
 39:32      OFFSET        offset used by the search, two's complement; 0 when not analysed
@@ -137,7 +149,8 @@ bits       field         meaning
 127:123    reserved      0
 =========  ============  ===============================================================
 
-Figures of a frame that was not analysed are zero. A flagged record is a key frame with ERROR set.
+Figures of a frame that was not analysed are zero. A flagged record is a key frame with ERROR set. FORCED is set
+in the record of a forced frame whatever its other fields, a flagged record's included.
 
 Resets
 ======
@@ -151,6 +164,11 @@ Pixel beats are ignored and set no flag. Records not yet emitted are lost. The r
 sticky bits. A beat presented in the first cycle with rst_core_n high is taken: if it carries TUSER it starts frame
 0. The first frame after a core reset is a key frame.
 
+KEY_AT is a register of the register file, so a core reset keeps it, ARM included, and its FRAME then names a frame
+of the numbering that restarts at 0. One exception to the reset rule above: the clk_core flip-flops that carry
+ARM's self-clear have no reset, so a clear under way when rst_core_n falls still reaches the register file. A core
+reset lasts at least two clk_core cycles, which clears them.
+
 Register reset alone
 --------------------
 
@@ -159,7 +177,7 @@ and valid outputs are low, so no transfer is taken. A transfer in progress is dr
 first clk_cfg cycle after the release the ready outputs are still low; from the second they follow the rules above,
 so a request presented in the first cycle is taken one cycle later. The core keeps running. It reads the reset
 settings at the next start of frame, and if W, H or k then differ from the previous frame's, the history clears.
-Core events during the register reset are lost. Counters are not touched.
+Core events during the register reset are lost. Counters are not touched. A register reset disarms KEY_AT.
 
 Where requests meet
 ===================
@@ -183,4 +201,38 @@ of frame                                        never read
 record written while one is emitted             the write is served first; the emission waits a cycle
 record store full                               the new record is discarded and FULL sets
 counter read while it counts                    the value at the clk_cfg edge that takes the read
+ARM written at the edge that takes the start-   as for any setting, the frame starts with the value before the
+of-frame beat of the frame that it names        write: it is not forced, ARM stays set, and that FRAME is met
+                                                again after the frame number wraps
+KEY_AT rewritten while armed                    the new value replaces the old for every later start; a frame
+                                                whose start was taken before the write stays forced, and a
+                                                write with WSTRB bit 0, 1 or 3 cancels its self-clear, so ARM
+                                                holds what was written
+start-of-frame beats in adjacent cycles         each start is matched against KEY_AT as it stood at the edge
+                                                that took its own beat; when a write lands at the first beat's
+                                                edge both can be forced, and each clears ARM by the rule above
+forced frame that is flagged (cut short, bad,   a key frame with ERROR and FORCED set; ARM clears
+overrun) or rejected
+forced frame whose record is discarded (record  no key frame is made and ARM has cleared; FULL tells the host
+store or frame queue full)
+forced frame in the key window of an interval   a key frame; the key interval restarts from it, so the interval
+key frame                                       key frame that was due falls away
+forced frame on a confirmed cut                 a key frame with CUT and FORCED set, not an I frame
+forced frame on a flash                         a key frame with FLASH and FORCED set; a key frame that was due
+                                                there is served by it
+forced frame one frame after a key frame        a key frame too: each is a group of one, and the interval
+                                                restarts again
+core reset alone while armed                    ARM and FRAME stay, and records of frames started before the
+                                                reset, a forced one included, are lost; a forced start clears
+                                                ARM when rst_core_n is high at the edge that took its beat and
+                                                at the three clk_core edges after it; a reset that begins
+                                                earlier drops the start and leaves ARM set
+register reset alone while armed                ARM and FRAME clear; a start whose beat was taken at or before
+                                                the reset's first edge keeps its copy and can still be forced,
+                                                and no later start is
+frame number wraps                              FRAME is compared on 16 bits: the frame 65,536 frames after the
+                                                one named matches again while ARM is set
+ARM's self-clear at the edge of a host write    a write with WSTRB bit 0, 1 or 3 wins: ARM takes bit 31 as
+of KEY_AT                                       written (the old bit where byte 3 is not written) and the clear
+                                                is dropped; a write with none of them lets the clear act
 ==============================================  ===============================================================

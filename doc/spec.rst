@@ -241,10 +241,18 @@ The restructurer decides each frame's type when its marks are final, with the GO
 frame's own start. Let d be the number of frames since the last
 key frame (1 for the frame after it), K = KEY_INTERVAL, Wk = KEY_WINDOW:
 
-1. Key: a flagged frame, a frame with h = 0, a confirmed cut with d + Wk >= K, or a frame with d >= K that is not a
-   flash. A key frame restarts d. A due key frame that falls on a flash moves to the next frame that is not a flash.
+1. Key: a forced frame, a flagged frame, a frame with h = 0, a confirmed cut with d + Wk >= K, or a frame with
+   d >= K that is not a flash. A key frame restarts d. A due key frame that falls on a flash moves to the next frame
+   that is not a flash.
 2. I: a confirmed cut that is not a key frame.
 3. Otherwise an inter frame, P or B by its place in a mini-GOP. A flash is an ordinary inter frame.
+
+A forced frame is one that the host named in KEY_AT (release 1.1 on; see the interface specification). It is a key
+frame whatever its marks, a flash or a cut included, and whatever d is, so the frame before it ends its mini-GOP
+and the interval counts from it. Its record keeps its marks and sets FORCED. Frame control decides at the frame's
+start whether it is forced, and the mark travels with the frame through the frame queue and the classifier to the
+restructurer, as the history count does. A forced frame whose record is discarded (FULL) takes no part in type
+decisions, like any discarded frame.
 
 Mini-GOPs
 ---------
@@ -318,6 +326,15 @@ buffers in bulk. Crossing rules:
   Its sticky bit lives in the register file, and a set wins over a write-1-to-clear in the same cycle.
 - Counters run on clk_core. The register file reads them as core-to-cfg paths, each value as it stood at the
   clk_cfg edge that took it.
+- KEY_AT crosses as a setting, but frame control copies it through three stages that load every cycle, so each
+  start of frame is matched against KEY_AT as it stood at the edge that took its own beat. ARM's self-clear is a
+  core event stretched to two clk_core cycles, like the sticky bits' events, or three when forced starts come in
+  adjacent cycles. It carries the one-bit count of KEY_AT writes that the core copied with the setting. The
+  register file counts only writes that set WSTRB bit 0, 1 or 3, and clears ARM only while its own count still
+  equals the carried one and no counted write of KEY_AT takes the same edge, so a host write between the copy and
+  the clear is never undone. One bit is enough, because the register file completes at most one write in three
+  clk_cfg cycles. The flip-flops that stretch the clear and the register that carries its count have no reset, so
+  a clear under way finishes through a core reset.
 
 rst_core_n and rst_cfg_n are active low and synchronous to their own clocks, because ASAP7 scan flip-flops have no
 asynchronous reset. What each reset does alone is given in the interface specification.
@@ -360,7 +377,8 @@ search_engine      weight unit, window loader, lanes and adder tree, running    
 classifier         cut, flash and fade marks, record fields                         none
 gop_restructurer   types, mini-GOPs, record store, coding-order output port         record store
 frame_ctrl         frame index, history, analysis sequencing, settings copy,        none
-                   event stretching, counters
+                   forced-frame match and ARM's self-clear, event stretching,
+                   counters
 cfg_regs           AXI4-Lite slave, register file, sticky bits, counter reads       none
 =================  ===============================================================  =======================
 
