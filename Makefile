@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include flow/flow.mk
+include flow/splice.mk
 include tools/equivalence.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -18,7 +19,7 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci signoff signoff-early signoff-ci clean-bench
+.PHONY: all lint bench sim ci signoff signoff-early signoff-ci clean-bench splice-bench
 
 all: place
 
@@ -55,6 +56,32 @@ bench: $(BENCH_BUILD)/obj/Vscd_tb
 
 clean-bench:
 	rm -rf $(BENCH_BUILD)
+
+# BENCH OF RELEASE 1.1
+# The patched bench on the patched RTL. Each run of the sign-off list pairs a run of release 1.0 with a share of
+# the splice-point cases; splice-bench also runs every case on its own.
+SPLICE_BENCH_BUILD := build/splice-bench
+SPLICE_BENCH_FILES = $(addprefix $(SPLICE_SRC)/,$(BENCH_FILES))
+
+$(SPLICE_BENCH_BUILD)/obj/Vscd_tb: $(SPLICE_SRC)/applied.stamp
+	@mkdir -p $(SPLICE_BENCH_BUILD)
+	verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal --x-assign unique --x-initial unique --top-module scd_tb \
+	    -Mdir $(SPLICE_BENCH_BUILD)/obj $(addprefix $(SPLICE_SRC)/,$(MODELS)) $(SPLICE_RTL) $(SPLICE_BENCH_FILES) \
+	    > $(SPLICE_BENCH_BUILD)/build.log 2>&1 || { tail -n 30 $(SPLICE_BENCH_BUILD)/build.log; exit 1; }
+
+splice-bench: $(SPLICE_BENCH_BUILD)/obj/Vscd_tb
+	@mkdir -p $(SPLICE_BENCH_BUILD)/logs
+	@python3 -c 'import json; runs = json.load(open("eco/design.json"))["bench"]["plusargs"]; \
+	    print("\n".join(runs + ["+test=" + run.split("+cases=")[1] for run in runs]))' > $(SPLICE_BENCH_BUILD)/runs.txt
+	@failed=0; count=0; \
+	while read -r run; do \
+	    name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); count=$$((count + 1)); \
+	    $< +verilator+quiet $$run > $(SPLICE_BENCH_BUILD)/logs/$$name.log 2>&1 || true; \
+	    last="$$(grep -v '^- ' $(SPLICE_BENCH_BUILD)/logs/$$name.log | tail -n 1)"; \
+	    if [ "$$last" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run: $$last"; failed=$$((failed + 1)); fi; \
+	done < $(SPLICE_BENCH_BUILD)/runs.txt; \
+	echo "$$((count - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$count -eq 24
 
 # SIGN-OFF
 # CI: the lock, the design description and the bench on RTL with its coverage and mutants; then the flow through global

@@ -127,15 +127,14 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/final.def
 
 # HAND-OFF VIEWS
 # GDS, abstract, one timing model per corner (each from a session of its own), netlist, parasitics and
-# the constraints of each mode, all of the final layout.
-VIEWS := $(FLOW_BUILD)/views
+# the constraints of each mode, all of the final layout. The rules serve each release's build folder.
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS)/scd,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS)/scd_$(mode).sdc)
+VIEWS_COMMITTED := scd.lef scd_slow.lib scd_fast.lib scd_func.sdc scd_shift.sdc
+view_files = $(addprefix $(1)/views/scd,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef) \
+    $(foreach mode,$(VIEW_MODES),$(1)/views/scd_$(mode).sdc)
+VIEWS := $(FLOW_BUILD)/views
+VIEW_FILES := $(call view_files,$(FLOW_BUILD))
 views: $(VIEW_FILES)
-
-$(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/final.stamp FORCE
-	$(call stamp,flow/views_abstract.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/views_parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk flow/flow.mk $<)
 
 # The tools open each file with a line that names them and their build. It gives way to a line naming the
 # make target, so that a rebuild gives the same bytes and the abstract, the models and the constraints name
@@ -147,40 +146,46 @@ sed -i -e '1i $(if $(filter .lib,$(suffix $(1))),/* $(view_note) */,# $(view_not
 ! grep -H -n -i -E '$(SYNTH_TOOL)|$(LAYOUT_TOOL)' $(1)
 endef
 
-$(VIEWS)/scd.lef: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb
-	@mkdir -p $(VIEWS)
-	$(call run_layout,flow/views_abstract.tcl,$(FLOW_BUILD)/logs/views_abstract.log)
-	$(call plain_view,$@)
+# $(1) is the build folder, $(2) the environment its scripts run in.
+define view_rules
+$(1)/views.stamp: $(1)/final.stamp FORCE
+	$$(call stamp,flow/views_abstract.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/views_parasitics.tcl $$(FLOW_COMMON) $$(CONSTRAINTS) tools/flow.mk flow/flow.mk $$<)
 
-$(VIEWS)/scd_%.lib: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb $(VIEWS)/scd_%.spef
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* $(call run_layout,flow/views_liberty.tcl,$(FLOW_BUILD)/logs/views_liberty_$*.log)
-	$(call plain_view,$@)
+$(1)/views/scd.lef: $(1)/views.stamp $(1)/final.odb
+	@mkdir -p $(1)/views
+	$(2) $$(call run_layout,flow/views_abstract.tcl,$(1)/logs/views_abstract.log)
+	$$(call plain_view,$$@)
 
-$(VIEWS)/scd_%.sdc: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.odb $(VIEWS)/scd_slow.spef $(VIEWS)/scd_fast.spef
-	@mkdir -p $(VIEWS)
-	VIEW_MODE=$* $(call run_layout,flow/views_sdc.tcl,$(FLOW_BUILD)/logs/views_sdc_$*.log)
-	$(call plain_view,$@)
+$(1)/views/scd_%.lib: $(1)/views.stamp $(1)/final.odb $(1)/views/scd_%.spef
+	@mkdir -p $(1)/views
+	$(2) VIEW_CORNER=$$* $$(call run_layout,flow/views_liberty.tcl,$(1)/logs/views_liberty_$$*.log)
+	$$(call plain_view,$$@)
 
-$(VIEWS)/scd.gds: $(FLOW_BUILD)/final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(1)/views/scd_%.sdc: $(1)/views.stamp $(1)/final.odb $(1)/views/scd_slow.spef $(1)/views/scd_fast.spef
+	@mkdir -p $(1)/views
+	$(2) VIEW_MODE=$$* $$(call run_layout,flow/views_sdc.tcl,$(1)/logs/views_sdc_$$*.log)
+	$$(call plain_view,$$@)
 
-$(VIEWS)/scd.v: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(VIEWS)
-	cp $(FLOW_BUILD)/final.v $@
+$(1)/views/scd.gds: $(1)/final.gds
+	@mkdir -p $(1)/views
+	cp $$< $$@
 
-# The abstract, the models and the constraints are committed in views/, and each whole sign-off run holds
-# them equal to a new build. This copies them there after a build of the committed flow.
-VIEWS_COMMITTED := scd.lef scd_slow.lib scd_fast.lib scd_func.sdc scd_shift.sdc
-update-views: $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED))
-	cp $^ views/
+$(1)/views/scd.v: $(1)/final.odb
+	@mkdir -p $(1)/views
+	cp $(1)/final.v $$@
 
 # The parasitics are extracted from the final DEF, as the top reads the layout, not taken from the router's
 # database.
-$(VIEWS)/scd_slow.spef $(VIEWS)/scd_fast.spef &: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/final.def
-	@mkdir -p $(VIEWS)
-	$(call run_viewer,flow/views_parasitics.tcl,$(FLOW_BUILD)/logs/views_parasitics.log)
+$(1)/views/scd_slow.spef $(1)/views/scd_fast.spef &: $(1)/views.stamp $(1)/final.def
+	@mkdir -p $(1)/views
+	$(2) $$(call run_viewer,flow/views_parasitics.tcl,$(1)/logs/views_parasitics.log)
+endef
+$(eval $(call view_rules,$(FLOW_BUILD)))
+
+# The abstract, the models and the constraints are committed in views/, and each whole sign-off run holds
+# them equal to a new build. This copies them there after a build of the committed flow.
+update-views: $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED))
+	cp $^ views/
 
 # FLOORPLAN CHECK
 # Holds a stage's database and the flow's settings to the floorplan, scan and routing targets: the stitched
