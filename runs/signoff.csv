@@ -16,3 +16,20 @@ scd,setup_slack_ns,0.036496
 scd,synth_cells,38156
 scd,timed_endpoints,47792
 scd,wire_length_um,324784
+scd_splice,bench_analysis_cycles,296101
+scd_splice,bench_candidates_per_cycle,1
+scd_splice,bench_pixels_per_cycle,1
+scd_splice,bench_search_blocks,135
+scd_splice,bench_search_cycles,294030
+scd_splice,cell_area_um2,7686.61
+scd_splice,core_area_um2,32133.9
+scd_splice,die_area_um2,33704.3
+scd_splice,excepted_endpoints,0
+scd_splice,exceptions,2
+scd_splice,hold_slack_ns,0.008076
+scd_splice,period_ns,0.8417
+scd_splice,power_mw,55.0021
+scd_splice,setup_slack_ns,0.012295
+scd_splice,synth_cells,39067
+scd_splice,timed_endpoints,48124
+scd_splice,wire_length_um,330343
