@@ -103,6 +103,7 @@ check-reset-x-bad:
 # lie and the project's memory models.
 SCAN_BUILD := $(CHECKS_BUILD)/scan
 SCAN_DBS = $(foreach stage,$(STITCHED_STAGES),$(FLOW_BUILD)/$(stage).odb)
+SCAN_STITCHED = $(FLOW_BUILD)/scan_stitch.odb
 KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
     $(PLATFORM_DIR)/verilog/stdcell/empty.v
 MEMORY_MODELS = $(sort $(wildcard models/fake*.sv))
@@ -111,7 +112,7 @@ scan_shift_run = $(CHECK_RUN) --name "SCAN SHIFT" --item scan-shift --log $(2) -
 
 define scan_netlist
 @mkdir -p $(CHECK_LOGS) $(SCAN_BUILD)
-SCAN_DBS="$(SCAN_DBS)" SCAN_NETLIST=$(SCAN_BUILD)/scan.v SCAN_CHAINS=$(SCAN_BUILD)/chains.f \
+SCAN_DBS="$(SCAN_DBS)" SCAN_STITCHED=$(SCAN_STITCHED) SCAN_NETLIST=$(SCAN_BUILD)/scan.v SCAN_CHAINS=$(SCAN_BUILD)/chains.f \
     SCAN_STITCH_LOG=$(FLOW_BUILD)/logs/scan_stitch.log \
     $(CHECK_RUN) --name "SCAN NETLIST" --item scan-chains --log $(CHECK_LOGS)/scan_netlist.log -- \
     $(call check_layout_script,checks/scan_netlist.tcl)

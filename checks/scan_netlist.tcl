@@ -13,8 +13,9 @@ proc give_up {text} {
 }
 
 # DESIGN
-# The latest stage from the stitch on, if it is not older than the stitch itself.
-set stitched $build_dir/scan_stitch.odb
+# The latest stage from the stitch on, if it is not older than the stitch itself. An ECO build names its own
+# stitching stage.
+set stitched [expr {[info exists ::env(SCAN_STITCHED)] ? $::env(SCAN_STITCHED) : "$build_dir/scan_stitch.odb"}]
 if {![file exists $stitched]} { give_up "no stitched database $stitched" }
 set database ""
 foreach candidate $::env(SCAN_DBS) {
