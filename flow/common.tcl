@@ -237,3 +237,44 @@ proc report_figures {stage} {
               [dict get $figures cells] [expr {100.0 * [dict get $figures slvt_cells] / max(1, [dict get $figures cells])}] \
               [dict get $figures scan_flops] [dict get $figures plain_flops]]
 }
+
+# SCAN
+# The scan twin of a plain flop takes its D, clock and output nets and the scan enable; the caller connects
+# the scan input and removes the plain flop.
+proc swap_to_scan {inst master scan_enable} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set nets [dict create]
+    foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    if {[dict get $nets QN] eq "NULL"} { dict set nets QN [odb::dbNet_create $block $name.scan] }
+    $inst rename $name.plain
+    set scan [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets { [$scan findITerm $pin] connect $net }
+    [$scan findITerm SE] connect $scan_enable
+    return $scan
+}
+
+# Clock port of each flop, through gates and buffers
+proc clock_port {net} {
+    global port_of_net
+    set start $net
+    while {![info exists port_of_net($net)]} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { set port_of_net($net) [[lindex $bterms 0] getName]; break }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { error "clock net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        set inputs [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            error "clock of [$start getName] passes [$inst getName], neither gate nor buffer"
+        }
+    }
+    set port_of_net($start) $port_of_net($net)
+}

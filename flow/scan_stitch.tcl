@@ -5,31 +5,6 @@ open_stage global_place
 set block [ord::get_db_block]
 
 # CLOCK DOMAINS
-# Clock port of each flop, through gates and buffers
-proc clock_port {net} {
-    global port_of_net
-    set start $net
-    while {![info exists port_of_net($net)]} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} { set port_of_net($net) [[lindex $bterms 0] getName]; break }
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq ""} { error "clock net [$net getName] has no driver" }
-        set inst [$driver getInst]
-        set inputs [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
-        }]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[llength $inputs] == 1} {
-            set net [[lindex $inputs 0] getNet]
-        } else {
-            error "clock of [$start getName] passes [$inst getName], neither gate nor buffer"
-        }
-    }
-    set port_of_net($start) $port_of_net($net)
-}
-
 set domains [dict create]
 foreach inst [$block getInsts] {
     if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} continue

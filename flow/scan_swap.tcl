@@ -15,15 +15,8 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
     if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(L|R|SL)$} [$old_master getName] -> edge size flavour]} continue
     set new_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavour]
     if {$new_master eq "NULL"} { error "no scan twin for [$old_master getName]" }
-    set name [$inst getName]
-    set nets [dict create]
-    foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
-    if {[dict get $nets QN] eq "NULL"} { dict set nets QN [odb::dbNet_create $block $name.scan] }
-    $inst rename $name.plain
-    set scan [odb::dbInst_create $block $new_master $name]
-    dict for {pin net} $nets { [$scan findITerm $pin] connect $net }
-    [$scan findITerm SE] connect $scan_enable
-    [$scan findITerm SI] connect [dict get $nets QN]
+    set scan [swap_to_scan $inst $new_master $scan_enable]
+    [$scan findITerm SI] connect [[$scan findITerm QN] getNet]
     odb::dbInst_destroy $inst
     incr swapped
 }

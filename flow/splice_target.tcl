@@ -36,13 +36,7 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
         lappend new_flops $name
     }
     if {$new_master eq "NULL"} { error "no scan twin for $name ([$old_master getName])" }
-    set nets [dict create]
-    foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
-    if {[dict get $nets QN] eq "NULL"} { dict set nets QN [odb::dbNet_create $block $name.scan] }
-    $inst rename $name.plain
-    set scan [odb::dbInst_create $block $new_master $name]
-    dict for {pin net} $nets { [$scan findITerm $pin] connect $net }
-    [$scan findITerm SE] connect $scan_enable
+    swap_to_scan $inst $new_master $scan_enable
     odb::dbInst_destroy $inst
     incr swapped
 }
