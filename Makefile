@@ -19,7 +19,7 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci signoff signoff-early signoff-ci clean-bench splice-bench
+.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-splice clean-bench splice-bench
 
 all: place
 
@@ -84,16 +84,21 @@ splice-bench: $(SPLICE_BENCH_BUILD)/obj/Vscd_tb
 	test $$failed -eq 0 -a $$count -eq 24
 
 # SIGN-OFF
-# CI: the lock, the design description and the bench on RTL with its coverage and mutants; then the flow through global
-# placement, the equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the
-# floorplan check with its failing case, and the frozen outline's failing case.
+# CI: the lock, the design description and the bench on RTL with its coverage and mutants, and the lock, design and
+# bench of release 1.1; then the flow through global placement, the equivalence of that netlist with the RTL, the
+# early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing
+# case.
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 signoff-early: $(FLOW_BUILD)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci-early
 
-ci: signoff-ci
+# Release 1.1 in CI: the lock, the design description and the bench of the patched sources.
+signoff-ci-splice: $(SPLICE_SRC)/applied.stamp
+	signoff run signoff/scd_splice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-splice
+
+ci: signoff-ci signoff-ci-splice
 	$(MAKE) gpl
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
@@ -101,9 +106,9 @@ ci: signoff-ci
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) check-outline-bad
 
-# The whole sign-off: the flow to GDS and the hand-off views, the sign-off command, then the project's own checks
-# and the floorplan check on the final layout with their failing cases. Each is run to its end, and the target
-# fails if any of them failed.
+# The whole sign-off of both releases: for release 1.0 the flow to GDS and the hand-off views, the sign-off command,
+# then the project's own checks and the floorplan check on the final layout with their failing cases; then the same
+# for release 1.1. Each is run to its end, and the target fails if any of them failed.
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
@@ -111,4 +116,14 @@ signoff: final views
 	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) check-floorplan-routed-bad || status=1; \
 	$(MAKE) check-outline-bad || status=1; \
+	$(MAKE) signoff-splice || status=1; \
+	exit $$status
+
+# Release 1.1: the ECO on the layout of release 1.0, its views, the sign-off command and the project's own checks
+# on the ECO layout.
+signoff-splice: splice splice-views
+	status=0; \
+	signoff run signoff/scd_splice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) splice-bench || status=1; \
+	$(MAKE) checks-splice || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ set model $::env(LIBERTY_MODEL)
 set cell_library $::env(LIBERTY_CELLS)
 set signoff_dir $::env(LIBERTY_SIGNOFF)
 set build_dir $::env(LIBERTY_BUILD)
-set limit_files {signoff/scd.limits.toml signoff/scd.toml}
+set limit_files {signoff/scd.limits.toml signoff/scd_block.toml}
 set mode func
 set top liberty_top
 

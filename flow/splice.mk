@@ -9,6 +9,10 @@ SPLICE_RTL = $(addprefix $(SPLICE_SRC)/,$(RTL_FILES))
 SPLICE_ENV = FLOW_BUILD=$(SPLICE_BUILD) RELEASE_BUILD=$(FLOW_BUILD)
 SPLICE_COMMON := flow/splice_common.tcl tools/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk
 
+# The checks of release 1.1 run this makefile again with FLOW_BUILD pointing at the ECO build; the release 1.0
+# rules then serve alone.
+ifneq ($(FLOW_BUILD),$(SPLICE_BUILD))
+
 .PHONY: splice-src splice-synth splice-estimate splice splice-views splice-picture update-splice-views record-splice-frozen
 
 splice-src: $(SPLICE_SRC)/applied.stamp
@@ -107,3 +111,5 @@ splice-picture:
 	cd flow && python3 splice_picture.py ../$(FLOW_BUILD)/final.def ../$(SPLICE_BUILD)/final.def ../runs/scd_splice_eco.png \
 	    --scale 3 --lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	    $(foreach memory,fakeram7_128x64 fakeram7_256x256 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
+
+endif
