@@ -7,25 +7,50 @@ These notes are for the owner of the transcoder's top level, who places ``scd`` 
 supply pins on M9. Unless a figure names another run, it comes from the whole sign-off run S5 on the final layout
 (runs/README.rst).
 
+Release 1.1
+===========
+
+Release 1.1 is the current hand-off. It adds the KEY_AT register (0x028), with which the host names a frame that
+must be a key frame (a splice point), and the FORCED bit (23) of the record, which marks that frame. The interface
+specification gives both, with the rules for requests that meet. The change was laid into the routed database of
+release 1.0 by one ECO stage, so for the top:
+
+- The outline, the pins and their places, the supply pins and the abstract are unchanged. The LEF of release 1.1
+  is byte for byte that of 1.0.
+- The ports and the port budgets are unchanged. The timing models and the written constraints are new files
+  (views/release-1.1): the models' arcs follow the new paths, and the constraints name another register as the
+  reference of the port budgets, the one whose clock arrives nearest the mean.
+- The clock insertion delays moved by at most 2.5 ps at SS (tables below); the 83 new flip-flops hang on existing
+  leaves of the trees.
+- Scan chains 5, 6 and 7 are longer, and chain 5 now inverts (Scan).
+- Setup slack at SS is +12.3 ps (+36.5 ps in 1.0), on a new path from rst_core_n into frame control, and hold
+  slack at FF +8.1 ps (run S8). The worst AXI4-Lite hold path at FF has +8.1 ps (+9.6 ps in 1.0).
+- Power at SS on the workload is 55.0 mW and the static drop 1.89%, both estimates on the basis of release 1.0
+  (run S8).
+
+Release 1.0 still builds from the same checkout (``make final views``), and its views stay in views/.
+
 Views
 =====
 
-``make views`` writes the hand-off set into build/flow/views. The abstract, the timing models and the constraints
-are also committed in views/, and each whole sign-off run holds them equal to a new build.
+``make splice-views`` writes the hand-off set of release 1.1 into build/splice/views, and ``make views`` that of
+release 1.0 into build/flow/views. The abstract, the timing models and the constraints are also committed, in
+views/release-1.1 and in views/, and each whole sign-off run holds them equal to a new build. The files are named
+alike in both releases.
 
-================  ==============  ===========================================================================
-file              committed       contents
-================  ==============  ===========================================================================
-scd.gds           no (90 MB)      the merged layout: standard cells from the kit's GDS, top cell ``scd``
-scd.lef           views/          outline, one pin per port, obstructions on M1 to M9, supply pins on M9
-scd_slow.lib      views/          timing model at SS (0.63 V, 100 C), written in a session with that corner alone
-scd_fast.lib      views/          timing model at FF, written in a session of its own
-scd_func.sdc      views/          the functional constraints as the block was signed off, written flat
-scd_shift.sdc     views/          the scan-shift constraints, written flat
-scd.v             no (6.0 MB)     the final netlist, with scan, without taps and fillers
-scd_slow.spef,    no (81 MB each) parasitics extracted from the final DEF with the kit's rules; the rules hold one
-scd_fast.spef                     model, so both files carry the same extraction
-================  ==============  ===========================================================================
+================  ================  ===========================================================================
+file              committed         contents
+================  ================  ===========================================================================
+scd.gds           no (90 MB)        the merged layout: standard cells from the kit's GDS, top cell ``scd``
+scd.lef           views/            outline, one pin per port, obstructions on M1 to M9, supply pins on M9
+scd_slow.lib      views/            timing model at SS (0.63 V, 100 C), written in a session with that corner alone
+scd_fast.lib      views/            timing model at FF, written in a session of its own
+scd_func.sdc      views/            the functional constraints as the block was signed off, written flat
+scd_shift.sdc     views/            the scan-shift constraints, written flat
+scd.v             no (6.0 MB)       the final netlist, with scan, without taps and fillers
+scd_slow.spef,    no (81 MB each)   parasitics extracted from the final DEF with the kit's rules; the rules hold one
+scd_fast.spef                       model, so both files carry the same extraction
+================  ================  ===========================================================================
 
 Each view has been checked as the top uses it (``make checks`` after a whole sign-off run):
 
@@ -87,6 +112,15 @@ clk_core   memory clock pins        278 to 312            147 to 161
 clk_cfg    246 registers            310 to 312, mean 311  169 to 172, mean 171
 =========  =======================  ====================  ====================
 
+In release 1.1 (the same report on the ECO layout) the memory pins are unchanged, and:
+
+=========  =======================  ====================  ====================
+clock      sinks                    SS (ps)               FF (ps)
+=========  =======================  ====================  ====================
+clk_core   11,040 registers         295 to 320, mean 305  163 to 185, mean 178
+clk_cfg    264 registers            310 to 315, mean 312  169 to 174, mean 171
+=========  =======================  ====================  ====================
+
 Sign-off counts the port budgets from the mean arrival at the registers, which it reads as 304.8 ps (clk_core)
 and 311.0 ps (clk_cfg) at SS and 177.6 ps and 170.4 ps at FF, the figures of the report above. The memories are
 clocked up to 27 ps ahead of the registers, inside the block's own timing. The timing models fold these delays into
@@ -96,9 +130,11 @@ give the block's two clocks the same arrival at its pins.
 
 The block tolerates a skew between the two clocks at its pins of at most 40.8 ps with clk_cfg late and 24.6 ps
 with clk_cfg early, the hold slack of the worst crossing paths at FF after the 8 ps hold uncertainty (run S5,
-margins by class). At SS the same paths allow 99.3 ps and 62.8 ps. Setup leaves far more. We ask the top to keep
-the skew between clk_core and clk_cfg at the block's pins within 20 ps each way, to leave room for its own
-variation.
+margins by class). At SS the same paths allow 99.3 ps and 62.8 ps. Setup leaves far more. In release 1.1 the
+read multiplexer of the register file changed, and the worst core-to-cfg hold path at FF (a counter into the read
+data) has +34.0 ps, the worst cfg-to-core one +25.0 ps (run S8, margins by class), so the block tolerates 34.0 ps
+with clk_cfg late and 25.0 ps with clk_cfg early. We ask the top to keep the skew between clk_core and clk_cfg at
+the block's pins within 20 ps each way, to leave room for its own variation.
 
 Port timing
 ===========
@@ -151,13 +187,15 @@ There are eight chains, stitched by location. Chains 0 to 6 are on clk_core and 
 feeds chain i and scan_out[i] ends it. scan_en is active high and reaches every scan flip-flop through its own
 buffer tree. In shift mode both clocks run at 100 MHz and scan_en is 1.
 
-=======  ========  ========  =============
-chain    clock     flops     polarity
-=======  ========  ========  =============
-0        clk_core  1,567     inverting
-1 to 6   clk_core  1,568     not inverting
-7        clk_cfg   246       not inverting
-=======  ========  ========  =============
+=======  ========  =================  =================  =============  =============
+chain    clock     flops, release 1.0  flops, release 1.1  polarity, 1.0  polarity, 1.1
+=======  ========  =================  =================  =============  =============
+0        clk_core  1,567              1,567              inverting      inverting
+1 to 4   clk_core  1,568              1,568              not inverting  not inverting
+5        clk_core  1,568              1,585              not inverting  inverting
+6        clk_core  1,568              1,616              not inverting  not inverting
+7        clk_cfg   246                264                not inverting  not inverting
+=======  ========  =================  =================  =============  =============
 
 ASAP7 scan flip-flops have only an inverted output, so a chain inverts its data when it holds an odd number of
 inversions along its links. The scan shift check shifts a pattern through each chain with the kit's cell models
