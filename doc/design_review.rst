@@ -277,4 +277,5 @@ cover.
      - None for room. The ECO stitches the 18 clk_cfg flip-flops into chain 7 and the others into the clk_core
        chains, keeps new cells off SLVT, and times the new core-to-cfg path at 841.7 ps. That path runs from k1, k2
        and taken_count through the count compare to ARM.
-     - ECO run: placement displacement, scan shift check, timing of the ARM clear path
+     - runs E1 and S8: no cell of 1.0 moved (frozen placement), the scan shift check passes on all eight chains of
+       the ECO layout, and the clear path meets timing (core to cfg setup +371.8 ps at SS, margins on S8)

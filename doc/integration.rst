@@ -33,8 +33,8 @@ Release 1.0 still builds from the same checkout (``make final views``), and its 
 Views
 =====
 
-``make splice-views`` writes the hand-off set of release 1.1 into build/splice/views, and ``make views`` that of
-release 1.0 into build/flow/views. The abstract, the timing models and the constraints are also committed, in
+``make views`` writes the hand-off sets of both releases: that of release 1.1 into build/splice/views (``make
+splice-views`` alone) and that of release 1.0 into build/flow/views. The abstract, the timing models and the constraints are also committed, in
 views/release-1.1 and in views/, and each whole sign-off run holds them equal to a new build. The files are named
 alike in both releases.
 

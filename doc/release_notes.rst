@@ -1,6 +1,69 @@
-=====================
-Release notes for 1.0
-=====================
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 adds splice points. The host names a frame in KEY_AT (0x028) and arms it; that frame is coded as a key
+frame whatever the classifier finds, its record sets FORCED (bit 23), and ARM clears by itself. The interface
+specification gives the register, the bit and the outcome of every request that can meet it, and the
+specification the forced key frame's place in the GOP rules and the crossing of the self-clear.
+
+The change is an ECO on the routed database of release 1.0, built from commit 6cf7823. Run S9 built both
+releases from a clean checkout of that commit with ``make signoff``: scd and scd_splice both ended in SIGNOFF PASS,
+and the project's own checks passed on both layouts. Run S10 held release 1.1 to the release bars with ``signoff
+run signoff/scd_splice.toml --release`` and ended in SIGNOFF PASS. Nothing is pending.
+
+What changed
+------------
+
+- RTL, bench and model: the patches eco/rtl.patch and eco/bench.patch, which ``make splice-src`` applies to a copy
+  of the 1.0 sources. rtl/, tb/, models/ and constraints/ still hold release 1.0.
+- Layout: one ECO stage on the final 1.0 database (run E1). It added 574 cells (83 flip-flops, the new logic and
+  183 hold buffers) and removed 79, moved and resized none of the 1.0 cells, and rerouted 1,369 nets. The outline,
+  the pins and the power grid are unchanged.
+- Scan: chains 5, 6 and 7 are 17, 48 and 18 flip-flops longer, and chain 5 now inverts.
+- Views: the LEF equals that of 1.0 byte for byte. The timing models and the written constraints of release 1.1
+  are in views/release-1.1. ``make splice-views`` builds the whole set into build/splice/views.
+
+Figures
+-------
+
+==============================  ==================================  ======
+figure                          value                               run
+==============================  ==================================  ======
+setup slack, clk_core at SS     +12.3 ps (+36.5 ps in 1.0)          S9
+hold slack at FF                +8.1 ps (+24.5 ps at SS)            S9
+placed cells                    45,612 (39,067 synthesized)         S9
+SLVT share                      5.98% routed                        S9
+static IR drop                  1.89% (11.9 mV), estimate           S9
+power at SS on the workload     55.0 mW, estimate                   S9
+analysis cycles                 296,101 (at most 396,000)           S9
+coverage                        99.9% lines, 98.8% branches         S9
+mutants                         30 of 30, 18 of 20 in control       S9
+mutants of the splice logic     25 of 25 caught (own check)         S9
+ECO: cells added, removed       574, 79; none moved or resized      S9
+nets rerouted                   1,369                               S9
+==============================  ==================================  ======
+
+Known limitations of release 1.1
+--------------------------------
+
+Those of release 1.0 below hold, and:
+
+- Setup slack fell to +12.3 ps. The new worst path runs from rst_core_n, with its 337 ps input budget, through the
+  start match into the frame queue.
+- A forced frame whose record is discarded for a full record store leaves no trace but its missing record; the
+  bench cannot tell whether such a frame wrongly restarted the key interval, since every frame around it is
+  discarded too (case splice_full).
+- Verilator runs the bench in two states, so the bench's check that ARM never reads unknown after power-up only
+  means something in four-state simulation; the project's four-state reset check runs on the patched RTL.
+- The sign-off command's mutant draw put one mutant into the splice logic. The project's own check adds 25 there,
+  one line each.
+
+Release 1.0
+===========
 
 Release 1.0 of ``scd`` is the scene-cut and fade detector with GOP restructurer at 64 SAD lanes, hardened as one
 flat ASAP7 block at 1.188 GHz, as built from commit ef61bde. Run S6 built it from a clean checkout with
@@ -8,7 +71,7 @@ flat ASAP7 block at 1.188 GHz, as built from commit ef61bde. Run S6 built it fro
 SIGNOFF PASS, with nothing pending.
 
 Hand-off set
-============
+------------
 
 All views come from the final layout by ``make views``. The committed ones are compared with each rebuild by the
 sign-off command.
@@ -33,8 +96,8 @@ scd_fast.spef     kit's rules, sign-off's own reading
 The integration notes describe how the top level uses each view, and the checks that read each view as the top
 does.
 
-Figures
-=======
+Figures of release 1.0
+----------------------
 
 ==============================  ===========================================  ======
 figure                          value                                        run
@@ -54,7 +117,7 @@ tolerated clock skew at pins    clk_cfg 40.8 ps late or 24.6 ps early at FF  S5
 ==============================  ===========================================  ======
 
 Known limitations
-=================
+-----------------
 
 - Only LANES = 64 is implemented. Other values stop elaboration.
 - Power and static drop are estimates. The memories have typical-only Liberty, and the sign-off command adds that

@@ -13,7 +13,8 @@ SPLICE_COMMON := flow/splice_common.tcl tools/eco.tcl $(FLOW_COMMON) $(CONSTRAIN
 # rules then serve alone.
 ifneq ($(FLOW_BUILD),$(SPLICE_BUILD))
 
-.PHONY: splice-src splice-synth splice-estimate splice splice-views splice-picture update-splice-views record-splice-frozen
+.PHONY: splice-src splice-synth splice-estimate splice splice-views splice-picture splice-report update-splice-views \
+    record-splice-frozen
 
 splice-src: $(SPLICE_SRC)/applied.stamp
 splice-synth: $(SPLICE_BUILD)/synth.v
@@ -93,7 +94,9 @@ $(SPLICE_BUILD)/final.gds: $(SPLICE_BUILD)/gds.stamp $(SPLICE_BUILD)/final.def
 	    || { tail -n 20 $(SPLICE_BUILD)/logs/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
+# make views builds the views of both releases.
 $(eval $(call view_rules,$(SPLICE_BUILD),FLOW_BUILD=$(SPLICE_BUILD)))
+views: splice-views
 
 update-splice-views: $(addprefix $(SPLICE_BUILD)/views/,$(VIEWS_COMMITTED))
 	cp $^ views/release-1.1/
@@ -103,6 +106,11 @@ update-splice-views: $(addprefix $(SPLICE_BUILD)/views/,$(VIEWS_COMMITTED))
 # table. Only after a deliberate change of the ECO.
 record-splice-frozen: $(SPLICE_BUILD)/final.def
 	python3 flow/splice_frozen.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $< eco/frozen.toml
+
+# CHANGES
+# Cells added, removed, resized and moved, and nets rerouted, from the final DEFs of both releases.
+splice-report:
+	python3 flow/splice_report.py $(FLOW_BUILD)/final.def $(SPLICE_BUILD)/final.def
 
 # PICTURE
 # Cells of release 1.0 in grey, memories darker, removed cells as orange outlines; new flip-flops magenta, new

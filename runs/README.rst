@@ -145,6 +145,42 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 33,704 um2 die, 56.1%
+   * - E1
+     - release 1.1: the splice-point change as one ECO stage on the final 1.0 database
+     - GDS
+     - +10.9 ps (the ECO's timer)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 574 cells added, 79 removed, none moved
+   * - S8
+     - whole sign-off of release 1.1 (scd_splice), recorded
+     - SIGNOFF PASS
+     - +12.3 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 45,612 placed cells, 56.3%
+   * - S9
+     - releases 1.0 and 1.1: make signoff from a clean checkout
+     - SIGNOFF PASS on scd and scd_splice; own checks pass on both layouts
+     - +12.3 ps (1.1), +36.5 ps (1.0)
+     - 0
+     - +8.1 ps (1.1), +7.3 ps (1.0)
+     - 0
+     - 0
+     - final DEFs as E1 and R2
+   * - S10
+     - release bars (--release) of release 1.1 on the build of S9
+     - SIGNOFF PASS, release true
+     - +12.3 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 
 
 Records:
 
@@ -161,8 +197,13 @@ Records:
   tolerates.
 - m2_survivors.rst: the two surviving mutants.
 - s6_release.rst: release 1.0 from a clean checkout (S6) and the release bars on that build (S7).
+- e1_splice_eco.rst: the ECO of release 1.1, its estimate, and its figures against release 1.0.
+- s8_splice_signoff.rst: the whole sign-off of release 1.1, recorded.
+- s9_release.rst: both releases from a clean checkout (S9) and the release bars of release 1.1 (S10).
 
-runs/signoff.csv holds the main figures of S5, written by the sign-off command.
+runs/signoff.csv holds the main figures of S5 (scd) and S8 (scd_splice), written by the sign-off command.
 
 The picture scd_layout.png shows the floorplan of F1 by unit, with the memories named; scd_routed.png shows R2
-with the signal layers M2 to M7.
+with the signal layers M2 to M7. scd_splice_eco.png shows what E1 changed (``make splice-picture``): the cells of
+release 1.0 in grey and the memories darker, removed cells as orange outlines, new flip-flops in magenta, new gates
+in blue and new buffers in green.

@@ -72,6 +72,14 @@ clk_core insertion at SS, mean      304.8 ps       305.0 ps
 clk_cfg insertion at SS, mean       311.0 ps       312.2 ps
 ==================================  =============  =============
 
+``make splice-report`` compares the final DEFs of both releases::
+
+    cells: 574 added, 79 removed, 0 resized, 0 moved, of 45125 in release 1.0
+    nets: 1331 rerouted (548 new, 783 with other wiring), 43 gone, of 47887 in release 1.0
+
+The sign-off's frozen check counts 1,369 nets rerouted (run S8); it counts a net as rerouted by its own rule, and
+the 43 nets that are gone are among the difference.
+
 The 79 removed cells are the 69 that died with the old logic (67 of them in the register file's read
 multiplexer, which KEY_AT widens), the ten link buffers, and five inverters that drove nothing in 1.0 already,
 which the netlist change sweeps with the rest. Each is named with its reason in eco/frozen.toml (``make

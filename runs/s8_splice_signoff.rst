@@ -1,6 +1,6 @@
-==========================================
+===========================================
 S8: whole sign-off of release 1.1, recorded
-==========================================
+===========================================
 
 ``signoff run signoff/scd_splice.toml -j 8 --record`` on the ECO layout of run E1, with the patched bench and its
 twelve runs, took 41 minutes::
@@ -39,6 +39,10 @@ cells added / removed      -                           574 / 79
 cells resized / moved      -                           0 / 0
 nets rerouted              -                           1,369
 =========================  ==========================  ===================================
+
+The coverage report lists seven points that no run reaches, the same as in release 1.0 but for one branch of the
+record fetch that the splice cases now reach: five arms of the downscaler's queue shift, the saturation of d at
+65,535 frames and a default state. None lies in the splice logic, every line and branch of which is reached.
 
 Power and drop are estimates on the same basis as release 1.0 (the memories' typical Liberty plus the
 specification's macro figures, as the sign-off command adds them).
