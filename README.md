@@ -62,7 +62,7 @@ sign-off command adds together, so they are estimates above the specification's 
 
 Closed in release 1.1:
 
-- KEY_AT and FORCED in both specifications, with twelve new rows of requests that meet; a review of the plan before
+- KEY_AT and FORCED in both specifications, with thirteen new rows of requests that meet; a review of the plan before
   RTL (rows 17 to 31 of the design review), which changed the copy of KEY_AT, the reset of the carried count and
   the counted writes.
 - The change as patches in `eco/`: the RTL, the reference model and twelve splice cases, each paired with a run of
