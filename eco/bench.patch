@@ -1,6 +1,6 @@
 diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
---- a/tb/scd_model.sv	2026-12-21 18:22:07.038353165 +0000
-+++ b/tb/scd_model.sv	2026-12-21 18:24:51.129819375 +0000
+--- a/tb/scd_model.sv	2026-12-21 22:23:48.613375021 +0000
++++ b/tb/scd_model.sv	2026-12-21 22:23:48.616344842 +0000
 @@ -11,6 +11,7 @@
    localparam int REG_FADE_THR = 7;
    localparam int REG_WEIGHT_FLOOR = 8;
@@ -121,7 +121,7 @@ diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
      int unsigned luma[];
      int thumb[];
      int histogram[256];
-@@ -301,6 +316,11 @@
+@@ -301,6 +316,12 @@
      longint fades = 0;
      longint cuts = 0;
      longint overruns = 0;
@@ -130,10 +130,11 @@ diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
 +    longint forced_flashes = 0;
 +    longint forced_flagged = 0;
 +    longint discarded = 0;
++    longint forced_discarded = 0;
      int last_mv_sum_x;
      int last_mv_sum_y;
      bit last_mv_valid;
-@@ -329,6 +349,10 @@
+@@ -329,6 +350,10 @@
      int since_key;
      frame_data group[$];
  
@@ -144,7 +145,7 @@ diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
      function new();
        flags = 0;
        error_count = 0;
-@@ -369,6 +393,8 @@
+@@ -369,6 +394,8 @@
        marks = null;
        since_key = 0;
        group.delete();
@@ -153,7 +154,7 @@ diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
      endfunction
  
      // CORE RESET
-@@ -464,6 +490,8 @@
+@@ -464,6 +491,8 @@
  
        frame = new();
        frame.number = frame_number;
@@ -162,7 +163,7 @@ diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
        frame_number = (frame_number + 1) & 16'hFFFF;
        frames_started++;
        frame.settings = snapshot;
-@@ -758,7 +786,24 @@
+@@ -758,7 +787,25 @@
        bit key;
        int group_limit;
        frame.record.cut = cut;
@@ -173,6 +174,7 @@ diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
 +      if (store_full) begin
 +        flags |= 1 << FLAG_FULL;
 +        discarded++;
++        if (frame.forced) forced_discarded++;
 +        if (verbose) $display("model: discards frame %0d", frame.number);
 +        if (marks == frame) marks = null;
 +        return;
@@ -189,9 +191,17 @@ diff -ruN a/tb/scd_model.sv b/tb/scd_model.sv
              (distance >= frame.settings.key_interval && !frame.record.flash);
        if (cut) cuts++;
 diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
---- a/tb/scd_suite.sv	2026-12-21 18:22:07.038473420 +0000
-+++ b/tb/scd_suite.sv	2026-12-21 18:29:29.108450548 +0000
-@@ -92,6 +92,7 @@
+--- a/tb/scd_suite.sv	2026-12-21 22:23:48.613508120 +0000
++++ b/tb/scd_suite.sv	2026-12-21 22:23:48.616520842 +0000
+@@ -85,6 +85,7 @@
+     longint records_compared = 0;
+     longint records_lost = 0;           // expected records that a core reset discarded
+     longint beats_presented = 0;        // valid beats since the last core reset
++    int records_to_release = 0;         // transfers still wanted with TREADY forced high
+ 
+     // discard window of the record store test
+     bit full_window = 1'b0;
+@@ -92,6 +93,7 @@
      int full_last = -1;
      int full_dropped = 0;
      bit full_resumed = 1'b0;
@@ -199,7 +209,15 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
  
      function void sample_records();
        expected_t entry;
-@@ -127,7 +128,7 @@
+@@ -109,6 +111,7 @@
+         observed.push_back(entry);
+         records_seen++;
+         records_total++;
++        if (records_to_release > 0) records_to_release--;
+         if (verbose) $display("[%0d] record %s", bus.cycle, describe_record(entry.data, entry.last));
+       end
+       record_held = bus.m_axis_rec_tvalid && !bus.m_axis_rec_tready;
+@@ -127,7 +130,7 @@
          seen = observed.pop_front();
          want = model.expected.pop_front();
          if (in_full_window(want.frame) && seen.frame != want.frame) begin
@@ -208,7 +226,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
            full_dropped++;
            observed.push_front(seen);
            continue;
-@@ -141,11 +142,65 @@
+@@ -141,11 +144,65 @@
        end
      endfunction
  
@@ -274,7 +292,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
          if (core_reset_before) begin
            compare_records();
            model.core_reset(bus.cycle);
-@@ -163,6 +218,7 @@
+@@ -163,6 +220,7 @@
            beats_presented++;
            if (bus.s_axis_pix_tuser) snapshot = registers.settings();
            model.beat(bus.cycle, bus.s_axis_pix_tuser, bus.s_axis_pix_tlast, bus.s_axis_pix_tdata, snapshot);
@@ -282,7 +300,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
          end
          model.tick(bus.cycle);
        end
-@@ -205,6 +261,7 @@
+@@ -205,6 +263,7 @@
          if (read_state != 0) reads_dropped++;
          if (write_response_state != 0) writes_dropped++;
          registers.reset();
@@ -290,7 +308,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
          write_address_taken = 1'b0;
          write_data_taken = 1'b0;
          write_effect_due = 1'b0;
-@@ -265,8 +322,10 @@
+@@ -265,8 +324,10 @@
        // write effect of the previous edge's transfer
        if (write_effect_due) begin
          registers.write(write_address, write_data, write_strobe);
@@ -301,7 +319,18 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
  
        // write response
        case (write_response_state)
-@@ -602,13 +661,13 @@
+@@ -357,7 +418,9 @@
+         bus.s_axis_pix_tuser = noise[16];
+         bus.s_axis_pix_tlast = noise[17];
+       end
+-      if (record_ready_percent > 0 && record_ready_percent < 100)
++      if (records_to_release > 0)
++        bus.m_axis_rec_tready = 1'b1;
++      else if (record_ready_percent > 0 && record_ready_percent < 100)
+         bus.m_axis_rec_tready = (ready_next() % 100) < record_ready_percent;
+       else
+         bus.m_axis_rec_tready = record_ready_percent >= 100;
+@@ -602,13 +665,13 @@
      endtask
  
      // Transfers that must be taken at a given clk_cfg edge.
@@ -317,7 +346,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
        bus.s_axil_wvalid = 1'b1;
        @(posedge bus.clk_cfg);
        if (bus.cycle != take || !bus.s_axil_awready || !bus.s_axil_wready)
-@@ -760,7 +819,7 @@
+@@ -760,7 +823,7 @@
      task reset_all();
        bus.rst_core_n = 1'b0;
        bus.rst_cfg_n = 1'b0;
@@ -326,7 +355,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
        repeat (4) cfg_step();
        bus.rst_core_n = 1'b1;
        bus.rst_cfg_n = 1'b1;
-@@ -1204,17 +1263,20 @@
+@@ -1204,17 +1267,20 @@
          if ((index == REG_STATUS || index >= REG_FRAMES) && value != 0)
            fail($sformatf("register %0d reads %08h after reset", index, value));
        end
@@ -349,7 +378,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
  
        // read-only and unmapped addresses
        axi_write(address_of(REG_ID), 32'hFFFF_FFFF);
-@@ -1643,6 +1705,630 @@
+@@ -1643,6 +1709,655 @@
        finish_test();
      endtask
  
@@ -809,6 +838,17 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
 +      finish_test();
 +    endtask
 +
++    // Exactly count records leave, then TREADY falls. The driver reads the count itself, because the simulator
++    // dropped a write of record_ready_percent that only a wait loop followed.
++    task release_records(int count);
++      longint start = bus.cycle;
++      records_to_release = count;
++      while (records_to_release > 0 && bus.cycle - start < 4000) core_step();
++      if (records_to_release != 0)
++        fail($sformatf("only %0d of %0d records left the store", count - records_to_release, count));
++      records_to_release = 0;
++    endtask
++
 +    // Forced frames whose records are discarded: record store full, then frame queue full.
 +    task test_splice_full();
 +      scene picture = texture(201, 0, 256, 128, 2);
@@ -816,27 +856,41 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
 +      logic [31:0] value;
 +      int first_good;
 +      int burst_first;
++      longint discarded_before = model.discarded;
++      longint forced_discarded_before = model.forced_discarded;
++
++      // store filled with flagged records
 +      record_ready_percent = 0;
 +      write_register(REG_FRAME_SIZE, 32'h0);
 +      rejected_starts(72);
 +      full_window = 1'b1;
 +      full_first = 0;
 +      full_last = 71;
++      full_dropped = 0;
++      full_resumed = 1'b0;
 +
-+      // every record decided from here on is discarded, the forced one included
-+      model.store_full = 1'b1;
++      // Four records are released, so a key frame and three inter frames are kept, and the forced frame and
++      // the one after it are discarded. With K = 6 the next interval key frame then comes three frames earlier
++      // than it would if the discarded forced frame had restarted d.
 +      configure(16, 8, 0);
 +      set_thresholds(600, 120, 400, 6, 4, 16);
 +      set_gop(6, 1, 2);
++      release_records(4);
 +      first_good = model.frame_number;
-+      for (int index = 0; index < 5; index++) begin
-+        if (index == 2) write_key_at(1'b1, model.frame_number);
++      for (int index = 0; index < 7; index++) begin
++        if (index == 4) write_key_at(1'b1, model.frame_number);
 +        play(picture, shape);
 +        picture = shifted(picture, 1, 0);
++        if (index == 4) model.store_full = 1'b1;       // last free slot taken
 +      end
 +      settle_key_clears();
-+      expect_key_at("after a forced frame that the full store discarded", key_word(1'b0, first_good + 2));
-+      if (model.discarded < 4) fail($sformatf("%0d records discarded with the store full", model.discarded));
++      expect_key_at("after a forced frame that the full store discarded", key_word(1'b0, first_good + 4));
++      expect_count("frames since the key frame at the discard", model.since_key, 3);
++      expect_count("forced frames discarded", model.forced_discarded - forced_discarded_before, 1);
++      if (model.discarded - discarded_before != 2)
++        fail($sformatf("%0d records discarded with the store full, 2 expected", model.discarded - discarded_before));
++
++      // drain, then the interval key frames
 +      model.store_full = 1'b0;
 +      record_ready_percent = 100;
 +      pixel_idle(2000);
@@ -980,7 +1034,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
      function new(virtual scd_bus handle);
        bus = handle;
        model = new();
-@@ -1665,12 +2351,39 @@
+@@ -1665,12 +2380,39 @@
  
      // MAIN
      task run();
@@ -1021,7 +1075,7 @@ diff -ruN a/tb/scd_suite.sv b/tb/scd_suite.sv
          "workload": test_workload();
          "flash": test_flash();
          "gop": test_gop();
-@@ -1685,6 +2398,7 @@
+@@ -1685,6 +2427,7 @@
          "full": test_full();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
