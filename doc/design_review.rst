@@ -279,3 +279,81 @@ cover.
        and taken_count through the count compare to ARM.
      - runs E1 and S8: no cell of 1.0 moved (frozen placement), the scan shift check passes on all eight chains of
        the ECO layout, and the clear path meets timing (core to cfg setup +371.8 ps at SS, margins on S8)
+
+Review of the spare-cell plan
+=============================
+
+Release 1.2 lays spare-cell groups into the routed release 1.1 database, and plans a first metal-only fix on them
+(specification, Floorplan, sections Spare cells and First metal-only change). The plan and a first layout of it
+(41 groups) were reviewed against the requirements, the 1.1 netlist and that layout by a reviewer with no part in
+them. Each fault was fixed in the plan and the stage before the runs that the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - In the gates, key_clear_count is loaded by _68871_ (AO32) from hit, so once the reset leaves the match the
+       capture loses it too. KEY_AT armed for frame 0 with count c0; a counted write (FRAME = 1, ARM = 1) at the edge
+       that takes start A's beat; start B's beat one cycle later; rst_core_n low from B's E3. In the second cycle of
+       A's clear, 1.1 carries count 0 and the planned fix carries B's count 1, so at a clk_cfg edge in that cycle
+       the register file sees a match and clears ARM, where 1.1 keeps it.
+     - serious
+     - The fix gates the capture as well (hit AND rst_n): _68871_/B2 moves to the AO22's output and _68871_/A1 to a
+       spare inverter of the same group behind it.
+     - make spares-fix-plan (E2) lists both pins; the fix's release carries this case at both clk_cfg phases
+   * - 33
+     - open_forced's data gate _69026_ (AO21) takes hit with no reset term of its own, since synthesis leaned on the
+       reset in hit. After the planned edit a matching start inside a core reset sets open_forced for one cycle,
+       where the fixed RTL keeps it low. The function survives (every consumer is in reset), but the register-matched
+       equivalence of the edited netlist with the fixed RTL fails.
+     - serious
+     - _69026_/B moves to the AO22's output too.
+     - make spares-fix-plan (E2); the fix's release proves the edited netlist equal to the fixed RTL
+   * - 34
+     - The cut and join list missed the AO22's A1 and A2 cuts from the high tie and its new output net, gave 13 um for
+       the join to net2081 where a pin lies 3.6 um away, and put clear_first's setup after the fix at about one gate
+       below 68.6 ps, which is the reset path's figure. Hold at FF was not given.
+     - moderate
+     - The plan's table lists every cut and join with its distance, and its figures come from the edit made in
+       memory and timed before and after, setup at SS and hold at FF.
+     - make spares-fix-plan (E2)
+   * - 35
+     - As built, every input of the AO22 and the AO32 was high and every input of the OAI21 and the OA332 low, so
+       the AO22 could not serve as an AND2 without an extra cut, against the plan's words.
+     - moderate
+     - One table (role, master, inputs held high) holds each cell so that its first term passes; the stage and the
+       tie check both read it.
+     - make check-spare-ties checks every input's level against the table (its bad case has a wrong level and a
+       missing role)
+   * - 36
+     - "Join CLK to the nearest leaf net" picks the wrong clock for 51 of the 82 spare flops of the first layout,
+       whose nearest register is on a gated clock or on clk_cfg, and the nearest ungated clk_core register is up to
+       76 um from some of them. The 82 spare flops are in no chain, against full scan.
+     - moderate
+     - A fix joins CLK to a leaf of the clock of the logic it serves, which lies within the reach of the registers
+       it serves. The stage reports the nearest register on every clock and gate for each spare flop. The spare
+       flops are the stated exception to full scan, with the two ways a fix can handle them.
+     - the stage's spare_clocks report (E2); scan shift through all eight chains on the 1.2 layout
+   * - 37
+     - Lattice points on a memory were dropped, so the channels beside the memories had no spares:
+       u_search.u_strips at (124.4, 49.3) was 41.7 um from the nearest spare, and frame control's own index
+       registers at about (75, 96 to 100) counted as data path by the majority vote.
+     - moderate
+     - A point on a memory or keep-out moves to the nearest row within half a pitch, and a point is a control point
+       when a quarter of the registers around it are control registers. u_search's reach fell from 41.3 to 35.4 um
+       and u_pix's from 28.9 to 26.7 um, at 55 groups (1.93%). The remaining 34 to 40 um at the east edge of the
+       thumbnail memories would need a snap radius of one pitch, 64 groups and 2.25%, over the budget.
+     - the stage's spare_reach report (E2)
+   * - 38
+     - The plan said only fillers give way, where the router moved the wires of 29 neighbouring nets. It quoted
+       +12.3 ps (sign-off) beside +10.9 ps (the flow's timing) without saying which, and gave reach without saying
+       how it is measured.
+     - minor
+     - The plan names the neighbours' wires, the view of each figure and the measure of reach.
+     - make spares-report (E2)

@@ -350,7 +350,8 @@ Scan and clock gating
 ---------------------
 
 Full scan: every flip-flop is swapped for a scan flip-flop after the floorplan and stitched by location after the
-first global placement, in eight chains that never mix clk_core and clk_cfg. Clock gates are ICG cells behind the
+first global placement, in eight chains that never mix clk_core and clk_cfg. The spare flops of release 1.2 are the
+one exception (Floorplan, Spare cells). Clock gates are ICG cells behind the
 ``clock_gate`` wrapper, with the test enable on scan_en, so every gate is open in shift.
 
 ==================  =================================================================
@@ -459,6 +460,160 @@ reaching their M4 pins), and horizontal M8 and vertical M9 straps. The M9 straps
 joined to the M5 straps it crosses and M9 to M6, because M6 and M8 both run horizontally. The drop target is 3% per
 rail at the slow corner, counting the macros at 2.0 mW (256 x 256), 0.8 mW (256 x 64) and 0.5 mW (128 x 64 and the
 register files). We expect about 25 mW at SS, about 40 mA at 0.63 V, against 18.9 mV.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers hold groups of spare cells, so that a later functional fix needs new metal and via
+masks only. The groups are laid into the free rows of the routed release 1.1 database by one ECO stage (make
+spares). No cell of release 1.1 moves, changes or goes. Fillers give way, and the router moves the wires of a few
+neighbouring nets to make room for the tie nets.
+
+The group's mix follows two sets of data (make spares-mix). Release 1.1's own netlist change brought 391 cells
+before repair: 83 scan flops (21%), 82 inverters (21%), AND-OR and OR-AND gates of up to eight inputs (OA332 63,
+AO32 39, AO332 19, AO221 11), 10 XOR2, and a few NAND2, NOR2 and OAI21. The fan-in cones of the control registers of
+release 1.0 (6,139 cells) are 34% inverters, 21% AO32, 9% buffers and 6% OAI22. The library has no MUX2, so an AO22
+with an inverter serves as one.
+
+=========  ====================  =====  =============  ===========================================================
+role       cell                  count  held high      reason
+=========  ====================  =====  =============  ===========================================================
+sdf        SDFHx1, RVT           2      none           a fifth of a functional change is new registers
+inv        INVx2, LVT            3      none           the largest share of both sets, and polarity fixes
+buf        BUFx2, LVT            1      none           fanout and hold repair of a rewired net
+nand2      NAND2x1, LVT          1      A, B           any function, with the inverters
+nor2       NOR2x1, LVT           1      none           any function, with the inverters
+aoi21      AOI21x1, LVT          1      A1, A2         AND-OR pair with oai21, one stage for set and clear terms
+oai21      OAI21x1, LVT          1      B
+ao22       AO22x1, LVT           1      A1, A2         AND2 as it stands, or a multiplexer with an inverter
+ao32       AO32x1, LVT           1      A1, A2, A3     the complex gate that synthesis used most in both sets
+oa332      OA332x1, LVT          1      B1, C1         the other one, for wide enables and comparisons
+xor2       XOR2x1, LVT           1      none           comparators and counters
+tielo      TIELOx1, RVT          1                     holds the group's low inputs, and gives a fix its 0
+tiehi      TIEHIx1, RVT          1                     holds the group's high inputs, and gives a fix its 1
+=========  ====================  =====  =============  ===========================================================
+
+A group has 16 cells, 7.61 um of row and 2.06 um2. The gates are LVT and at least x1, because a metal change can't
+make a cell faster later and the worst path of release 1.1 had 12.3 ps at sign-off (S8). LVT does not count against
+the SLVT share. The flops are RVT, as 93% of the control registers are. The table is also the file that the stage
+and the tie check read.
+
+Groups sit on a lattice of 15 um pitch centred on the core. A point is a control point when at least a quarter of
+the registers in the 30 um square around it belong to frame control, the register file, the classifier or the GOP
+restructurer, rather than to pixel input, the downscaler, the histogram engine or the search engine. Control points
+keep the 15 um pitch, and data path points keep every second one in each direction (30 um). A point must lie on a
+row and outside the memories' keep-outs, both read from the database. A point on a memory or a keep-out moves to the
+nearest row within half a pitch along x or y, so that the channels beside the memories keep their spares, and is
+dropped if there is none. Each cell of a group takes the free site nearest its point, within 12 rows. The estimate
+(make spares-estimate, run E2) gives:
+
+=====================  =====================================
+groups                 55 (29 control, 26 data path)
+cells                  880 (770 spares, 110 ties), 113.1 um2
+share of placed cells  1.93% of 45,612
+utilization            56.33% before, 56.68% after
+SLVT share             5.98% before, 5.87% after
+=====================  =====================================
+
+The grid buys the following reach (E2, the stage's spare_reach report): the largest distance from any register of a
+unit to the nearest spare of each kind. Distances are Manhattan, from cell origin to cell origin, and take no
+detour round a memory.
+
+=========  =========  =============================
+unit       registers  largest distance (um)
+=========  =========  =============================
+u_cfg      264        13.2 to 14.5
+u_class    329        13.6 to 15.0
+u_gop      459        13.7 to 15.7
+u_ctrl     1,101      34.9 to 36.6
+u_pix      274        25.4 to 26.7
+u_search   7,574      33.6 to 35.4
+u_hist     440        36.7 to 38.6
+u_ds       867        37.6 to 39.7
+=========  =========  =============================
+
+The largest distances of frame control, the downscaler, the histogram engine and the search engine all fall on
+registers at x = 74 to 78 um, y = 108 to 142 um, at the east edge of the thumbnail memories. The lattice column on
+those memories lies 7.5 um too far west to move onto a row, and the next column east is a data path column at
+30 um. Of frame control's 1,101 registers, 98 are more than 20 um from a spare flop and 26 more than 30 um, all of
+them search result registers (q_n, q_p, s_n, s_p) beside the search engine. A lattice that reaches those registers
+too (a snap radius of one pitch) took 64 groups, 2.25% of the placed cells, over the budget.
+
+Every spare input is on one of its group's two tie nets (spare_GROUP_low and spare_GROUP_high), and every output is
+open. Each cell is held so that its first term passes: a fix that uses it as a plain gate only adds connections to
+the inputs it takes, and finds the others at the value that passes them. A fix that needs a constant takes it from
+the group's tie cells, because a metal change can't add one.
+
+The spare flops' clock is tied low, and they are not on the clock tree. Hung on a leaf, each would load the tree,
+shift its skew and draw clock power for the life of the part, for a register that may never be used, and there are
+six clocks and gated clocks to choose from. A fix that uses one joins its CLK pin to a leaf net of the clock of the
+logic it serves. Since a register of that clock lies within the reach above, so does a leaf. The stage's
+spare_clocks report lists, for each spare flop, the nearest register on each clock and gate. Their scan enable and
+scan input are low too, so they are in no chain, an exception to full scan. A fix that uses one either cuts the
+chain link beside it and stitches it in, or leaves it out of scan and lists its faults. The spares' own faults
+cannot be tested while their inputs are tied.
+
+Cells are named spare_GROUP_ROLE, with GROUP a letter (c control, d data path) and two digits counted from the
+south-west, and ROLE from the table above with an index. The own check make check-spare-ties fails if a spare input
+is not on a tie of its group at the table's level, a tie reaches anything else, a spare output drives anything, or
+a group lacks a role.
+
+The stage's procedures place groups on any placed database, routed or not, so that the flow of a new base can call
+them after detailed placement, before the clock tree.
+
+First metal-only change
+-----------------------
+
+The first fix planned on the spares takes the core reset out of the start match of frame control. In release 1.1
+the start match (hit) is ANDed with rst_n, and the worst setup path of the block runs from rst_core_n through it
+into the frame queue's forced marks (+12.3 ps at sign-off, S8). In RTL the fix reads::
+
+    assign hit = sof_any & key_start.arm & (key_start.frame == frame_next);
+    clear_first <= hit & rst_n;
+    if (hit & rst_n) key_clear_count <= key_start.count;
+
+The reset outcome of the interface specification, section Resets, stays as it is. open_forced keeps its reset. The
+frame queue's count and pointers are reset, so a forced mark written during reset is never read. The self-clear and
+the key count capture, the only effects of hit that reach the register file, keep their reset gating. The fix needs
+both: with the capture left ungated, a start whose clear a counted write cancelled, followed by a start inside a
+core reset, would carry the second start's count into the first clear's second cycle and clear ARM.
+
+In the netlist the reset enters the match at one pin, B of the AND2 remap3434 (net889). Its output net3312 has 28
+other loads, which keep their reset, and the ECO inverter eco8396 carries it into the match. Synthesis leaned on the
+reset in hit for open_forced too: its data gate _69026_ takes hit without any other reset term, so open_forced must
+also take the gated match. make spares-fix-plan makes the edit in memory on the final database of release 1.2 (run
+E2), times it and writes nothing back. It takes spare_c09_ao22_0, 4.3 um from clear_first, and spare_c09_inv_0 of
+the same group:
+
+==========================================  ============================  ===========================================
+pin                                         cut from                      joined to
+==========================================  ============================  ===========================================
+eco8396/A                                   net3312 (reset match)         net2081, sof_any (nearest pin 3.6 um)
+spare_c09_ao22_0/A1                         spare_c09_high                eco_net7956, hit (3.3 um)
+spare_c09_ao22_0/A2                         spare_c09_high                net831, rst_core_n's polarity (5.4 um)
+spare_c09_ao22_0/Y                          open                          fix_hit_live, a new net
+spare_c09_inv_0/A                           spare_c09_low                 fix_hit_live (1.3 um)
+spare_c09_inv_0/Y                           open                          fix_hit_live_n, a new net
+u_ctrl.clear_first/D                        eco_net7956                   fix_hit_live (4.3 um)
+_68871_/B2 (key count capture)              eco_net7956                   fix_hit_live (3.3 um)
+_69026_/B (open_forced)                     eco_net7956                   fix_hit_live (18.5 um)
+_68871_/A1 (key count hold)                 eco_net7955, not hit          fix_hit_live_n (3.1 um)
+==========================================  ============================  ===========================================
+
+The AO22 keeps B1 and B2 low as the group holds them, so it computes hit AND rst_n. The frame queue's forced marks
+keep hit without the reset. Every edit is a cut or a new connection in metal and vias; no cell is added, moved or
+resized, so the base layers of release 1.2 serve.
+
+In the same session, timed with placement parasitics before and after the edit, setup at SS rises from -36.2 to
++108.0 ps at the worst forced mark, from +20.5 to +101.0 ps at clear_first, from -24.3 to +54.9 ps at open_forced
+and from -17.5 to +62.5 ps at key_clear_count. Placement parasitics read these paths 47 ps worse than the routed
+ones (+10.9 ps at the worst forced mark). With routed parasitics and the match's reset arc disabled, the worst setup
+path of the core clock is u_search.u_best.mv_sum_y[15] at +31.1 ps. Hold at FF stays at +47.3 ps or more on these
+registers, and clear_first rises from +62.6 to +79.6 ps. fix_hit_live carries 6.7 fF with four loads.
+
+The change is not laid out here. Its release will prove the edited netlist equal to the fixed RTL, and carry the
+bench case of a start whose clear a counted write cancelled, followed by a start inside a core reset, at both clk_cfg
+phases.
 
 Timing targets
 ==============
