@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/flow.mk
 include flow/splice.mk
+include flow/spares.mk
 include tools/equivalence.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -19,7 +20,7 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-splice clean-bench splice-bench
+.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-splice signoff-spares clean-bench splice-bench
 
 all: place
 
@@ -84,8 +85,8 @@ splice-bench: $(SPLICE_BENCH_BUILD)/obj/Vscd_tb
 	test $$failed -eq 0 -a $$count -eq 24
 
 # SIGN-OFF
-# CI: the lock, the design description and the bench on RTL with its coverage and mutants, and the lock, design and
-# bench of release 1.1; then the flow through global placement, the equivalence of that netlist with the RTL, the
+# CI: the lock, the design description and the bench on RTL with its coverage and mutants, the lock, design and
+# bench of release 1.1, and the lock and design of release 1.2; then the flow through global placement, the equivalence of that netlist with the RTL, the
 # early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing
 # case.
 signoff-ci:
@@ -98,7 +99,11 @@ signoff-early: $(FLOW_BUILD)/scan_stitch.def
 signoff-ci-splice: $(SPLICE_SRC)/applied.stamp
 	signoff run signoff/scd_splice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-splice
 
-ci: signoff-ci signoff-ci-splice
+# Release 1.2 in CI: the lock and the design description, which are release 1.1's.
+signoff-ci-spares: $(SPLICE_SRC)/applied.stamp
+	signoff run signoff/scd_spares.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ci-spares
+
+ci: signoff-ci signoff-ci-splice signoff-ci-spares
 	$(MAKE) gpl
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
@@ -106,9 +111,9 @@ ci: signoff-ci signoff-ci-splice
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) check-outline-bad
 
-# The whole sign-off of both releases: for release 1.0 the flow to GDS and the hand-off views, the sign-off command,
-# then the project's own checks and the floorplan check on the final layout with their failing cases; then the same
-# for release 1.1. Each is run to its end, and the target fails if any of them failed.
+# The whole sign-off of the three releases: for release 1.0 the flow to GDS and the hand-off views, the sign-off
+# command, then the project's own checks and the floorplan check on the final layout with their failing cases; then
+# the same for releases 1.1 and 1.2. Each is run to its end, and the target fails if any of them failed.
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
@@ -117,6 +122,7 @@ signoff: final views
 	$(MAKE) check-floorplan-routed-bad || status=1; \
 	$(MAKE) check-outline-bad || status=1; \
 	$(MAKE) signoff-splice || status=1; \
+	$(MAKE) signoff-spares || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO on the layout of release 1.0, its views, the sign-off command and the project's own checks
@@ -126,4 +132,12 @@ signoff-splice: splice splice-views
 	signoff run signoff/scd_splice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) splice-bench || status=1; \
 	$(MAKE) checks-splice || status=1; \
+	exit $$status
+
+# Release 1.2: the spare groups on the layout of release 1.1, its views, the sign-off command and the project's own
+# checks on the spare-cell layout.
+signoff-spares: spares spares-views
+	status=0; \
+	signoff run signoff/scd_spares.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks-spares || status=1; \
 	exit $$status

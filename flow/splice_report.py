@@ -1,4 +1,4 @@
-"""What the ECO of release 1.1 changed against the final layout of release 1.0: cells added, removed, resized and
+"""What an ECO changed between two final layouts (release 1.0 to 1.1, or 1.1 to 1.2): cells added, removed, resized and
 moved (fillers and taps aside), and nets whose wiring is new, gone or different."""
 
 import argparse
@@ -48,9 +48,9 @@ def main():
     gone_nets = [name for name in start_wiring if name not in final_wiring]
     rewired = [name for name in final_wiring if name in start_wiring and final_wiring[name] != start_wiring[name]]
 
-    print("cells: %d added, %d removed, %d resized, %d moved, of %d in release 1.0"
+    print("cells: %d added, %d removed, %d resized, %d moved, of %d in the start layout"
           % (len(added), len(removed), len(resized), len(moved), len(start_logic)))
-    print("nets: %d rerouted (%d new, %d with other wiring), %d gone, of %d in release 1.0"
+    print("nets: %d rerouted (%d new, %d with other wiring), %d gone, of %d in the start layout"
           % (len(new_nets) + len(rewired), len(new_nets), len(rewired), len(gone_nets), len(start_wiring)))
 
 
