@@ -11,7 +11,7 @@ CHECK_TARGETS := check-slvt check-search-cycles check-reset-x check-scan-shift c
 CASE_TARGETS := check-slvt-bad check-search-cycles-bad check-reset-x-bad check-scan-shift-bad check-abstract-bad \
     check-gds-bad check-liberty-bad check-sdc-bad margins-bad prove-survivors-bad
 
-.PHONY: checks $(CHECK_TARGETS) $(CASE_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) $(CASE_TARGETS) check-reset-x-gates check-reset-x-gates-bad
 
 # Every check and every failing case, run to the end whatever fails.
 checks:
@@ -34,10 +34,11 @@ STITCHED_STAGES = final $(strip $(call reverse,$(call from_stitch,$(LAYOUT_STAGE
 # classes. Taps, fillers and decaps are left out of both counts: they carry no logic, only the layout has
 # them, and their number follows the core area, so counting them would dilute the share as the die grows.
 SLVT_CHECK = python3 checks/slvt_share.py --lef-dir $(PLATFORM_DIR)/lef
+SLVT_NETLIST = $(FLOW_BUILD)/synth.v
 
 check-slvt:
 	@mkdir -p $(CHECK_LOGS)
-	$(SLVT_CHECK) --netlist $(FLOW_BUILD)/synth.v --layout $(foreach stage,$(LATEST_STAGES),$(FLOW_BUILD)/$(stage).def) \
+	$(SLVT_CHECK) --netlist $(SLVT_NETLIST) --layout $(foreach stage,$(LATEST_STAGES),$(FLOW_BUILD)/$(stage).def) \
 	    | tee $(CHECK_LOGS)/slvt.log
 
 # Half of the RVT cells of the synthesized netlist turned SLVT must fail on the share alone.
@@ -96,6 +97,30 @@ check-reset-x-bad:
 	@cat $(CHECK_LOGS)/reset_x_lost_reset.out
 	@grep -q '^reset-x      FAIL  s_axil_rvalid unknown' $(CHECK_LOGS)/reset_x_lost_reset.out
 	@! grep -q 'time-out\|exited\|no verdict' $(CHECK_LOGS)/reset_x_lost_reset.out
+
+# FOUR-STATE RESET OF THE LAID-OUT NETLIST
+# The scan check's netlist of the latest database, reset from power-up with the kit's cell models as the RTL
+# run is. scan_out is left out there, since in the layout it is the last register of a chain.
+reset_x_gates_run = $(CHECK_RUN) --name "RESET X GATES" --item reset-x-gates --log $(2) -- \
+    $(call check_gate_simulation,reset_x_tb,$(KIT_CELL_MODELS) $(MEMORY_MODELS) $(1) checks/reset_x_tb.sv,$(SCAN_BUILD)/reset_x.f)
+
+check-reset-x-gates:
+	$(scan_netlist)
+	@echo +scan_out_free > $(SCAN_BUILD)/reset_x.f
+	$(call reset_x_gates_run,$(SCAN_BUILD)/scan.v,$(CHECK_LOGS)/reset_x_gates.log)
+
+# A spare flip-flop, never clocked, that drives s_axil_rvalid must fail on that output.
+check-reset-x-gates-bad:
+	$(scan_netlist)
+	@mkdir -p $(CHECK_CASES)
+	@echo +scan_out_free > $(SCAN_BUILD)/reset_x.f
+	python3 tests/cases/spare_flop_to_output.py $(SCAN_BUILD)/scan.v $(CHECK_CASES)/spare_flop_to_output.v
+	@if $(call reset_x_gates_run,$(CHECK_CASES)/spare_flop_to_output.v,$(CHECK_LOGS)/reset_x_gates_bad.log) \
+	    > $(CHECK_LOGS)/reset_x_gates_bad.out; then \
+	    cat $(CHECK_LOGS)/reset_x_gates_bad.out; echo "the check passed a spare flop on a control output"; exit 1; fi
+	@cat $(CHECK_LOGS)/reset_x_gates_bad.out
+	@grep -q '^reset-x      FAIL  s_axil_rvalid unknown' $(CHECK_LOGS)/reset_x_gates_bad.out
+	@! grep -q 'time-out\|exited\|no verdict' $(CHECK_LOGS)/reset_x_gates_bad.out
 
 # SCAN SHIFT
 # The netlist of the latest stitched database, with the chains' lengths and inversions walked in the

@@ -62,6 +62,8 @@ module reset_x_tb;
                                           "s_axil_rresp", "s_axil_rvalid", "scan_out"};
   logic [7:0] control_value [CONTROL_COUNT];
   int first_unknown [CONTROL_COUNT];
+  // In a laid-out netlist scan_out is the last flop of a chain, a register that may have no reset.
+  bit scan_out_free = $test$plusargs("scan_out_free");
   int data_unknown = 0;
   int unknown_outputs = 0;
   int watched = 0;
@@ -92,6 +94,7 @@ module reset_x_tb;
       @(negedge clk_core);
       watched++;
       foreach (control_value[index]) begin
+        if (scan_out_free && control_name[index] == "scan_out") continue;
         if ($isunknown(control_value[index]) && first_unknown[index] < 0) first_unknown[index] = watched;
       end
       if (m_axis_rec_tvalid === 1'b1 && $isunknown(m_axis_rec_tdata)) data_unknown++;
@@ -110,7 +113,7 @@ module reset_x_tb;
     $display("FIGURE reset_x_watched_cycles %0d", watched);
     if (unknown_outputs + data_unknown == 0) begin
       $display("reset-x      pass  %0d control outputs known for %0d clk_core cycles after both resets",
-               CONTROL_COUNT, watched);
+               CONTROL_COUNT - int'(scan_out_free), watched);
       $display("RESET X CHECK PASS");
     end else begin
       $display("RESET X CHECK FAIL (%0d)", unknown_outputs + data_unknown);
