@@ -101,7 +101,7 @@ check-reset-x-bad:
 # FOUR-STATE RESET OF THE LAID-OUT NETLIST
 # The scan check's netlist of the latest database, reset from power-up with the kit's cell models as the RTL
 # run is. scan_out is left out there, since in the layout it is the last register of a chain.
-reset_x_gates_run = $(CHECK_RUN) --name "RESET X GATES" --item reset-x-gates --log $(2) -- \
+reset_x_gates_run = $(CHECK_RUN) --name "RESET X" --item reset-x-gates --log $(2) -- \
     $(call check_gate_simulation,reset_x_tb,$(KIT_CELL_MODELS) $(MEMORY_MODELS) $(1) checks/reset_x_tb.sv,$(SCAN_BUILD)/reset_x.f)
 
 check-reset-x-gates:
