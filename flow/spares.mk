@@ -2,7 +2,7 @@
 # Spare-cell groups laid into the free rows of release 1.1.
 SPARES_BUILD := build/spares
 
-SPARES_COMMON := flow/spares_common.tcl tools/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk
+SPARES_COMMON := flow/spares_common.tcl flow/eco_common.tcl tools/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk
 
 # The checks of release 1.2 run this makefile again with FLOW_BUILD pointing at its build; the release 1.0
 # rules then serve alone.

@@ -1,9 +1,7 @@
-import argparse
 import collections
 import re
 
-from splice_picture import (Canvas, FLOP, MEMORY, OLD_CELL, REMOVED, TIE_CLASSES, is_memory, read_components,
-                            read_masters, region)
+from splice_picture import FLOP, MEMORY, OLD_CELL, REMOVED, TIE_CLASSES, is_memory, read_change
 
 SPARE_LOGIC = 0x2166ac
 SPARE_FLOP = 0xc51b7d
@@ -20,26 +18,10 @@ def spare_kind(master, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("start_def")
-    parser.add_argument("final_def")
-    parser.add_argument("png_file")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--scale", type=float, default=3.0, help="pixels per micron")
-    parser.add_argument("--margin", type=float, default=4.0)
-    args = parser.parse_args()
-
-    masters = read_masters(args.lef)
-    start, die = read_components(args.start_def, masters)
-    final, _ = read_components(args.final_def, masters)
-    added = {name: cell for name, cell in final.items() if name not in start}
-    removed = {name: cell for name, cell in start.items() if name not in final}
+    args, masters, start, final, added, removed, memories, canvas = read_change(3.0)
     moved = [name for name, cell in final.items() if name in start and start[name] != cell]
     spares = {name: cell for name, cell in added.items() if SPARE.match(name)}
     others = {name: cell for name, cell in added.items() if name not in spares}
-    memories = [cell for cell in final.values() if is_memory(cell[0], masters)]
-    touched = list(added.values()) + list(removed.values())
-    canvas = Canvas(region(touched + memories, masters, args.margin, die), masters, args.scale)
 
     # CELLS
     for name, cell in final.items():

@@ -7,7 +7,7 @@ SPLICE_SRC := $(SPLICE_BUILD)/src
 SPLICE_PATCHES := eco/rtl.patch eco/bench.patch
 SPLICE_RTL = $(addprefix $(SPLICE_SRC)/,$(RTL_FILES))
 SPLICE_ENV = FLOW_BUILD=$(SPLICE_BUILD) RELEASE_BUILD=$(FLOW_BUILD)
-SPLICE_COMMON := flow/splice_common.tcl tools/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk
+SPLICE_COMMON := flow/splice_common.tcl flow/eco_common.tcl tools/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk
 
 # The checks of release 1.1 run this makefile again with FLOW_BUILD pointing at the ECO build; the release 1.0
 # rules then serve alone.

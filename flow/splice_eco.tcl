@@ -1,23 +1,15 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/splice_common.tcl
+source flow/eco_common.tcl
 
 # The routed database of release 1.0 is the start; this stage writes into its own folder.
-set ::clock_tree_built 1
-read_corner_libraries
-read_db $release_dir/final.odb
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-
+open_routed_start $release_dir/final.odb
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
-file mkdir $build_dir/reports
 
 # START
-set start [dict create]
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set start [start_places]
 
 # NEW NETLIST
 eco_open_session
@@ -179,23 +171,7 @@ puts "router violations: $violations, wiring faults: $wiring"
 save_stage eco
 
 # CHANGES
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {![dict exists $start $name]} { incr added; continue }
-    lassign [dict get $start $name] master location orient
-    if {$master ne [[$inst getMaster] getName]} { incr resized }
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
-}
-set removed 0
-dict for {name entry} $start {
-    if {[string match FILLER* [lindex $entry 0]]} continue
-    if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-puts "cells: $added added, $removed removed, $resized resized, $moved moved"
+set changes [count_changes $start]
 
 extract_parasitics -ext_model_file $rules -for_timing
 report_figures eco

@@ -146,13 +146,15 @@ class Canvas:
         write_png(image, path)
 
 
-def main():
+def read_change(scale):
+    """Both layouts from the command line, the cells added and removed, the memories and a canvas that holds
+    them all."""
     parser = argparse.ArgumentParser()
     parser.add_argument("start_def")
     parser.add_argument("final_def")
     parser.add_argument("png_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
+    parser.add_argument("--scale", type=float, default=scale, help="pixels per micron")
     parser.add_argument("--margin", type=float, default=4.0)
     args = parser.parse_args()
 
@@ -164,6 +166,11 @@ def main():
     memories = [cell for cell in final.values() if is_memory(cell[0], masters)]
     touched = list(added.values()) + list(removed.values())
     canvas = Canvas(region(touched + memories, masters, args.margin, die), masters, args.scale)
+    return args, masters, start, final, added, removed, memories, canvas
+
+
+def main():
+    args, masters, start, final, added, removed, memories, canvas = read_change(4.0)
 
     for name, cell in final.items():
         if name not in added:
