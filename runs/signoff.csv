@@ -16,6 +16,23 @@ scd,setup_slack_ns,0.036496
 scd,synth_cells,38156
 scd,timed_endpoints,47792
 scd,wire_length_um,324784
+scd_spares,bench_analysis_cycles,296101
+scd_spares,bench_candidates_per_cycle,1
+scd_spares,bench_pixels_per_cycle,1
+scd_spares,bench_search_blocks,135
+scd_spares,bench_search_cycles,294030
+scd_spares,cell_area_um2,7799.67
+scd_spares,core_area_um2,32133.9
+scd_spares,die_area_um2,33704.3
+scd_spares,excepted_endpoints,0
+scd_spares,exceptions,2
+scd_spares,hold_slack_ns,0.008077
+scd_spares,period_ns,0.8417
+scd_spares,power_mw,55.0113
+scd_spares,setup_slack_ns,0.011715
+scd_spares,synth_cells,39067
+scd_spares,timed_endpoints,48124
+scd_spares,wire_length_um,331004
 scd_splice,bench_analysis_cycles,296101
 scd_splice,bench_candidates_per_cycle,1
 scd_splice,bench_pixels_per_cycle,1
