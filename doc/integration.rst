@@ -7,10 +7,66 @@ These notes are for the owner of the transcoder's top level, who places ``scd`` 
 supply pins on M9. Unless a figure names another run, it comes from the whole sign-off run S5 on the final layout
 (runs/README.rst).
 
+Release 1.2
+===========
+
+Release 1.2 is the current hand-off. It is release 1.1 with 55 groups of spare cells in its base layers, so that a
+later functional fix needs new metal and via masks only. Its function, ports and registers are those of release
+1.1. For the top:
+
+- The outline, the pins and their places, the supply pins and the abstract are unchanged. The LEF of release 1.2
+  is byte for byte that of 1.0 and 1.1.
+- The timing models and the written constraints are new files (views/release-1.2), written from the 1.2 layout.
+  The constraints name another reference register for the port budgets, one whose clock arrives as near the mean
+  as 1.1's. The project's own checks held the models and the constraints against sign-off's timing (S13).
+- The clock trees are unchanged: the spare flops' clocks are tied low, so they add no clock load, and the insertion
+  delays are those of release 1.1 (tables below). The router moved one leaf wire of a gated clock.
+- The scan chains are unchanged. The spare flops are in no chain.
+- Setup slack at SS is +11.7 ps and hold slack at FF +8.1 ps (run S13). The block tolerates the same skew between
+  its clocks as release 1.1 (34.0 ps late, 25.0 ps early at FF, margins by class on S13).
+- Leakage at SS rises from 1.325 to 1.334 mW. Power on the workload is 55.0 mW and the static drop 1.89%, estimates
+  as before.
+
+Spare cells
+-----------
+
+Every group holds the same cells, named spare_GROUP_ROLE. GROUP is c (a control region) or d (the data path) and two
+digits; build/spares/reports/spare_groups.tsv lists every group's point. Every input is tied, the flops' clock,
+scan enable and scan input too, and every output is open.
+
+=====================  ======  ===============================================================================
+cell                   count   a fix uses it as
+=====================  ======  ===============================================================================
+SDFHx1, RVT            2       a register: CLK joined to a leaf of its clock, D and the output rewired
+INVx2, LVT             3       an inverter, or the second half of an AND, OR or multiplexer
+BUFx2, LVT             1       a buffer for a new load or a hold fix
+NAND2x1, NOR2x1, LVT   1 each  an inverter, NAND or NOR; inputs wait at the passing level (high, low)
+AOI21x1, OAI21x1, LVT  1 each  NAND or NOR with a set or clear term
+AO22x1, LVT            1       an AND2 as it stands (B inputs low), or a multiplexer with an inverter
+AO32x1, OA332x1, LVT   1 each  wide AND-OR and OR-AND terms
+XOR2x1, LVT            1       a comparator bit or an inverter under control
+TIELOx1, TIEHIx1, RVT  1 each  the group's constants
+=====================  ======  ===============================================================================
+
+A lattice point is a control point where at least a quarter of the registers around it belong to frame control,
+the register file, the classifier or the GOP restructurer:
+
+===========  =====  ======  ==========================================================================
+points       pitch  groups  farthest register from a spare of each kind (run E2)
+===========  =====  ======  ==========================================================================
+control      15 um  29      15.7 um for the register file, the classifier and the GOP restructurer
+data path    30 um  26      26.7 um (pixel input) to 39.7 um (downscaler); 36.6 um for frame control's
+                            search result registers beside the search engine
+===========  =====  ======  ==========================================================================
+
+A fix is a metal change: it cuts a tie net at a spare's input and joins the input to the logic it serves, and joins
+the spare's output to the loads that move. The specification (Floorplan, First metal-only change) maps the first
+planned fix, which takes the core reset out of frame control's start match, onto one group.
+
 Release 1.1
 ===========
 
-Release 1.1 is the current hand-off. It adds the KEY_AT register (0x028), with which the host names a frame that
+Release 1.1 was the hand-off before 1.2. It adds the KEY_AT register (0x028), with which the host names a frame that
 must be a key frame (a splice point), and the FORCED bit (23) of the record, which marks that frame. The interface
 specification gives both, with the rules for requests that meet. The change was laid into the routed database of
 release 1.0 by one ECO stage, so for the top:
@@ -33,10 +89,10 @@ Release 1.0 still builds from the same checkout (``make final views``), and its 
 Views
 =====
 
-``make views`` writes the hand-off sets of both releases: that of release 1.1 into build/splice/views (``make
-splice-views`` alone) and that of release 1.0 into build/flow/views. The abstract, the timing models and the constraints are also committed, in
-views/release-1.1 and in views/, and each whole sign-off run holds them equal to a new build. The files are named
-alike in both releases.
+``make views`` writes the hand-off sets of the three releases: release 1.2 into build/spares/views (``make
+spares-views`` alone), release 1.1 into build/splice/views and release 1.0 into build/flow/views. The abstract, the
+timing models and the constraints are also committed, in views/release-1.2, views/release-1.1 and views/, and each
+whole sign-off run holds them equal to a new build. The files are named alike in all three releases.
 
 ================  ================  ===========================================================================
 file              committed         contents
@@ -112,7 +168,7 @@ clk_core   memory clock pins        278 to 312            147 to 161
 clk_cfg    246 registers            310 to 312, mean 311  169 to 172, mean 171
 =========  =======================  ====================  ====================
 
-In release 1.1 (the same report on the ECO layout) the memory pins are unchanged, and:
+In releases 1.1 and 1.2 (the same report on their layouts, runs S9 and S13) the memory pins are unchanged, and:
 
 =========  =======================  ====================  ====================
 clock      sinks                    SS (ps)               FF (ps)
@@ -187,15 +243,17 @@ There are eight chains, stitched by location. Chains 0 to 6 are on clk_core and 
 feeds chain i and scan_out[i] ends it. scan_en is active high and reaches every scan flip-flop through its own
 buffer tree. In shift mode both clocks run at 100 MHz and scan_en is 1.
 
-=======  ========  =================  =================  =============  =============
-chain    clock     flops, release 1.0  flops, release 1.1  polarity, 1.0  polarity, 1.1
-=======  ========  =================  =================  =============  =============
-0        clk_core  1,567              1,567              inverting      inverting
-1 to 4   clk_core  1,568              1,568              not inverting  not inverting
-5        clk_core  1,568              1,585              not inverting  inverting
-6        clk_core  1,568              1,616              not inverting  not inverting
-7        clk_cfg   246                264                not inverting  not inverting
-=======  ========  =================  =================  =============  =============
+=======  ========  ===========  ==================  =============  ==================
+chain    clock     flops, 1.0   flops, 1.1 and 1.2  polarity, 1.0  polarity, 1.1, 1.2
+=======  ========  ===========  ==================  =============  ==================
+0        clk_core  1,567        1,567               inverting      inverting
+1 to 4   clk_core  1,568        1,568               not inverting  not inverting
+5        clk_core  1,568        1,585               not inverting  inverting
+6        clk_core  1,568        1,616               not inverting  not inverting
+7        clk_cfg   246          264                 not inverting  not inverting
+=======  ========  ===========  ==================  =============  ==================
+
+The 110 spare flops of release 1.2 are on no chain.
 
 ASAP7 scan flip-flops have only an inverted output, so a chain inverts its data when it holds an odd number of
 inversions along its links. The scan shift check shifts a pattern through each chain with the kit's cell models

@@ -2,6 +2,71 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into the base layers. Its function, ports and registers are those of release 1.1.
+55 groups of 14 spares and two tie cells each (880 cells, 1.93% of the placed cells) were laid
+into the free rows of the routed 1.1 database by one stage, so that a later functional fix needs new metal and
+via masks only. The specification (Floorplan, Spare cells) gives the group, the lattice and the tie-off, and plans
+the first metal-only fix on the spares.
+
+The layout was built from commit d6eec14. Run S13 built all three releases from a clean checkout of that commit
+with ``make signoff``: scd, scd_splice and scd_spares all ended in SIGNOFF PASS, and the project's own checks passed
+on all three layouts. Run S14 held release 1.2 to the release bars with ``signoff run signoff/scd_spares.toml
+--release`` and ended in SIGNOFF PASS. Nothing is pending.
+
+What changed
+------------
+
+- Layout: one stage on the final 1.1 database (run E2). It added 880 cells and removed, moved and resized none of
+  the 1.1 cells. It routed the 110 tie nets, and the router moved the wires of 33 neighbouring nets to make room.
+  The outline, the pins and the power grid are unchanged.
+- Spare flops: 110, with clock, data and scan pins tied low, on no clock tree and in no scan chain. The chains are
+  those of release 1.1.
+- Bench: the splice_full case now keeps frames after a key frame before the store fills, so the records after it
+  show whether a forced frame that the full store discarded restarted the key interval. Release 1.1's RTL passes
+  it, so the RTL is unchanged.
+- Views: the LEF equals that of 1.0 and 1.1 byte for byte. The timing models and the written constraints of release
+  1.2 are in views/release-1.2. ``make spares-views`` builds the whole set into build/spares/views.
+
+Figures
+-------
+
+==============================  ==================================  ======
+figure                          value                               run
+==============================  ==================================  ======
+setup slack, clk_core at SS     +11.7 ps (+12.3 ps in 1.1)          S13
+hold slack at FF                +8.1 ps (+24.5 ps at SS)            S13
+placed cells                    46,492 (880 spares and ties)        S13
+utilization                     56.7% (56.3% in 1.1)                S13
+SLVT share                      5.87% routed                        S13
+static IR drop                  1.89% (11.9 mV), estimate           S13
+power at SS on the workload     55.0 mW, estimate                   S13
+leakage at SS                   1.334 mW (1.325 mW in 1.1)          S13
+coverage                        99.9% lines, 98.8% branches         S13
+mutants                         30 of 30, 18 of 20 in control       S13
+mutants of the splice logic     26 of 26 caught (own check)         S13
+cells added, removed            880, 0; none moved or resized       S13
+nets rerouted                   143                                 S13
+==============================  ==================================  ======
+
+Known limitations of release 1.2
+--------------------------------
+
+Those of releases 1.1 and 1.0 below hold, but for the splice_full case, which is closed, and:
+
+- The worst setup path is still that of release 1.1, from rst_core_n through the start match. Setup reads 0.6 ps
+  less than in 1.1 only because the register that the port budgets count from moved with the mean clock arrival.
+  The first metal-only fix removes the path. It is planned on the 1.2 database, with its cuts, joins and timing,
+  and is not laid out.
+- Registers at the east edge of the thumbnail memories, among them 98 of frame control's, lie 20 to 40 um from the
+  nearest spare. A lattice that reached them took 2.25% of the placed cells.
+- A fix that uses a spare flop must join its clock to a leaf of the right clock and, to test it, stitch it into a
+  chain. The spares' own faults cannot be tested while their inputs are tied.
+- The scan checks count spare flops apart and require them to be on no chain; that exception has no bad input of its
+  own.
+
 Release 1.1
 ===========
 

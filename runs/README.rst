@@ -181,6 +181,51 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 
+   * - E2
+     - release 1.2: 55 spare-cell groups laid into the 1.1 final database
+     - GDS
+     - +10.9 ps (the flow's timer)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 880 cells added, none removed, moved or resized; 56.7%
+   * - S11
+     - whole sign-off of a first 1.2 layout (41 groups), before the review
+     - SIGNOFF FAIL on frozen, goals and record (configuration)
+     - +11.7 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 45,612 + 656 cells
+   * - S12
+     - whole sign-off of release 1.2 (scd_spares), recorded
+     - SIGNOFF PASS
+     - +11.7 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 46,492 placed cells, 56.7%
+   * - S13
+     - releases 1.0, 1.1 and 1.2: make signoff from a clean checkout
+     - SIGNOFF PASS on scd, scd_splice and scd_spares; own checks pass on all three layouts
+     - +11.7 ps (1.2), +12.3 ps (1.1), +36.5 ps (1.0)
+     - 0
+     - +8.1 ps (1.2, 1.1), +7.3 ps (1.0)
+     - 0
+     - 0
+     - final DEFs as E2, E1 and R2
+   * - S14
+     - release bars (--release) of release 1.2 on the build of S13
+     - SIGNOFF PASS, release true
+     - +11.7 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 
 
 Records:
 
@@ -200,10 +245,17 @@ Records:
 - e1_splice_eco.rst: the ECO of release 1.1, its estimate, and its figures against release 1.0.
 - s8_splice_signoff.rst: the whole sign-off of release 1.1, recorded.
 - s9_release.rst: both releases from a clean checkout (S9) and the release bars of release 1.1 (S10).
+- e2_spares.rst: the spare-cell stage of release 1.2, its estimate, its reach and the first metal-only fix timed in
+  memory.
+- s12_spares_signoff.rst: the whole sign-off of release 1.2, the first layout's run (S11) and the recorded one (S12).
+- s13_release.rst: the three releases from a clean checkout (S13) and the release bars of release 1.2 (S14).
 
-runs/signoff.csv holds the main figures of S5 (scd) and S8 (scd_splice), written by the sign-off command.
+runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice) and S12 (scd_spares), written by the sign-off
+command.
 
 The picture scd_layout.png shows the floorplan of F1 by unit, with the memories named; scd_routed.png shows R2
 with the signal layers M2 to M7. scd_splice_eco.png shows what E1 changed (``make splice-picture``): the cells of
 release 1.0 in grey and the memories darker, removed cells as orange outlines, new flip-flops in magenta, new gates
 in blue and new buffers in green.
+scd_spares.png shows E2 (``make spares-picture``): the cells of release 1.1 in grey and the memories darker, and
+each spare group in a frame, with spare logic in blue, spare flip-flops in magenta and tie cells in green.

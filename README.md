@@ -19,46 +19,66 @@ restructurer, frame control and register file in the east. Registers take their 
 from its neighbours in the netlist. Pixels enter on the west edge, records leave on the east edge, AXI4-Lite is on
 the north edge, and clocks, resets and scan are on the south edge.
 
-Release 1.1 is the current hand-off. It adds the KEY_AT register and the FORCED bit, and was laid into the routed
-database of release 1.0 by one ECO stage (run E1), so outline, pins and abstract are unchanged; the change sits in
-the north-east corner, in the register file and frame control (`runs/scd_splice_eco.png`). Run S9, `make signoff`
-from a clean checkout of commit 6cf7823, signed off both releases (SIGNOFF PASS on `scd` and on `scd_splice`,
-and the project's own checks on both layouts), and run S10, `signoff run signoff/scd_splice.toml --release`, ended
-in SIGNOFF PASS. Release 1.0 (commit ef61bde, runs S6 and S7) still builds from this checkout and is signed off
-again by every `make signoff`. The release notes (`doc/release_notes.rst`) list the hand-off set and the known
-limitations of each release.
+Release 1.2 is the current hand-off. It is release 1.1 with 55 groups of spare cells in its base layers, laid into
+the free rows of the routed 1.1 database by one stage (run E2), so that a later functional fix needs new metal
+and via masks only. Function, ports, pins, outline and the place of every 1.1 cell are unchanged
+(`runs/scd_spares.png`), and the specification plans the first metal-only fix on the spares. Run S13, `make
+signoff` from a clean checkout of commit d6eec14, signed off all three releases (SIGNOFF PASS on `scd`,
+`scd_splice` and `scd_spares`, and the project's own checks on all three layouts), and run S14, `signoff run
+signoff/scd_spares.toml --release`, ended in SIGNOFF PASS. Releases 1.1 (commit 6cf7823, runs S9 and S10) and 1.0
+(commit ef61bde, runs S6 and S7) still build from this checkout and are signed off again by every `make signoff`.
+The release notes (`doc/release_notes.rst`) list the hand-off set and the known limitations of each release.
 
 ## Targets and results
 
-Release 1.1 figures are from run S9, the clean checkout of commit 6cf7823, where a row names no other run; those
-of release 1.0 are from run S6 (commit ef61bde). `runs/README.rst` describes each run.
+Release 1.2 figures are from run S13, the clean checkout of commit d6eec14, where a row names no other run; those
+of release 1.1 are from run S9 (commit 6cf7823) and those of release 1.0 from run S6 (commit ef61bde).
+`runs/README.rst` describes each run.
 
-| target | specification | release 1.1 | release 1.0 |
-|---|---|---|---|
-| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | slack +12.3 ps | slack +36.5 ps |
-| hold at FF and SS | 8 ps uncertainty | slack +8.1 ps at FF, +24.5 ps at SS | slack +7.3 ps at FF, +19.9 ps at SS |
-| clk_cfg | 1683.4 ps, 50 ps uncertainty, related to clk_core | met in the same analysis; shift mode met at 10 ns | the same |
-| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; record port setup +81.6 ps, AXI4-Lite hold +8.1 ps (margins on S9) | met; worst port setup +55.3 ps, port hold +9.6 ps (margins S5) |
-| die area | at most 33,710 um2 | 33,704 um2, unchanged | 33,704 um2 (195.048 x 172.800 um) |
-| utilization | 56% | 56.3% | 56.1% |
-| aspect ratio | at most 1.5 | 1.13, unchanged | 1.13, core 190.7 x 168.5 um |
-| SLVT share | at most 28% of cells | 5.98% routed, 4.63% synthesized (own check) | 6.05% routed, 4.34% synthesized (own check) |
-| cells | about 50,000 placed (estimate) | 45,612 placed | 45,117 placed with LANES = 64 |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7, 0 router violations | the same (floorplan check) |
-| DRC and LVS | no class of error beyond a stock block's | pass | pass |
-| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate |
-| power at SS | no target; the drop limit counts it | 55.0 mW on the workload, estimate | 54.8 mW, estimate |
-| analysis cycles | at most 396,000 | 296,101 (bench workload) | 296,101 |
-| pixels per cycle | 1 | 1.000 (bench workload) | 1.000 |
-| candidates per cycle | at least 0.95 | 1.000 (bench workload) | 1.000 |
-| scaled search cycles | at most 396,000 at 120 x 68 | not run again: the search is unchanged, and the bench's analysis cycles equal those of 1.0 | 296,101 (own check) |
-| ECO | a functional change on the 1.0 layout, bounded by goals of its own | 574 cells added, 79 removed, none moved or resized, 1,369 nets rerouted; ports, pins, pin order, outline and placement kept | - |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9%, 98.8%; 30 of 30 and 18 of 20 (the other two proved equal, M2); 25 of 25 own mutants of the splice logic | 99.9%, 98.6%; 30 of 30 and 18 of 20 |
+| target | specification | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | slack +11.7 ps | slack +12.3 ps | slack +36.5 ps |
+| hold at FF and SS | 8 ps uncertainty | slack +8.1 ps at FF, +24.5 ps at SS | the same | slack +7.3 ps at FF, +19.9 ps at SS |
+| clk_cfg | 1683.4 ps, 50 ps uncertainty, related to clk_core | met in the same analysis; shift mode met at 10 ns | the same | the same |
+| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; record port setup +81.0 ps, AXI4-Lite hold +8.1 ps (margins on S13) | met; record port setup +81.6 ps, AXI4-Lite hold +8.1 ps (margins on S9) | met; worst port setup +55.3 ps, port hold +9.6 ps (margins S5) |
+| die area | at most 33,710 um2 | 33,704 um2, unchanged | 33,704 um2, unchanged | 33,704 um2 (195.048 x 172.800 um) |
+| utilization | 56% | 56.7% | 56.3% | 56.1% |
+| aspect ratio | at most 1.5 | 1.13, unchanged | 1.13, unchanged | 1.13, core 190.7 x 168.5 um |
+| SLVT share | at most 28% of cells | 5.87% routed, 4.63% synthesized (own check) | 5.98% routed, 4.63% synthesized (own check) | 6.05% routed, 4.34% synthesized (own check) |
+| cells | about 50,000 placed (estimate) | 46,492 placed, 880 of them spares and ties | 45,612 placed | 45,117 placed with LANES = 64 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | the same (floorplan check) |
+| DRC and LVS | no class of error beyond a stock block's | pass | pass | pass |
+| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate |
+| power at SS | no target; the drop limit counts it | 55.0 mW on the workload, estimate; leakage 1.334 mW | 55.0 mW, estimate; leakage 1.325 mW | 54.8 mW, estimate |
+| analysis cycles | at most 396,000 | 296,101 (bench workload) | 296,101 | 296,101 |
+| pixels per cycle | 1 | 1.000 (bench workload) | 1.000 | 1.000 |
+| candidates per cycle | at least 0.95 | 1.000 (bench workload) | 1.000 | 1.000 |
+| scaled search cycles | at most 396,000 at 120 x 68 | not run again: the search is unchanged | not run again | 296,101 (own check) |
+| ECO | bounded by goals of its own | 880 spares and ties added; none removed, moved or resized; 143 nets rerouted; ports, pins, pin order, outline, placement, logic and clock tree kept | 574 cells added, 79 removed, none moved or resized, 1,369 nets rerouted | - |
+| spares | about 1% to 2% of placed cells, utilization up by at most 1.5 points | 55 groups, 1.93% of placed cells, utilization +0.35 points (run E2) | - | - |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9%, 98.8%; 30 of 30 and 18 of 20; 26 of 26 own mutants of the splice logic | 99.9%, 98.8%; 30 of 30 and 18 of 20 (the other two proved equal, M2); 25 of 25 own mutants | 99.9%, 98.6%; 30 of 30 and 18 of 20 |
 
 Power and drop rest on the memories' typical-only Liberty plus the specification's fixed macro figures, which the
 sign-off command adds together, so they are estimates above the specification's basis (see Open).
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- The spare-cell plan in the specification (Floorplan, Spare cells): the group's mix from the masters of the 1.1
+  change and the 1.0 control logic, a lattice found from the rows, keep-outs and control registers, the tie levels,
+  tied spare-flop clocks and their scan exception. A review broke it first (rows 32 to 38 of the design review).
+- One stage on the final 1.1 database (`make spares`, run E2), with an estimate before it and a report after it:
+  880 cells added, none removed, moved or resized, 143 nets rerouted.
+- Sign-off `scd_spares` (SIGNOFF PASS, runs S12, S13 and S14) with a `[frozen]` table on the 1.1 layout that keeps
+  ports, pins, pin order, outline, placement, logic and the clock tree, with the spare flops excepted from the last
+  two, and goals on the stage's figures. The project's own checks on the 1.2 layout (`make checks-spares`), with two
+  new ones: the spare ties against the group table, and the four-state reset of the laid-out netlist.
+- The first metal-only fix planned on the spares (Floorplan, First metal-only change): the core reset out of the
+  start match, eight cuts and joins with two spares, timed in memory on the 1.2 database (`make spares-fix-plan`).
+- The review findings on 1.1: the ECO picture draws all eight memories; the splice_full case now sees whether a
+  discarded forced frame restarts the key interval, and release 1.1 passes it.
+- Views of release 1.2 in `views/release-1.2`; the LEF equals that of 1.0 and 1.1.
 
 Closed in release 1.1:
 
@@ -98,20 +118,25 @@ Open:
 - Sign-off's DRC runs on a seeded sample of windows (72 of 360), and its equivalence check leaves 52 of 35,222
   compare points, the window loader's weight products, to random simulation (run S6).
 - Only LANES = 64 is implemented; other values stop elaboration.
-- Release 1.1's setup slack is +12.3 ps, against +36.5 ps in 1.0: the new worst path runs from rst_core_n through
-  the start match of frame control into the frame queue (run S8).
-- The bench cannot tell whether a forced frame that is discarded for a full record store wrongly restarts the key
-  interval (case splice_full); the splice cases' check that ARM never reads unknown means something only in four
-  states (the project's four-state reset check runs on the patched RTL).
+- The worst setup path of releases 1.1 and 1.2 runs from rst_core_n through the start match of frame control into
+  the frame queue (+12.3 ps in S9, +11.7 ps in S13, against +36.5 ps in 1.0). The first metal-only fix, planned on
+  the 1.2 spares, removes it; it is not laid out.
+- The spares lie within 16 um of every register of the register file, the classifier and the GOP restructurer,
+  but registers at the east edge of the thumbnail memories, 98 of frame control's among them, lie 20 to 40 um from
+  the nearest spare (run E2). A spare flop's clock and scan pins are tied, so a fix
+  that uses one also joins it to a clock leaf and, if it is to be tested, to a chain.
+- The splice cases' check that ARM never reads unknown means something only in four states; the project's
+  four-state reset check runs on the patched RTL and, for release 1.2, on the laid-out netlist.
+- The scan checks' exception for spare flops (counted apart, on no chain) has no bad input of its own.
 
 ## Hand-off views
 
-`make views` writes the hand-off sets of both releases: that of release 1.1 into `build/splice/views` (`make
-splice-views` alone) and that of release 1.0 into `build/flow/views`. Each holds GDS, abstract (LEF), Liberty at
-SS and FF, the final netlist, SPEF and the constraints of both modes. The abstracts, models and constraints are
-committed, those of release 1.1 in `views/release-1.1` and those of release 1.0 in `views/`, and each sign-off
-compares them with a rebuild. `doc/integration.rst` gives the top level's owner the pin table, clocks, budgets,
-keep-out, power and scan.
+`make views` writes the hand-off sets of all three releases: release 1.2 into `build/spares/views` (`make
+spares-views` alone), release 1.1 into `build/splice/views` and release 1.0 into `build/flow/views`. Each holds
+GDS, abstract (LEF), Liberty at SS and FF, the final netlist, SPEF and the constraints of both modes. The
+abstracts, models and constraints are committed, in `views/release-1.2`, `views/release-1.1` and `views/`, and
+each sign-off compares them with a rebuild. `doc/integration.rst` gives the top level's owner the pin table,
+clocks, budgets, keep-out, power, scan and the spare cells.
 
 ## Building
 
@@ -121,16 +146,19 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of release 1.2, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place`, `make route`, `make final` | the flow through detailed placement, routing, and GDS |
-| `make views` | hand-off views of both releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
-| `make signoff` | both releases from a clean checkout: for each the flow or the ECO, the views, the sign-off command, and the project's own checks and floorplan check on its final layout |
+| `make views` | hand-off views of the three releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
+| `make signoff` | the three releases from a clean checkout: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout |
 | `make checks` | the project's own checks and their failing cases on release 1.0, after a whole sign-off run |
 | `make splice-src`, `make splice-bench` | the patched sources of release 1.1, and its bench |
 | `make splice-estimate`, `make splice`, `make splice-views` | the change counted before placement, the ECO on the 1.0 database to GDS, and the views of release 1.1 |
 | `make splice-report`, `make splice-picture` | what the ECO changed, counted and drawn |
 | `make checks-splice` | the project's own checks on release 1.1's layout and sign-off run, with the mutants of the splice logic |
+| `make spares-mix`, `make spares-estimate`, `make spares`, `make spares-views` | release 1.2: the data behind the group's mix, the groups counted before the stage, the stage on the 1.1 database to GDS, and the views |
+| `make spares-report`, `make spares-picture`, `make spares-fix-plan` | what the stage changed, counted and drawn, and the first metal-only fix timed in memory |
+| `make checks-spares` | the project's own checks on release 1.2's layout and sign-off run, with the spare ties and the gate-level reset |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
 
@@ -142,8 +170,8 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `models/` | simulation models of the memories and the clock-gate cell |
 | `tb/` | the reference model and the self-checking bench |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, make rules |
-| `views/` | the committed abstract, timing models and constraints of release 1.0, and of release 1.1 in `views/release-1.1` |
+| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 and 1.2 and the spare group's table, make rules |
+| `views/` | the committed abstract, timing models and constraints of release 1.0, and of releases 1.1 and 1.2 in `views/release-1.1` and `views/release-1.2` |
 | `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail on |
