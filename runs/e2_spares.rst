@@ -30,6 +30,10 @@ cells, 1.44%). Moving points off the memories to the nearest row within half a p
 control at a quarter of control registers brought 14 groups more. A snap radius of one pitch would have given 64
 groups, 2.25%, over the budget, and was not taken.
 
+The procedures that place the groups read only rows, keep-outs, cells and registers, so they serve a placed
+database too: the same estimate on release 1.0's detailed placement (build/flow/detail_place.odb, before the
+clock trees) gave 55 groups, 880 cells, 2.16% of its 40,709 cells.
+
 Stage
 =====
 

@@ -49,6 +49,7 @@ hold slack at FF           +8.1 ps (+24.5 ps at SS)    +8.1 ps (+24.5 ps at SS)
 placed cells               45,612                      46,492
 cell area                  7,686.6 um2                 7,799.7 um2
 utilization                56.3%                       56.7%
+SLVT share (own check)     5.98%                       5.87%
 power at SS, workload      55.00 mW, estimate          55.01 mW, estimate
 leakage at SS              1.325 mW                    1.334 mW
 clock power at SS          2.992 mW                    2.992 mW
@@ -64,8 +65,7 @@ mutants                    30 of 30, 18 of 20          the same
 The setup path is the same as in 1.1, from rst_core_n through the start match into u_ctrl.queue_forced[1], with
 the same cell and wire delays. Sign-off counts the input budget from the register whose clock arrives nearest the
 mean. The router moved one leaf wire of a gated clock, the mean shifted by a fraction of a picosecond, and the
-reference moved from a register at 330.0 ps to one at 330.6 ps, so the budget starts 0.6 ps later. The SLVT share of
-the routed layout, by the project's own check, is in the record of the checks below.
+reference moved from a register at 330.0 ps to one at 330.6 ps, so the budget starts 0.6 ps later.
 
 The spares add 8.8 uW of leakage at SS (0.7%), and no clock power, since their clocks are tied. The 0.3 uW of
 clock power comes from the moved leaf wire.
