@@ -535,8 +535,9 @@ u_ds       867        37.6 to 39.7
 The largest distances of frame control, the downscaler, the histogram engine and the search engine all fall on
 registers at x = 74 to 78 um, y = 108 to 142 um, at the east edge of the thumbnail memories. The lattice column on
 those memories lies 7.5 um too far west to move onto a row, and the next column east is a data path column at
-30 um. Of frame control's 1,101 registers, 98 are more than 20 um from a spare flop and 26 more than 30 um, all of
-them search result registers (q_n, q_p, s_n, s_p) beside the search engine. A lattice that reaches those registers
+30 um. Of frame control's 1,101 registers, 98 are more than 20 um from a spare flop: 85 search result registers (q_n,
+q_p, s_n, s_p) beside the search engine and 13 frame index and event registers. The 26 beyond 30 um are all search
+result registers. A lattice that reaches those registers
 too (a snap radius of one pitch) took 64 groups, 2.25% of the placed cells, over the budget.
 
 Every spare input is on one of its group's two tie nets (spare_GROUP_low and spare_GROUP_high), and every output is
