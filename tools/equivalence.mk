@@ -40,3 +40,40 @@ equivalence: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
 	    || { tail -n 30 run.log; echo "equivalence: the netlist of $(EQUIV_STAGE) is not proved equal to the RTL"; exit 1; }
 	@tail -n 3 $(EQUIV_DIR)/run.log
+
+# REGISTER BY REGISTER
+# A laid-out netlist against a synthesized one (EQUIV_GOLDEN), each register paired with its namesake and every
+# pin compared, as a metal-only change has to keep them. The golden's scan outputs, which the RTL ties low,
+# become internal nets, as the compared netlist has none.
+EQUIV_GOLDEN ?=
+
+.PHONY: netlist-equivalence
+
+netlist-equivalence:
+	@test -n "$(EQUIV_GOLDEN)" || { echo "equivalence: no golden netlist"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	    $(call run_layout,flow/export_netlist.tcl,$(EQUIV_DIR)/export.log)
+	sed -e 's/, scan_in, scan_out);$$/, scan_in);/' -e 's/^  output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' \
+	    $(EQUIV_GOLDEN) > $(EQUIV_DIR)/in/golden.v
+	@! grep -q -E 'output .*scan_out|scan_in, scan_out\)' $(EQUIV_DIR)/in/golden.v \
+	    || { echo "equivalence: the golden's scan outputs were not found where expected"; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - 'in/golden.v'"; \
+	  echo "  - 'in/net.v'"; \
+	  echo "verilog_design1_top: 'scd'"; \
+	  echo "verilog_design2_top: 'scd'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIV_LIBS))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk_core', 'clk_cfg']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	    || { grep -E 'Found difference|points that differ|Verdict' run.log | cut -c1-300; \
+	         echo "equivalence: the netlist of $(EQUIV_STAGE) is not equal to $(EQUIV_GOLDEN) register by register"; exit 1; }
+	@grep 'Verdict' $(EQUIV_DIR)/run.log | cut -c1-300
