@@ -11,7 +11,7 @@ CHECK_TARGETS := check-slvt check-search-cycles check-reset-x check-scan-shift c
 CASE_TARGETS := check-slvt-bad check-search-cycles-bad check-reset-x-bad check-scan-shift-bad check-abstract-bad \
     check-gds-bad check-liberty-bad check-sdc-bad margins-bad prove-survivors-bad
 
-.PHONY: checks $(CHECK_TARGETS) $(CASE_TARGETS) check-reset-x-gates check-reset-x-gates-bad
+.PHONY: checks $(CHECK_TARGETS) $(CASE_TARGETS) check-reset-x-gates check-reset-x-gates-bad check-scan-spare-flop-bad
 
 # Every check and every failing case, run to the end whatever fails.
 checks:
@@ -158,3 +158,32 @@ check-scan-shift-bad:
 	@cat $(CHECK_LOGS)/scan_cut_link.out
 	@test "$$(grep -c '^scan-shift   FAIL  chain' $(CHECK_LOGS)/scan_cut_link.out)" = 1
 	@test "$$(grep -c '^scan-shift   pass  chain' $(CHECK_LOGS)/scan_cut_link.out)" = 7
+
+# SPARE FLOPS ON A CHAIN
+# From release 1.2 on. A spare flop stitched into a chain in a copy of the final database must fail both chain
+# walks on the spare flops alone; the scan check's walk also finds that chain one flop longer than the stitch
+# stage logged.
+SPARE_CHAIN_DB = $(CHECK_CASES)/spare_flop_on_chain.odb
+SPARE_CHAIN_LOG = $(CHECK_LOGS)/spare_flop_on_chain
+SPARE_CHAIN_LINE = ([0-9]+) of \1 scan flops on a chain, 1 of [0-9]+ spare flops$$
+
+check-scan-spare-flop-bad:
+	@mkdir -p $(CHECK_LOGS) $(CHECK_CASES)
+	CASE_INPUT=$(FLOW_BUILD)/final.odb CASE_OUTPUT=$(SPARE_CHAIN_DB) $(call check_layout_script,tests/cases/spare_flop_on_chain.tcl) \
+	    > $(SPARE_CHAIN_LOG)_case.log 2>&1 || { tail -n 20 $(SPARE_CHAIN_LOG)_case.log; exit 1; }
+	@grep 'stitched ahead' $(SPARE_CHAIN_LOG)_case.log
+	@if SCAN_DBS=$(SPARE_CHAIN_DB) SCAN_STITCHED=$(SCAN_STITCHED) SCAN_STITCH_LOG=$(FLOW_BUILD)/logs/scan_stitch.log \
+	    SCAN_NETLIST=$(CHECK_CASES)/spare_flop_on_chain.v SCAN_CHAINS=$(CHECK_CASES)/spare_flop_on_chain.f \
+	    $(CHECK_RUN) --name "SCAN NETLIST" --item scan-chains --log $(SPARE_CHAIN_LOG)_scan.log -- \
+	    $(call check_layout_script,checks/scan_netlist.tcl) > $(SPARE_CHAIN_LOG)_scan.out; then \
+	    cat $(SPARE_CHAIN_LOG)_scan.out; echo "the scan check passed a spare flop on a chain"; exit 1; fi
+	@grep -E 'FAIL|CHECK' $(SPARE_CHAIN_LOG)_scan.out
+	@test "$$(grep -c FAIL $(SPARE_CHAIN_LOG)_scan.out)" = 3
+	@grep -Eq '^scan-chains  FAIL  $(SPARE_CHAIN_LINE)' $(SPARE_CHAIN_LOG)_scan.out
+	@grep -Eq '^stitch-log   FAIL  chain [0-9]+: [0-9]+ flops stitched, [0-9]+ walked$$' $(SPARE_CHAIN_LOG)_scan.out
+	@if CHECK_DB=$(SPARE_CHAIN_DB) CHECK_DEF=$(FLOW_BUILD)/final.def $(call check_layout_script,checks/floorplan_check.tcl) \
+	    > $(SPARE_CHAIN_LOG)_floorplan.log 2>&1; then \
+	    echo "the floorplan check passed a spare flop on a chain"; exit 1; fi
+	@grep -E 'FAIL|CHECK' $(SPARE_CHAIN_LOG)_floorplan.log
+	@test "$$(grep -c FAIL $(SPARE_CHAIN_LOG)_floorplan.log)" = 2
+	@grep -Eq '^chains       FAIL  $(SPARE_CHAIN_LINE)' $(SPARE_CHAIN_LOG)_floorplan.log

@@ -265,6 +265,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Spare flops (release 1.2 on) are the one exception to full scan: their scan pins are tied and they must be on
 # no chain.
 set scan_flops 0
+set scan_on_chain 0
 set spare_flops 0
 set spare_on_chain 0
 set plain {}
@@ -276,14 +277,15 @@ foreach inst [$block getInsts] {
         if {[dict exists $on_chain [$inst getName]]} { incr spare_on_chain }
     } elseif {[regexp $scan_flop_pattern [$master getName]]} {
         incr scan_flops
+        if {[dict exists $on_chain [$inst getName]]} { incr scan_on_chain }
         set enable [[$inst findITerm SE] getNet]
         if {$enable eq "NULL" || [clock_source $enable] ne $scan_enable_port} { lappend loose [$inst getName] }
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         lappend plain [$inst getName]
     }
 }
-verdict chains [expr {[dict size $on_chain] == $scan_flops && $scan_flops > 0 && !$spare_on_chain}] \
-    "[dict size $on_chain] of $scan_flops scan flops on a chain, $spare_on_chain of $spare_flops spare flops"
+verdict chains [expr {$scan_on_chain == $scan_flops && $scan_flops > 0 && !$spare_on_chain}] \
+    "$scan_on_chain of $scan_flops scan flops on a chain, $spare_on_chain of $spare_flops spare flops"
 verdict chains [expr {![llength $plain]}] "[llength $plain] flops without scan[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 verdict chains [expr {![llength $loose]}] "[llength $loose] scan enables not driven from $scan_enable_port"
 verdict chains [expr {$scan_chains == $chain_count}] "flow setting $scan_chains chains"

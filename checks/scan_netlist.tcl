@@ -106,6 +106,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Spare flops (release 1.2 on) are the one exception to full scan: their scan pins are tied and they must be on
 # no chain.
 set scan_flops 0
+set scan_on_chain 0
 set spare_flops 0
 set spare_on_chain 0
 foreach inst [$block getInsts] {
@@ -115,10 +116,11 @@ foreach inst [$block getInsts] {
         if {[dict exists $on_chain [$inst getName]]} { incr spare_on_chain }
     } else {
         incr scan_flops
+        if {[dict exists $on_chain [$inst getName]]} { incr scan_on_chain }
     }
 }
-verdict scan-chains [expr {[dict size $on_chain] == $scan_flops && $scan_flops > 0 && !$spare_on_chain}] \
-    "[dict size $on_chain] of $scan_flops scan flops on a chain, $spare_on_chain of $spare_flops spare flops"
+verdict scan-chains [expr {$scan_on_chain == $scan_flops && $scan_flops > 0 && !$spare_on_chain}] \
+    "$scan_on_chain of $scan_flops scan flops on a chain, $spare_on_chain of $spare_flops spare flops"
 
 # STITCH REPORT
 # The stitch stage's own count of each chain must agree with the walk.

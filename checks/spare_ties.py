@@ -9,6 +9,7 @@ from verdicts import CannotRun, verdict
 SPARE_NAME = re.compile(r"spare_([A-Za-z]+[0-9]+)_([A-Za-z0-9_]+)$")
 TIE_MASTER = re.compile(r"TIE(LO|HI)x1_ASAP7_75t_(R|L|SL)$")
 TIE_ROLES = {"tielo": "LO", "tiehi": "HI"}
+RELEASE = re.compile(r"[0-9]+(\.[0-9]+)*")
 LISTED_FAULTS = 20
 
 
@@ -46,6 +47,15 @@ def read_lef(paths):
     return macros
 
 
+def signal_inputs(macros, master):
+    return {pin for pin, shape in macros[master].items()
+            if shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND")}
+
+
+def release_key(text):
+    return tuple(int(part) for part in text.split("."))
+
+
 # GROUP TABLE
 # Rows of role, master and the inputs held high, separated by tabs. Every input not listed is held low.
 def read_table(path, macros):
@@ -67,8 +77,7 @@ def read_table(path, macros):
                 raise CannotRun(f"{path} line {number}: master {master} is not in the LEF files")
             if high == ["-"]:
                 high = []
-            inputs = {pin for pin, shape in macros[master].items()
-                      if shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND")}
+            inputs = signal_inputs(macros, master)
             for pin in high:
                 if pin not in inputs:
                     raise CannotRun(f"{path} line {number}: {pin} is not an input of {master}")
@@ -80,6 +89,46 @@ def read_table(path, macros):
     return table
 
 
+# USED TABLE
+# Rows of release, spare, the inputs that its group's ties still hold and the use, separated by tabs. Rows of
+# releases after the one checked are left out, so their spares must still be tied.
+def read_used(path, release, table, macros):
+    used = {}
+    names = set()
+    with open(path) as rows:
+        for number, line in enumerate(rows, 1):
+            line = line.rstrip("\r\n")
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split("\t")]
+            if len(fields) != 4 or not all(fields):
+                raise CannotRun(f"{path} line {number}: unparsed used-spare row: {line[:100]}")
+            row_release, name, held, use = fields
+            if not RELEASE.fullmatch(row_release):
+                raise CannotRun(f"{path} line {number}: {row_release} is not a release number")
+            match = SPARE_NAME.match(name)
+            if not match or match.group(2) not in table:
+                raise CannotRun(f"{path} line {number}: {name} is not a spare of a role in the group table")
+            if name in names:
+                raise CannotRun(f"{path} line {number}: {name} given twice")
+            names.add(name)
+            master = table[match.group(2)][0]
+            inputs = signal_inputs(macros, master)
+            held = [] if held == "-" else held.split()
+            for pin in held:
+                if pin not in inputs:
+                    raise CannotRun(f"{path} line {number}: {pin} is not an input of {master}")
+            if len(set(held)) != len(held):
+                raise CannotRun(f"{path} line {number}: an input of {name} is held twice")
+            if set(held) == inputs:
+                raise CannotRun(f"{path} line {number}: every input of {name} is held, so nothing of it is used")
+            if release_key(row_release) <= release_key(release):
+                used[name] = (row_release, frozenset(held))
+    if not names:
+        raise CannotRun(f"no rows in {path}")
+    return used
+
+
 # DEF SECTIONS
 def section_count(words, number, section):
     if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
@@ -89,6 +138,7 @@ def section_count(words, number, section):
 
 def read_components(lines, section):
     spares = {}
+    others = {}
     found = 0
     statement = None
     for number, line in lines:
@@ -97,7 +147,7 @@ def read_components(lines, section):
             continue
         if statement is None:
             if words[:2] == ["END", section]:
-                return spares, found
+                return spares, others, found
             if words[0] != "-":
                 raise CannotRun(f"line {number}: unparsed component: {line.strip()[:100]}")
             statement = words
@@ -115,6 +165,8 @@ def read_components(lines, section):
             if name in spares:
                 raise CannotRun(f"line {start}: component {name} given twice")
             spares[name] = master
+        else:
+            others[name] = master
         found += 1
         statement = None
     raise CannotRun(f"the file ends inside {section}")
@@ -187,9 +239,16 @@ def read_nets(lines, section, on_net):
 
 # SPARE GROUPS
 class Spares:
-    def __init__(self, components, macros, table):
+    def __init__(self, components, macros, table, used=None, others=None):
         self.faults = []
         self.table = table
+        self.macros = macros
+        self.used = used
+        self.others = others or {}
+        self.used_faults = {}
+        self.used_loaded = set()
+        self.used_tied = Counter()
+        self.unlisted = {}
         self.cells = {}
         self.roles = {}
         self.held_high = {}
@@ -247,6 +306,44 @@ class Spares:
         return [(name, pin) for name, (group, master, pins) in sorted(self.cells.items())
                 for pin, role in sorted(pins.items()) if role == kind]
 
+    # Used spares
+    def in_use(self, name, pin):
+        return self.used is not None and name in self.used and pin not in self.used[name][1]
+
+    def use_fault(self, name, text):
+        self.used_faults.setdefault(name, []).append(text)
+
+    def mark_unlisted(self, name, pin, net):
+        if self.used is not None:
+            self.unlisted.setdefault(name, []).append(f"{pin} on net {net}")
+
+    # A port or a cell that the LEF files do not hold (a memory) may drive or load the net.
+    def kind(self, entry):
+        role, group, name, pin = entry
+        if role == "input":
+            return "load"
+        if role in ("output", "tie"):
+            return "driver"
+        if role == "other" and name in self.others and self.others[name] in self.macros:
+            shape = self.macros[self.others[name]].get(pin)
+            if shape and shape["direction"] == "INPUT":
+                return "load"
+            if shape and shape["direction"] == "OUTPUT":
+                return "driver"
+        return "either"
+
+    def used_output(self, entry, classes, net, named):
+        role, group, name, pin = entry
+        others = [other for other in classes if other is not entry]
+        kinds = [self.kind(other) for other in others]
+        if others:
+            self.used_loaded.add(name)
+        if not any(kind in ("load", "either") for kind in kinds):
+            self.use_fault(name, f"{name} {pin} is used from release {self.used[name][0]} but drives no load")
+        drivers = [other for other, kind in zip(others, kinds) if kind == "driver"]
+        if drivers:
+            self.use_fault(name, f"{name} {pin} drives net {net} together with {named(drivers)}")
+
     def place(self, name, pin, net):
         if (name, pin) in self.placed:
             self.faults.append(f"{name} {pin} is on both net {self.placed[name, pin]} and net {net}")
@@ -293,11 +390,14 @@ class Spares:
         # Spare outputs
         for entry in classes:
             if entry[0] == "output":
-                if len(classes) == 1:
+                if self.used is not None and entry[2] in self.used:
+                    self.used_output(entry, classes, net, named)
+                elif len(classes) == 1:
                     self.open_outputs += 1
                 else:
                     others = [other for other in classes if other is not entry]
                     self.faults.append(f"{entry[2]} {entry[3]} drives net {net}, which reaches {named(others)}")
+                    self.mark_unlisted(entry[2], entry[3], net)
 
         # Tie nets
         ties = [entry for entry in classes if entry[0] == "tie"]
@@ -307,6 +407,11 @@ class Spares:
             self.tie_nets += 1
             tie = ties[0]
             for role, group, name, pin in classes:
+                if role == "input" and self.in_use(name, pin):
+                    self.used_tied[name] += 1
+                    self.use_fault(name, f"{name} {pin} is used from release {self.used[name][0]} "
+                                         f"but is on tie net {net}")
+                    continue
                 if role == "input" and group != tie[1]:
                     self.faults.append(f"{name} {pin} of group {group} is tied by {tie[2]} of group {tie[1]} "
                                        f"on net {net}")
@@ -325,14 +430,44 @@ class Spares:
         for role, group, name, pin in classes:
             if role == "input":
                 others = [entry for entry in classes if entry[2] != name or entry[3] != pin]
+                if self.in_use(name, pin):
+                    if not any(self.kind(entry) in ("driver", "either") for entry in others):
+                        self.use_fault(name, f"{name} {pin} is used from release {self.used[name][0]} "
+                                             f"but net {net} has no driver")
+                    continue
                 reach = f"which holds {named(others)}" if others else "which holds nothing else"
                 self.faults.append(f"{name} {pin} is on net {net} without a tie of group {group}, {reach}")
+                if name not in (self.used or {}):
+                    self.mark_unlisted(name, pin, net)
 
     def finish(self):
         for name, pin in self.pins_of("input"):
             if (name, pin) not in self.placed:
                 self.faults.append(f"{name} {pin} floats, on no net")
-        self.open_outputs += sum(1 for entry in self.pins_of("output") if entry not in self.placed)
+        for name, pin in self.pins_of("output"):
+            if (name, pin) in self.placed:
+                continue
+            if self.used is not None and name in self.used:
+                self.use_fault(name, f"{name} {pin} is used from release {self.used[name][0]} but drives no load")
+            else:
+                self.open_outputs += 1
+
+        # Used spares
+        # A listed spare whose used inputs all sit on tie nets and whose outputs reach nothing was never
+        # connected, and fails on that alone.
+        for name, (release, held) in sorted((self.used or {}).items()):
+            if name not in self.cells:
+                self.faults.append(f"{name} is listed as used in release {release} but is not in the layout")
+                continue
+            pins = self.cells[name][2]
+            used_inputs = [pin for pin, role in pins.items() if role == "input" and self.in_use(name, pin)]
+            if self.used_tied[name] == len(used_inputs) and name not in self.used_loaded:
+                self.faults.append(f"{name} is listed as used in release {release} but is still fully tied")
+            else:
+                self.faults.extend(self.used_faults.get(name, []))
+        for name, pins in sorted(self.unlisted.items()):
+            shown = ", ".join(pins[:3]) + (" ..." if len(pins) > 3 else "")
+            self.faults.append(f"{name} is used but not in the used table ({shown})")
 
         # Group members
         for group, roles in sorted(self.roles.items()):
@@ -345,7 +480,7 @@ class Spares:
 
 
 # READ
-def check(def_path, macros, table):
+def check(def_path, macros, table, used=None):
     components = None
     component_count = None
     spares = None
@@ -359,12 +494,12 @@ def check(def_path, macros, table):
             section = words[0]
             if section == "COMPONENTS":
                 declared = section_count(words, number, section)
-                components, component_count = read_components(lines, section)
+                components, others, component_count = read_components(lines, section)
                 if component_count != declared:
                     raise CannotRun(f"{component_count} components read, {declared} declared")
                 if not components:
                     raise CannotRun(f"no spare cells among the {component_count} components of {def_path}")
-                spares = Spares(components, macros, table)
+                spares = Spares(components, macros, table, used, others if used is not None else None)
             elif section in ("NETS", "SPECIALNETS"):
                 declared = section_count(words, number, section)
                 if spares is None:
@@ -388,7 +523,7 @@ def counted(counter):
     return ", ".join(f"{master} {number}" for master, number in sorted(counter.items())) or "none"
 
 
-def report(spares, expect_groups):
+def report(spares, expect_groups, release):
     groups = sorted(spares.groups)
     shown = " ".join(groups[:16]) + (" ..." if len(groups) > 16 else "")
     print(f"groups       {len(groups)}: {shown}")
@@ -399,6 +534,10 @@ def report(spares, expect_groups):
           f"{sum(len(high) for master, high in spares.table.values())} inputs held high")
     print(f"inputs       {len(spares.pins_of('input'))} checked, {spares.level_checks} of them for level")
     print(f"outputs      {spares.open_outputs} open of {len(spares.pins_of('output'))}")
+    if spares.used is not None:
+        listed = sorted(spares.used)
+        shown = " ".join(listed[:6]) + (" ..." if len(listed) > 6 else "")
+        print(f"used spares  {len(listed)} up to release {release}{': ' + shown if listed else ''}")
     if expect_groups is not None:
         verdict("spare groups", len(groups) == expect_groups, f"{len(groups)} groups, {expect_groups} expected")
     for fault in spares.faults[:LISTED_FAULTS]:
@@ -414,11 +553,18 @@ def main():
     parser.add_argument("lef_files", nargs="+", help="the standard-cell LEF files")
     parser.add_argument("--expect-groups", type=int)
     parser.add_argument("--group", required=True, metavar="TSV", help="the spare group table")
+    parser.add_argument("--used", metavar="TSV", help="the table of spares used by metal-only releases")
+    parser.add_argument("--release", help="the release checked: rows of the used table up to it apply")
     options = parser.parse_args()
+    if (options.used is None) != (options.release is None):
+        parser.error("--used and --release go together")
+    if options.release is not None and not RELEASE.fullmatch(options.release):
+        parser.error(f"{options.release} is not a release number")
     try:
         macros = read_lef(options.lef_files)
         table = read_table(options.group, macros)
-        report(check(options.def_file, macros, table), options.expect_groups)
+        used = None if options.used is None else read_used(options.used, options.release, table, macros)
+        report(check(options.def_file, macros, table, used), options.expect_groups, options.release)
     except (CannotRun, OSError, UnicodeDecodeError) as problem:
         verdict("spare ties", False, f"cannot run: {problem}")
     print("spare ties: FAIL" if verdicts.failures else "spare ties: PASS")

@@ -10,6 +10,7 @@ SPARES_CHECK_VARIABLES = FLOW_BUILD=$(SPARES_BUILD) RTL_FILES="$(SPLICE_RTL)" SL
     VIEWS_CHECK_BUILD=build/views-check-layout-spares SCAN_STITCHED=$(SPARES_BUILD)/eco.odb \
     CLOCKS_BUILD=build/clocks-spares
 SPARES_CHECK_TARGETS := check-slvt check-reset-x check-reset-x-gates check-reset-x-gates-bad check-scan-shift \
+    check-scan-spare-flop-bad \
     check-abstract check-gds check-liberty check-sdc margins clock-report
 
 .PHONY: checks-spares check-floorplan-spares
@@ -40,19 +41,20 @@ SPARE_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavo
 SPARE_TIES = python3 checks/spare_ties.py
 SPARE_GROUPS ?= 55
 SPARE_CASE_GROUP = tests/cases/spare_group_small.tsv
+SPARE_TIE_LOGS ?= $(SPARES_BUILD)/logs
 
-.PHONY: check-spare-ties check-spare-ties-bad
+.PHONY: check-spare-ties check-spare-ties-bad check-spare-ties-used-bad check-spare-ties-meco
 
 check-spare-ties:
-	@mkdir -p $(SPARES_BUILD)/logs
+	@mkdir -p $(SPARE_TIE_LOGS)
 	$(SPARE_TIES) --group flow/spare_group.tsv $(if $(SPARE_GROUPS),--expect-groups $(SPARE_GROUPS)) \
-	    $(SPARES_BUILD)/final.def $(SPARE_LEFS) | tee $(SPARES_BUILD)/logs/spare_ties.log
+	    $(SPARES_BUILD)/final.def $(SPARE_LEFS) | tee $(SPARE_TIE_LOGS)/spare_ties.log
 
 # The bad layout holds one of each fault and must fail on all six and nothing else. The good layout, from
 # which the bad one was made, must pass. Both follow the small group table.
-SPARE_BAD_LOG = $(SPARES_BUILD)/logs/spare_ties_bad.log
+SPARE_BAD_LOG = $(SPARE_TIE_LOGS)/spare_ties_bad.log
 check-spare-ties-bad:
-	@mkdir -p $(SPARES_BUILD)/logs
+	@mkdir -p $(SPARE_TIE_LOGS)
 	@if $(SPARE_TIES) --group $(SPARE_CASE_GROUP) tests/cases/spare_ties_bad.def $(SPARE_LEFS) > $(SPARE_BAD_LOG) 2>&1; \
 	    then cat $(SPARE_BAD_LOG); echo "the check passed a layout with loose spare cells"; exit 1; fi
 	@cat $(SPARE_BAD_LOG)
@@ -66,4 +68,49 @@ check-spare-ties-bad:
 	@grep -qx 'spare ties   FAIL  group s12 has no spare_s12_nor2_0 (NOR2x1_ASAP7_75t_L)' $(SPARE_BAD_LOG)
 	@grep -qx 'spare ties   FAIL  6 faults' $(SPARE_BAD_LOG)
 	$(SPARE_TIES) --group $(SPARE_CASE_GROUP) --expect-groups 2 tests/cases/spare_ties_good.def $(SPARE_LEFS) \
-	    | tee $(SPARES_BUILD)/logs/spare_ties_good.log
+	    | tee $(SPARE_TIE_LOGS)/spare_ties_good.log
+
+# USED SPARES
+# A spare listed in the used table for the release checked, or an earlier one, keeps only the inputs that the table
+# names on its group's ties. Its other inputs must be driven and its outputs must drive a load. Every other spare
+# stays tied as above.
+SPARE_USED = flow/spare_used.tsv
+SPARE_CASE_USED = tests/cases/spare_used_small.tsv
+
+# The bad layout, made from the good one, breaks each rule of a used spare once, uses a spare that the table does
+# not list, and is checked as release 1.4, whose rows name a spare that is still tied and one that is missing. The
+# good layout is checked as release 1.3 and must pass.
+SPARE_USED_BAD_LOG = $(SPARE_TIE_LOGS)/spare_ties_used_bad.log
+check-spare-ties-used-bad:
+	@mkdir -p $(SPARE_TIE_LOGS)
+	@if $(SPARE_TIES) --group $(SPARE_CASE_GROUP) --used $(SPARE_CASE_USED) --release 1.4 \
+	    tests/cases/spare_ties_used_bad.def $(SPARE_LEFS) > $(SPARE_USED_BAD_LOG) 2>&1; \
+	    then cat $(SPARE_USED_BAD_LOG); echo "the check passed a layout with wrongly used spares"; exit 1; fi
+	@cat $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_s12_inv_0 A is on net in_a without a tie of group s12, which holds port in_a, u_core_inv A' \
+	    $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_c07_aoi21_0 B is held high by spare_c07_tiehi on net spare_c07_hi but must be held low' \
+	    $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_c07_aoi21_0 A1 floats, on no net' $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_c07_aoi21_0 A2 is used from release 1.3 but is on tie net spare_c07_hi' \
+	    $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_c07_aoi21_0 Y is used from release 1.3 but drives no load' $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_c07_inv_0 Y drives net n_core together with u_core_inv Y' $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_c07_inv_0 A is used from release 1.3 but net fix_hit has no driver' \
+	    $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_s12_nand2_0 is listed as used in release 1.4 but is still fully tied' \
+	    $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_s13_inv_0 is listed as used in release 1.4 but is not in the layout' \
+	    $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  spare_s12_inv_0 is used but not in the used table (A on net in_a)' $(SPARE_USED_BAD_LOG)
+	@grep -qx 'spare ties   FAIL  10 faults' $(SPARE_USED_BAD_LOG)
+	$(SPARE_TIES) --group $(SPARE_CASE_GROUP) --used $(SPARE_CASE_USED) --release 1.3 --expect-groups 2 \
+	    tests/cases/spare_ties_used_good.def $(SPARE_LEFS) | tee $(SPARE_TIE_LOGS)/spare_ties_used_good.log
+
+# Release 1.3's layout, with the spares of the table up to that release in use.
+SPARE_TIE_MECO_LOGS ?= $(MECO_BUILD)/logs
+check-spare-ties-meco:
+	@mkdir -p $(SPARE_TIE_MECO_LOGS)
+	$(SPARE_TIES) --group flow/spare_group.tsv --used $(SPARE_USED) --release 1.3 \
+	    $(if $(SPARE_GROUPS),--expect-groups $(SPARE_GROUPS)) $(MECO_BUILD)/final.def $(SPARE_LEFS) \
+	    | tee $(SPARE_TIE_MECO_LOGS)/spare_ties.log
