@@ -1,5 +1,5 @@
-"""Mutants of the splice-point logic of release 1.1: each changes one line of the patched RTL, and the bench's
-splice cases must fail on it."""
+"""Mutants of the splice-point logic: each changes one line of the patched RTL, and a splice case of the bench
+must fail on it. A run may name several cases, which are then run one at a time."""
 
 import argparse
 import concurrent.futures
@@ -79,7 +79,7 @@ def main():
 
     try:
         runs = json.load(open(args.design))["bench"]["plusargs"]
-        cases = [run.split("+cases=")[1] for run in runs if "+cases=" in run]
+        cases = [case for run in runs if "+cases=" in run for case in run.split("+cases=")[1].split(",") if case]
         if not cases:
             raise CannotRun("the design description names no splice case")
         mutants = read_mutants(args.mutants)
