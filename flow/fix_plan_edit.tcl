@@ -18,9 +18,24 @@ lappend edits [format "cut %s from %s; join it to %s (nearest pin %s, %.1f um)" 
                    [[$other getNet] getName] $pin $reach]
 rewire $cone_pin [$other getNet]
 
-# Spare AO22: match AND reset
+# New nets
 set live [odb::dbNet_create $block fix_hit_live]
 set live_inverse [odb::dbNet_create $block fix_hit_live_n]
+
+# Loads of the gated match
+foreach iterm $live_pins {
+    lappend edits [format "cut %s from %s; join it to %s (%.1f um from %s)" [pin_name $iterm] [$hit getName] [$live getName] \
+                       [distance [$iterm getInst] $spare] [$spare getName]]
+    rewire $iterm $live
+}
+foreach iterm $live_inverse_pins {
+    lappend edits [format "cut %s from %s; join it to %s (%.1f um from %s)" [pin_name $iterm] [$hit_inverse getName] \
+                       [$live_inverse getName] [distance [$iterm getInst] $inverter] [$inverter getName]]
+    rewire $iterm $live_inverse
+}
+
+# Spare AO22: match AND reset
+# The loads have left the match by now, so its nearest pin is one that stays on it.
 foreach {pin_name_ net} [list A1 $hit A2 [$block findNet $reset_net]] {
     set iterm [$spare findITerm $pin_name_]
     set tie [[$iterm getNet] getName]
@@ -37,16 +52,5 @@ lappend edits [format "cut %s from %s; join it to %s, a new net from %s (%.1f um
 rewire $iterm $live
 rewire [$inverter findITerm Y] $live_inverse
 
-# Loads of the gated match
-foreach iterm $live_pins {
-    lappend edits [format "cut %s from %s; join it to %s (%.1f um from %s)" [pin_name $iterm] [$hit getName] [$live getName] \
-                       [distance [$iterm getInst] $spare] [$spare getName]]
-    rewire $iterm $live
-}
-foreach iterm $live_inverse_pins {
-    lappend edits [format "cut %s from %s; join it to %s (%.1f um from %s)" [pin_name $iterm] [$hit_inverse getName] \
-                       [$live_inverse getName] [distance [$iterm getInst] $inverter] [$inverter getName]]
-    rewire $iterm $live_inverse
-}
 lappend lines "spares: [$spare getName] at [location $spare], [format %.1f [distance $spare $clear]] um from the self-clear;\
     [$inverter getName] at [location $inverter]" "edits:" {*}[lmap edit $edits { string cat "  " $edit }]

@@ -82,7 +82,7 @@ $(MECO_BUILD)/estimate.txt: $(MECO_BUILD)/cut.def
 $(MECO_BUILD)/route.stamp: $(MECO_BUILD)/cut.stamp FORCE
 	$(call stamp,flow/meco_route.tcl $(MECO_COMMON) $<)
 
-$(MECO_BUILD)/route.def: $(MECO_BUILD)/route.stamp $(MECO_BUILD)/cut.def
+$(MECO_BUILD)/route.def: $(MECO_BUILD)/route.stamp $(MECO_BUILD)/cut.def $(MECO_BUILD)/estimate.txt
 	$(MECO_ENV) $(call run_layout,flow/meco_route.tcl,$(MECO_BUILD)/logs/meco_route.log)
 
 $(MECO_BUILD)/wires.def: $(MECO_BUILD)/route.def

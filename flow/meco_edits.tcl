@@ -20,6 +20,13 @@ if {[lsort $used] ne [lsort [list [$spare getName] [$inverter getName]]]} {
     error "the query picks [$spare getName] and [$inverter getName], the used-spare table [join $used {, }]"
 }
 
+# The joins' reach, pin to pin, as the estimate of new wire
+set reach 0
+foreach edit $edits {
+    if {[regexp {([0-9.]+) um} $edit -> length]} { set reach [expr {$reach + $length}] }
+}
+lappend lines [format "joins: %d, %.1f um of reach in all" [llength $edits] $reach]
+
 file mkdir $build_dir/reports
 set file [open $build_dir/changes.tsv w]
 puts $file "# pin\tcut from\tjoined to"

@@ -267,6 +267,25 @@ def prune(pieces, kept_pins, layers=None):
     return kept, removed
 
 
+def lengths_of(pieces):
+    """Wire length by layer in microns, from each segment's centre line."""
+    lengths = Counter()
+    for piece in pieces:
+        for (layer, x1, y1), (other, x2, y2) in piece["edges"]:
+            if layer == other:
+                lengths[layer] += (abs(x2 - x1) + abs(y2 - y1)) / 1000
+    return lengths
+
+
+def describe(lengths, counts):
+    """Metal by length and cuts by count, in layer order."""
+    order = lambda layer: (int(layer[1:]), layer[0] == "V")
+    words = ["%s %.1f um" % (layer, lengths[layer]) for layer in sorted(lengths, key=order) if lengths[layer]]
+    words += ["%s %d" % (layer, count) for layer, count in sorted(counts.items(), key=lambda item: order(item[0]))
+              if layer.startswith("V")]
+    return ", ".join(words) or "none"
+
+
 def layers_of(elements):
     counts = Counter()
     for element in elements:
@@ -371,7 +390,8 @@ def cut(args):
 
     report = []
     replaced = {}
-    removed_layers = Counter()
+    removed_lengths = Counter()
+    removed_vias = Counter()
     for name in touched:
         if name not in nets:
             replaced[name] = set_net_pins("    - %s + USE SIGNAL" % name, pins[name]) + " ;"
@@ -389,12 +409,13 @@ def cut(args):
         for (instance, pin), old, _ in changes:
             if old == name and any(touch(element["boxes"], pin_boxes(instance, pin)) for element in kept):
                 sys.exit("meco_wires: the wiring that %s keeps still reaches %s/%s" % (name, instance, pin))
-        removed_layers.update(layers_of(removed))
         new_header = set_net_pins(header.split(" + ")[0] + (" + " + header.split(" + ", 1)[1] if " + " in header else ""), pins[name])
         replaced[name] = write_net(new_header, kept)
+        removed_lengths.update(lengths_of(removed))
+        removed_vias.update(Counter(layer for piece in removed for layer, *_ in piece["boxes"] if layer.startswith("V")))
         report.append("%s: %d pins, %d wiring pieces, %d cut away (%s), %d left as a stub" % (
             name, len(pins[name]), len(elements), len(removed),
-            ", ".join("%s %d" % item for item in sorted(layers_of(removed).items())) or "none", stubs))
+            describe(lengths_of(removed), Counter(layer for piece in removed for layer, *_ in piece["boxes"])), stubs))
 
     # New nets go at the end of the section, whose count grows by as many.
     out = []
@@ -415,7 +436,7 @@ def cut(args):
             out.append(replaced[name] + "\n")
     out.append(text[end_nets:])
     open(args.out, "w").write("".join(out))
-    report.append("cut away by layer: %s" % (", ".join("%s %d" % item for item in sorted(removed_layers.items())) or "none"))
+    report.append("cut away by layer: %s" % describe(removed_lengths, removed_vias))
     open(args.report, "w").write("\n".join(report) + "\n")
     print("\n".join(report))
 
@@ -439,7 +460,8 @@ def splice(args):
     out = []
     cursor = 0
     report = []
-    added_layers = Counter()
+    added_lengths = Counter()
+    added_vias = Counter()
     for start, end, name in sorted((edited_nets[name][0], edited_nets[name][1], name) for name in names):
         if name not in routed_nets:
             sys.exit("meco_wires: %s is not in the routed scratch layout" % name)
@@ -453,16 +475,17 @@ def splice(args):
         new = [piece for piece in after if not set(piece["boxes"]) <= before_boxes]
         stub_boxes = {box for piece in stubs for box in piece["boxes"]}
         moved = before_boxes - after_boxes - stub_boxes
-        layers = layers_of(new)
-        added_layers.update(layers)
+        cuts = Counter(layer for piece in new for layer, *_ in piece["boxes"] if layer.startswith("V"))
+        added_lengths.update(lengths_of(new))
+        added_vias.update(cuts)
         report.append("%s: %d pieces added (%s), %d stub pieces kept, %d shapes redrawn" % (
-            name, len(new), ", ".join("%s %d" % item for item in sorted(layers.items())) or "none", len(stubs), len(moved)))
+            name, len(new), describe(lengths_of(new), cuts), len(stubs), len(moved)))
         out.append(edited[cursor:start])
         out.append(write_net(header, after + [piece for piece in stubs if not set(piece["boxes"]) <= after_boxes]))
         cursor = end
     out.append(edited[cursor:])
     open(args.out, "w").write("".join(out))
-    report.append("added by layer: %s" % ", ".join("%s %d" % item for item in sorted(added_layers.items())))
+    report.append("added by layer: %s" % describe(added_lengths, added_vias))
     open(args.report, "w").write("\n".join(report) + "\n")
     print("\n".join(report))
 
