@@ -5,6 +5,7 @@ include tools/flow.mk
 include flow/flow.mk
 include flow/splice.mk
 include flow/spares.mk
+include flow/meco.mk
 include tools/equivalence.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -20,7 +21,8 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-splice signoff-spares clean-bench splice-bench
+.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-splice \
+    signoff-spares signoff-meco clean-bench splice-bench
 
 all: place
 
@@ -86,9 +88,9 @@ splice-bench: $(SPLICE_BENCH_BUILD)/obj/Vscd_tb
 
 # SIGN-OFF
 # CI: the lock, the design description and the bench on RTL with its coverage and mutants, the lock, design and
-# bench of release 1.1, and the lock and design of release 1.2; then the flow through global placement, the equivalence of that netlist with the RTL, the
-# early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing
-# case.
+# bench of release 1.1, and the lock and design of releases 1.2 and 1.3; then the flow through global placement,
+# the equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its
+# failing case, and the frozen outline's failing case.
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
@@ -103,7 +105,11 @@ signoff-ci-splice: $(SPLICE_SRC)/applied.stamp
 signoff-ci-spares: $(SPLICE_SRC)/applied.stamp
 	signoff run signoff/scd_spares.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ci-spares
 
-ci: signoff-ci signoff-ci-splice signoff-ci-spares
+# Release 1.3 in CI: the lock and the design description of the fixed sources.
+signoff-ci-meco: $(MECO_SRC)/applied.stamp
+	signoff run signoff/scd_meco.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ci-meco
+
+ci: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) gpl
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
@@ -111,9 +117,9 @@ ci: signoff-ci signoff-ci-splice signoff-ci-spares
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) check-outline-bad
 
-# The whole sign-off of the three releases: for release 1.0 the flow to GDS and the hand-off views, the sign-off
+# The whole sign-off of the four releases: for release 1.0 the flow to GDS and the hand-off views, the sign-off
 # command, then the project's own checks and the floorplan check on the final layout with their failing cases; then
-# the same for releases 1.1 and 1.2. Each is run to its end, and the target fails if any of them failed.
+# the same for releases 1.1, 1.2 and 1.3. Each is run to its end, and the target fails if any of them failed.
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
@@ -123,6 +129,7 @@ signoff: final views
 	$(MAKE) check-outline-bad || status=1; \
 	$(MAKE) signoff-splice || status=1; \
 	$(MAKE) signoff-spares || status=1; \
+	$(MAKE) signoff-meco || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO on the layout of release 1.0, its views, the sign-off command and the project's own checks
@@ -140,4 +147,16 @@ signoff-spares: spares spares-views
 	status=0; \
 	signoff run signoff/scd_spares.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks-spares || status=1; \
+	exit $$status
+
+# Release 1.3: the metal-only change on the layout of release 1.2, its views, the sign-off command, the fix's
+# bench on both RTLs with its mutants, and the project's own checks on the changed layout.
+signoff-meco: meco meco-views meco-synth
+	status=0; \
+	signoff run signoff/scd_meco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) meco-bench || status=1; \
+	$(MAKE) meco-bench-bad || status=1; \
+	$(MAKE) check-meco-mutants || status=1; \
+	$(MAKE) check-meco-mutants-bad || status=1; \
+	$(MAKE) checks-meco || status=1; \
 	exit $$status
