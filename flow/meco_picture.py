@@ -4,7 +4,7 @@ framed, the wiring that the cut removed in red, the new wiring by layer, and the
 import argparse
 import sys
 
-from meco_wires import net_pins, net_statements, parse_wiring, pin_places, prune, read_tech, sections, generated_vias
+from meco_wires import net_pins, parse_wiring, pin_places, prune, read_def, read_tech
 from splice_picture import OLD_CELL, MEMORY, Canvas, is_memory, read_components, read_masters
 
 REMOVED = 0xd7301f
@@ -15,12 +15,9 @@ CUTS = {"V1", "V2", "V3"}
 
 
 def wiring(path, names, tech, lefs):
-    text = open(path).read()
-    spans = sections(text)
     widths, vias = tech
     vias = dict(vias)
-    vias.update(generated_vias(text, spans["VIAS"]))
-    nets = net_statements(text, spans["NETS"])
+    text, spans, nets = read_def(path, vias)
     present = [name for name in names if name in nets]
     pins = pin_places(text, spans, present, nets, lefs)
     result = {}

@@ -110,6 +110,14 @@ def net_statements(text, span):
     return nets
 
 
+def read_def(path, vias):
+    """A DEF's text, its sections and its nets by name; its generated vias join the via table given."""
+    text = open(path).read()
+    spans = sections(text)
+    vias.update(generated_vias(text, spans["VIAS"]))
+    return text, spans, net_statements(text, spans["NETS"])
+
+
 def generated_vias(text, span):
     vias = {}
     for line in text[span[0]:span[1]].splitlines():
@@ -352,11 +360,8 @@ def read_changes(path):
 
 
 def cut(args):
-    text = open(args.start).read()
     widths, vias = read_tech(args.tech)
-    spans = sections(text)
-    vias.update(generated_vias(text, spans["VIAS"]))
-    nets = net_statements(text, spans["NETS"])
+    text, spans, nets = read_def(args.start, vias)
     changes = read_changes(args.changes)
     touched = sorted({net for _, old, new in changes for net in (old, new) if net})
 
@@ -444,15 +449,9 @@ def cut(args):
 def splice(args):
     """Each routed net takes the router's wiring, and keeps the stubs that the cut left, which the router drops as
     dead ends: a stub lies on layers that the change must not touch."""
-    edited = open(args.edited).read()
-    routed = open(args.routed).read()
     widths, vias = read_tech(args.tech)
-    edited_spans = sections(edited)
-    routed_spans = sections(routed)
-    vias.update(generated_vias(edited, edited_spans["VIAS"]))
-    vias.update(generated_vias(routed, routed_spans["VIAS"]))
-    edited_nets = net_statements(edited, edited_spans["NETS"])
-    routed_nets = net_statements(routed, routed_spans["NETS"])
+    edited, edited_spans, edited_nets = read_def(args.edited, vias)
+    _, _, routed_nets = read_def(args.routed, vias)
     names = open(args.nets).read().split()
     if not names:
         sys.exit("meco_wires: no net to splice in %s" % args.nets)
@@ -493,9 +492,7 @@ def splice(args):
 def pieces(args):
     """The changed nets' wiring as plain lines for the database: net NAME, then one line per piece with its layer,
     points, and a via or a patch at the last point."""
-    text = open(args.wires).read()
-    spans = sections(text)
-    nets = net_statements(text, spans["NETS"])
+    _, _, nets = read_def(args.wires, {})
     lines = []
     for name in open(args.nets).read().split():
         if name not in nets:
