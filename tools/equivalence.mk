@@ -12,6 +12,12 @@ EQUIV_THREADS ?= $(THREADS)
 EQUIV_WALL_S ?= 1800
 EQUIV_LIBS = $(shell tclsh flow/liberty_list.tcl)
 
+# Keys of every job: libraries, clocks, the scan enable held low, budgets and reports
+EQUIV_JOB_SHARED = echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIV_LIBS))]"; \
+    echo "clock: ['clk_core', 'clk_cfg']"; echo "control_rule: off"; echo "constants: {scan_en: 0}"; \
+    echo "threads: $(EQUIV_THREADS)"; echo "budget_wall_s: $(EQUIV_WALL_S)"; echo "report_json: 'report.json'"; \
+    echo "log_file: 'eqcheck.log'";
+
 .PHONY: equivalence
 
 equivalence: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
@@ -26,17 +32,10 @@ equivalence: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'scd'"; \
 	  echo "verilog_design2_top: 'scd'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIV_LIBS))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk_core', 'clk_cfg']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	  $(EQUIV_JOB_SHARED) } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
 	    || { tail -n 30 run.log; echo "equivalence: the netlist of $(EQUIV_STAGE) is not proved equal to the RTL"; exit 1; }
 	@tail -n 3 $(EQUIV_DIR)/run.log
@@ -64,15 +63,8 @@ netlist-equivalence:
 	  echo "  - 'in/net.v'"; \
 	  echo "verilog_design1_top: 'scd'"; \
 	  echo "verilog_design2_top: 'scd'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIV_LIBS))]"; \
 	  echo "registers: paired"; \
-	  echo "clock: ['clk_core', 'clk_cfg']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	  $(EQUIV_JOB_SHARED) } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
 	    || { grep -E 'Found difference|points that differ|Verdict' run.log | cut -c1-300; \
 	         echo "equivalence: the netlist of $(EQUIV_STAGE) is not equal to $(EQUIV_GOLDEN) register by register"; exit 1; }
