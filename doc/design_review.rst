@@ -306,7 +306,10 @@ them. Each fault was fixed in the plan and the stage before the runs that the la
      - serious
      - The fix gates the capture as well (hit AND rst_n): _68871_/B2 moves to the AO22's output and _68871_/A1 to a
        spare inverter of the same group behind it.
-     - make spares-fix-plan (E2) lists both pins; the fix's release carries this case at both clk_cfg phases
+     - make spares-fix-plan (E2) lists both pins. Release 1.3: the edited netlist equal to the fixed RTL's
+       synthesis register by register, whose bad case leaves the capture on the ungated match and fails on
+       key_clear_count alone (make check-meco-equivalence-bad), and the bench case splice_cancel_reset at both
+       clk_cfg phases on both RTLs (make meco-bench). Row 39 corrects the failing case.
    * - 33
      - open_forced's data gate _69026_ (AO21) takes hit with no reset term of its own, since synthesis leaned on the
        reset in hit. After the planned edit a matching start inside a core reset sets open_forced for one cycle,
@@ -314,7 +317,9 @@ them. Each fault was fixed in the plan and the stage before the runs that the la
        equivalence of the edited netlist with the fixed RTL fails.
      - serious
      - _69026_/B moves to the AO22's output too.
-     - make spares-fix-plan (E2); the fix's release proves the edited netlist equal to the fixed RTL
+     - make spares-fix-plan (E2). Release 1.3: the same register-by-register equivalence, whose bad case leaves
+       _69026_/B on the ungated match and fails on open_forced alone (make check-meco-equivalence-bad), and the
+       bench case splice_reset_open at both clk_cfg phases on both RTLs (make meco-bench)
    * - 34
      - The cut and join list missed the AO22's A1 and A2 cuts from the high tie and its new output net, gave 13 um for
        the join to net2081 where a pin lies 3.6 um away, and put clear_first's setup after the fix at about one gate
@@ -357,3 +362,54 @@ them. Each fault was fixed in the plan and the stage before the runs that the la
      - minor
      - The plan names the neighbours' wires, the view of each figure and the measure of reach.
      - make spares-report (E2)
+
+Review of the first metal-only change
+=====================================
+
+Release 1.3 lays out the fix that the specification plans (Floorplan, First metal-only change). Before the stage
+ran, the RTL fix and the plan's edit of the 1.2 netlist were worked through by a reviewer with no part in the plan:
+ordinary operation, a core reset entered and released around a matching start at each clk_cfg phase, and a counted
+write meeting a start, in the fixed RTL and gate by gate in the edited netlist. Every moved pin exists on the net
+that the plan names, net831 and net889 carry rst_core_n's polarity, the AO22's B1 and B2 are on the group's low
+tie, and the inverter's complement is the right one at _68871_/A1. The edit leaves every scan pin and chain as it
+was. No serious fault was found. The three rows below were fixed in the specification and the stage before the
+runs that the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - Row 32's failing case cannot occur. With the capture left on hit alone, a start inside a core reset does
+       overwrite key_clear_count, but only at an edge Ek, and the wrong count can only be read at Ek+1, in the
+       second cycle of the clear of a start whose beat came at Ek-4. The two counts differ only if a counted write
+       took effect at Ek-4, which is then a clk_cfg edge, so Ek+1, five core edges later, is never one. In row 32's
+       case ARM stays 1 with FRAME 1 in 1.1, in 1.3 and with the capture ungated. The specification's claim that
+       the fix needs the capture's gating for an output was wrong.
+     - moderate
+     - The specification says that the capture keeps its gating so that the edited netlist stays equal to the
+       fixed RTL register by register, and that no output depends on it. The ungated capture is listed as an
+       equivalent mutant with this reason. The edit is unchanged.
+     - make check-meco-equivalence-bad (the ungated capture fails on key_clear_count alone); make meco-bench
+       (splice_cancel_reset passes on both RTLs at both phases); make check-meco-mutants (the mutant list)
+   * - 40
+     - The specification said that the RTL of 1.1 and 1.3 differ in three registers while rst_n is low. Only the
+       frame queue's four forced marks differ, written by a rejected start in the first cycle of a core reset:
+       clear_first, key_clear_count and open_forced keep their next state through the gating and open_forced's
+       own reset.
+     - minor
+     - The specification names the four forced marks and why they are never read.
+     - make check-meco-difference: release 1.2's netlist against the fixed RTL's synthesis differs at the four
+       marks' data and nowhere else (its bad case gives it release 1.3's netlist)
+   * - 41
+     - The join of spare_c09_ao22_0/A1 to the match was measured to _68871_/B2 (3.3 um), a pin that the same edit
+       moves off the match. After the edit the match's nearest pin is its driver eco8171/Y, 13.0 um away.
+     - minor
+     - The edit moves the loads first and measures each join to a pin that stays on its net.
+     - make meco-estimate (E3)
+

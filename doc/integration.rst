@@ -7,12 +7,39 @@ These notes are for the owner of the transcoder's top level, who places ``scd`` 
 supply pins on M9. Unless a figure names another run, it comes from the whole sign-off run S5 on the final layout
 (runs/README.rst).
 
+Release 1.3
+===========
+
+Release 1.3 is the current hand-off. It is release 1.2 with the first metal-only fix: the core reset leaves the
+start match of frame control, and two spares of group c09 gate the self-clear, the key count capture and
+open_forced with it instead (specification, Floorplan, First metal-only change). No output can see the fix, so the
+function at the ports is that of release 1.1. For the top:
+
+- Pins: none change. The outline, the pins and their places, the supply pins and the abstract are unchanged, and
+  the LEF of release 1.3 is byte for byte that of 1.0, 1.1 and 1.2.
+- Timing models (views/release-1.3): rst_core_n's setup arc to clk_core, which ran through the start match, is up
+  to 43.3 ps shorter at SS and 13.2 ps at FF. Every other arc moves by 0.3 ps or less. The constraints name
+  another reference register for the port budgets, one whose clock arrives as near the mean.
+- Masks: the GDS differs from release 1.2's on V1, M2, V2, M3, V3 and M4 and on no other layer (make
+  checks-meco), so a mask order takes those six. The base layers, M1 and M5 to M9 are those of release 1.2.
+- The clock trees and the scan chains are unchanged. Neither spare used is a flip-flop.
+- Setup slack at SS is +36.5 ps, on release 1.0's worst path, from u_search.u_strips.working[1945] into the SAD
+  tree's pair_sum[232], and hold slack at FF +8.1 ps (run S16). Power on the workload is 55.0 mW and the static
+  drop 1.89%, estimates as before.
+
+Spares left
+-----------
+
+Group c09 (at 158.4, 138.2 um) has used its AO22 and one inverter, spare_c09_ao22_0 and spare_c09_inv_0, which the
+used-spare table (flow/spare_used.tsv) lists. Its other twelve spares, its ties and the 54 other groups stay as
+release 1.2 laid them, so 768 of the 770 spares are free.
+
 Release 1.2
 ===========
 
-Release 1.2 is the current hand-off. It is release 1.1 with 55 groups of spare cells in its base layers, so that a
-later functional fix needs new metal and via masks only. Its function, ports and registers are those of release
-1.1. For the top:
+Release 1.2 was the hand-off before 1.3. It is release 1.1 with 55 groups of spare cells in its base layers, so
+that a later functional fix needs new metal and via masks only. Its function, ports and registers are those of
+release 1.1. For the top:
 
 - The outline, the pins and their places, the supply pins and the abstract are unchanged. The LEF of release 1.2
   is byte for byte that of 1.0 and 1.1.

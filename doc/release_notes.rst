@@ -2,6 +2,71 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is the first metal-only fix. The core reset leaves the start match of frame control, where it carried
+the worst setup path of releases 1.1 and 1.2, and two spares of release 1.2 (spare_c09_ao22_0 and spare_c09_inv_0)
+give the self-clear, the key count capture and open_forced the match ANDed with the reset instead. No output can
+see the fix, so the function at the ports and the reference model are those of release 1.1. The specification
+(Floorplan, First metal-only change) gives the fix in RTL and in the netlist, its layers and its timing. Every cell
+and filler of release 1.2 stays where it was, and only V1, M2, V2, M3, V3 and M4 differ in the GDS.
+
+Run S16 signed off the layout of run E3 (scd_meco, SIGNOFF PASS) and wrote its figures into runs/signoff.csv.
+
+What changed
+------------
+
+- RTL: eco/meco/rtl.patch, applied after release 1.1's patches. The match loses rst_n, and the self-clear and the
+  key count capture take hit AND rst_n.
+- Layout: one stage on the final 1.2 database (make meco, run E3). It cuts the old wiring back from the ten moved
+  pins on M1 to M4, routes the two new nets and three joins on M2 to M4 with every other net held, and lays that
+  wiring into the 1.2 database. No cell is added, removed, moved or resized, and 9 nets change.
+- Bench: four cases of the fix (eco/meco/bench.patch) ride on release 1.1's runs, and every run gives the same
+  verdict on release 1.1's RTL and on the fixed RTL (make meco-bench). 17 mutants of the fixed logic are all caught.
+- Checks: the edited netlist is proved equal to the fixed RTL's synthesis register by register, and each of the two
+  partial edits that the review found (rows 32 and 33) fails that proof. The spare-tie check reads the used spares
+  from their table, and the scan checks' spare-flop exception has its bad input.
+- Views: the LEF equals that of 1.0, 1.1 and 1.2 byte for byte. The timing models and constraints of release 1.3
+  are in views/release-1.3.
+
+Figures
+-------
+
+==============================  ==================================  ======
+figure                          value                               run
+==============================  ==================================  ======
+setup slack, clk_core at SS     +36.5 ps (+11.7 ps in 1.2)          S16
+worst setup path                u_search.u_sad.pair_sum[232]        S16
+hold slack at FF                +8.1 ps (+24.5 ps at SS)            S16
+placed cells                    46,492, as in 1.2                   S16
+utilization                     56.7%, as in 1.2                    S16
+SLVT share                      5.87% routed                        S16
+static IR drop                  1.89% (11.9 mV), estimate           S16
+power at SS on the workload     55.0 mW, estimate                   S16
+leakage at SS                   1.334 mW, as in 1.2                 S16
+cells added, removed            0, 0; none moved or resized         S16
+nets rerouted                   9                                   S16
+layers changed in the GDS       V1, M2, V2, M3, V3, M4              E3
+mutants of the fix              17 of 17 caught (own check)         E3
+==============================  ==================================  ======
+
+Known limitations of release 1.3
+--------------------------------
+
+Those of release 1.2 below hold, but for the worst setup path, which is closed, and for the scan checks' spare-flop
+exception, which now has its bad input. And:
+
+- The cut leaves stubs: the old branches above M4 of net3312, eco_net7955 and eco_net7956 (49 pieces of wire and
+  via) stay with one open end, so that M5 to M7 keep their masks. They are neither opens nor shorts, and they load
+  those nets as in release 1.2. The router's checker counts 31 dead ends on them, which the stage counts apart.
+- The join to net831 taps its M4 trunk, so M4 and V3 are among the changed layers.
+- The AO22's B1 and B2 stay on the group's low tie, so their stuck-at faults cannot be tested.
+- No output can see the fix in functional mode, so no bench case can fail on it. What the bench can't see, the
+  register-by-register proof covers: it fails on each partial edit. A scan capture with rst_core_n low can load a
+  different forced mark than release 1.2 did, which matters only to stored test patterns, and the project keeps
+  none.
+
 Release 1.2
 ===========
 

@@ -565,32 +565,42 @@ them after detailed placement, before the clock tree.
 First metal-only change
 -----------------------
 
-The first fix planned on the spares takes the core reset out of the start match of frame control. In release 1.1
-the start match (hit) is ANDed with rst_n, and the worst setup path of the block runs from rst_core_n through it
-into the frame queue's forced marks (+12.3 ps at sign-off, S8). In RTL the fix reads::
+Release 1.3 is the first fix made on the spares. It takes the core reset out of the start match of frame control.
+In release 1.1 the start match (hit) is ANDed with rst_n, and the worst setup path of releases 1.1 and 1.2 runs from
+rst_core_n through it into the frame queue's forced marks (+12.3 ps at sign-off in S8, +11.7 ps in S13). In RTL the
+fix reads::
 
     assign hit = sof_any & key_start.arm & (key_start.frame == frame_next);
     clear_first <= hit & rst_n;
     if (hit & rst_n) key_clear_count <= key_start.count;
 
-The reset outcome of the interface specification, section Resets, stays as it is. open_forced keeps its reset. The
-frame queue's count and pointers are reset, so a forced mark written during reset is never read. The self-clear and
-the key count capture, the only effects of hit that reach the register file, keep their reset gating. The fix needs
-both: with the capture left ungated, a start whose clear a counted write cancelled, followed by a start inside a
-core reset, would carry the second start's count into the first clear's second cycle and clear ARM.
+The fix changes no output, so the reference model stays as it is. The self-clear and the key count capture, the only
+effects of hit that reach the register file, keep their reset gating, and open_forced keeps its own reset, so their
+next state is that of release 1.1. Only the frame queue's four forced marks differ: a rejected start in the first
+cycle of a core reset writes its mark with the ungated match. Such a mark is never read, because the queue's count
+and pointers are reset at the same edge and the entry is written again before it can be taken. Every outcome of the
+interface specification's reset table (Resets) stays as it is. Release 1.2's netlist differs from the synthesis of
+the fixed RTL at the four marks' data and nowhere else (make check-meco-difference), and each run of release 1.3's
+bench gives the same verdict on the 1.1 RTL and on the fixed RTL (make meco-bench).
+
+The capture's gating is kept for the netlist's sake, not for an output's. Without it, a start inside a core reset
+overwrites key_clear_count, but only for one cycle, the second cycle of the clear of a start one cycle earlier. The
+two counts can only differ there when a counted write took effect at that earlier start's edge, which is then a
+clk_cfg edge, so the register file takes no clk_cfg edge at the end of the cycle that holds the wrong count. Such a
+mutant survives every case and is listed as equivalent. Synthesis leaned on the reset in hit for open_forced and for
+the capture, so the edited netlist needs both gated to stay equal to the fixed RTL register by register.
 
 In the netlist the reset enters the match at one pin, B of the AND2 remap3434 (net889). Its output net3312 has 28
-other loads, which keep their reset, and the ECO inverter eco8396 carries it into the match. Synthesis leaned on the
-reset in hit for open_forced too: its data gate _69026_ takes hit without any other reset term, so open_forced must
-also take the gated match. make spares-fix-plan makes the edit in memory on the final database of release 1.2 (run
-E2), times it and writes nothing back. It takes spare_c09_ao22_0, 4.3 um from clear_first, and spare_c09_inv_0 of
-the same group:
+other loads, which keep their reset, and the ECO inverter eco8396 carries it into the match. open_forced's data gate
+_69026_ takes hit without any other reset term, so it also takes the gated match. The stage (make meco) finds these
+pins from the netlist's connections, on the final database of release 1.2, and takes spare_c09_ao22_0, 4.3 um from
+clear_first, and spare_c09_inv_0 of the same group. Each join is measured to the nearest pin that stays on its net:
 
 ==========================================  ============================  ===========================================
 pin                                         cut from                      joined to
 ==========================================  ============================  ===========================================
 eco8396/A                                   net3312 (reset match)         net2081, sof_any (nearest pin 3.6 um)
-spare_c09_ao22_0/A1                         spare_c09_high                eco_net7956, hit (3.3 um)
+spare_c09_ao22_0/A1                         spare_c09_high                eco_net7956, hit (13.0 um)
 spare_c09_ao22_0/A2                         spare_c09_high                net831, rst_core_n's polarity (5.4 um)
 spare_c09_ao22_0/Y                          open                          fix_hit_live, a new net
 spare_c09_inv_0/A                           spare_c09_low                 fix_hit_live (1.3 um)
@@ -602,19 +612,44 @@ _68871_/A1 (key count hold)                 eco_net7955, not hit          fix_hi
 ==========================================  ============================  ===========================================
 
 The AO22 keeps B1 and B2 low as the group holds them, so it computes hit AND rst_n. The frame queue's forced marks
-keep hit without the reset. Every edit is a cut or a new connection in metal and vias; no cell is added, moved or
-resized, so the base layers of release 1.2 serve.
+keep hit without the reset. Every edit is a cut or a new connection in metal and vias, and no cell is added, moved
+or resized, so the base layers of release 1.2 serve. The used-spare table (flow/spare_used.tsv) names both spares
+for release 1.3, and the spare-tie check reads them as used from it.
 
-In the same session, timed with placement parasitics before and after the edit, setup at SS rises from -36.2 to
-+108.0 ps at the worst forced mark, from +20.5 to +101.0 ps at clear_first, from -24.3 to +54.9 ps at open_forced
-and from -17.5 to +62.5 ps at key_clear_count. Placement parasitics read these paths 47 ps worse than the routed
-ones (+10.9 ps at the worst forced mark). With routed parasitics and the match's reset arc disabled, the worst setup
-path of the core clock is u_search.u_best.mv_sum_y[15] at +31.1 ps. Hold at FF stays at +47.3 ps or more on these
-registers, and clear_first rises from +62.6 to +79.6 ps. fix_hit_live carries 6.7 fF with four loads.
+Layers
+~~~~~~
 
-The change is not laid out here. Its release will prove the edited netlist equal to the fixed RTL, and carry the
-bench case of a start whose clear a counted write cancelled, followed by a start inside a core reset, at both clk_cfg
-phases.
+A metal-only change is paid for by the mask, so the change keeps to the fewest layers that reach its pins. The pins
+are on M1, the wiring around them runs on M2 and M3, and net831 passes over the spare group on M4, where the route
+joins it with a V3 via. The plan allows M1 to M4 and V1 to V3, for the route and for the cut, and nothing above:
+
+- the cut removes a moved pin's old wiring back to the first via to M5 or above. What is above stays as a stub with
+  one open end, on net3312, eco_net7955 and eco_net7956 (49 pieces in all). The stubs load those nets as in release
+  1.2, and are neither opens nor shorts;
+- the new nets and the joins are routed in a scratch layout in which every other net is held as fixed wiring, so no
+  neighbour moves, and only the changed nets' new wiring is laid into release 1.2's database.
+
+Cutting the branches off to their pins instead would change M5 to M7 and V4 to V6 too. The GDS of releases 1.2 and
+1.3 differ on V1, M2, V2, M3, V3 and M4 only (make checks-meco). M1 keeps its shapes, because every new V1 lands
+inside a pin. A mask order for release 1.3 is therefore those six layers.
+
+Timing
+~~~~~~
+
+From the routed databases (make meco-timing, run E3), setup at SS rises from +10.9 to +145.9 ps at the worst forced
+mark, from +23.0 to +89.6 ps at open_forced, from +31.6 to +98.7 ps at key_clear_count and from +68.7 to +136.3 ps at
+clear_first. Hold at FF stays at +47.0 ps or more on these registers, and clear_first rises from +60.7 to +86.6 ps.
+By that timer the worst setup path of the core clock is now u_search.u_best.mv_sum_y[15] at +31.1 ps, as the plan
+found with the reset arc disabled. Sign-off (S16) puts release 1.0's worst path first, from
+u_search.u_strips.working[1945] into u_search.u_sad.pair_sum[232], at +36.5 ps, release 1.0's figure, and reads
+mv_sum_y[15] with more slack than the flow's timer does. No timing exception stands in for the fix: release 1.3
+keeps the constraints of release 1.0.
+
+Spares left
+~~~~~~~~~~~
+
+Group c09 keeps its other twelve spares and its ties. The other 54 groups are untouched, so 768 of the 770 spares
+remain.
 
 Timing targets
 ==============

@@ -226,6 +226,33 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 
+   * - E3
+     - release 1.3: the core reset out of the start match, in metal on two 1.2 spares
+     - GDS
+     - +31.1 ps (the flow's timer)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0 (31 dead-end markers on the stubs)
+     - no cell added, removed, moved or resized; 9 nets; 56.7%
+   * - S15
+     - whole sign-off of release 1.3 (scd_meco), before its frozen layers were set right
+     - SIGNOFF FAIL on frozen (layers) and record (no row yet)
+     - +36.5 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 46,492 placed cells, 56.7%
+   * - S16
+     - whole sign-off of release 1.3 (scd_meco), recorded
+     - SIGNOFF PASS, recorded
+     - +36.5 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 46,492 placed cells, 56.7%
 
 Records:
 
@@ -249,9 +276,11 @@ Records:
   memory.
 - s12_spares_signoff.rst: the whole sign-off of release 1.2, the first layout's run (S11) and the recorded one (S12).
 - s13_release.rst: the three releases from a clean checkout (S13) and the release bars of release 1.2 (S14).
+- e3_meco.rst: the metal-only change of release 1.3, its estimate, its layers and its timing against release 1.2.
+- s15_meco_signoff.rst: the whole sign-off of release 1.3, the first run (S15) and the recorded one (S16).
 
-runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice) and S12 (scd_spares), written by the sign-off
-command.
+runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares) and S16 (scd_meco), written
+by the sign-off command.
 
 The picture scd_layout.png shows the floorplan of F1 by unit, with the memories named; scd_routed.png shows R2
 with the signal layers M2 to M7. scd_splice_eco.png shows what E1 changed (``make splice-picture``): the cells of
@@ -259,3 +288,7 @@ release 1.0 in grey and the memories darker, removed cells as orange outlines, n
 in blue and new buffers in green.
 scd_spares.png shows E2 (``make spares-picture``): the cells of release 1.1 in grey and the memories darker, and
 each spare group in a frame, with spare logic in blue, spare flip-flops in magenta and tie cells in green.
+scd_meco.png shows E3 (``make meco-picture``): the region of the changed nets, with the cells of release 1.2 in
+grey, the two spares used framed in magenta, the wiring cut away in red, the stubs left in orange and the new wiring
+by layer, vias in black.
+

@@ -16,6 +16,23 @@ scd,setup_slack_ns,0.036496
 scd,synth_cells,38156
 scd,timed_endpoints,47792
 scd,wire_length_um,324784
+scd_meco,bench_analysis_cycles,296101
+scd_meco,bench_candidates_per_cycle,1
+scd_meco,bench_pixels_per_cycle,1
+scd_meco,bench_search_blocks,135
+scd_meco,bench_search_cycles,294030
+scd_meco,cell_area_um2,7799.67
+scd_meco,core_area_um2,32133.9
+scd_meco,die_area_um2,33704.3
+scd_meco,excepted_endpoints,0
+scd_meco,exceptions,2
+scd_meco,hold_slack_ns,0.008113
+scd_meco,period_ns,0.8417
+scd_meco,power_mw,55.0113
+scd_meco,setup_slack_ns,0.036495
+scd_meco,synth_cells,38960
+scd_meco,timed_endpoints,48124
+scd_meco,wire_length_um,331041
 scd_spares,bench_analysis_cycles,296101
 scd_spares,bench_candidates_per_cycle,1
 scd_spares,bench_pixels_per_cycle,1

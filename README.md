@@ -19,49 +19,69 @@ restructurer, frame control and register file in the east. Registers take their 
 from its neighbours in the netlist. Pixels enter on the west edge, records leave on the east edge, AXI4-Lite is on
 the north edge, and clocks, resets and scan are on the south edge.
 
-Release 1.2 is the current hand-off. It is release 1.1 with 55 groups of spare cells in its base layers, laid into
-the free rows of the routed 1.1 database by one stage (run E2), so that a later functional fix needs new metal
-and via masks only. Function, ports, pins, outline and the place of every 1.1 cell are unchanged
-(`runs/scd_spares.png`), and the specification plans the first metal-only fix on the spares. Run S13, `make
-signoff` from a clean checkout of commit d6eec14, signed off all three releases (SIGNOFF PASS on `scd`,
-`scd_splice` and `scd_spares`, and the project's own checks on all three layouts), and run S14, `signoff run
-signoff/scd_spares.toml --release`, ended in SIGNOFF PASS. Releases 1.1 (commit 6cf7823, runs S9 and S10) and 1.0
-(commit ef61bde, runs S6 and S7) still build from this checkout and are signed off again by every `make signoff`.
-The release notes (`doc/release_notes.rst`) list the hand-off set and the known limitations of each release.
+Release 1.3 is the current hand-off. It is release 1.2 with the first metal-only fix: the core reset leaves the
+start match of frame control, which carried the worst setup path of releases 1.1 and 1.2, and two of the 1.2
+spares take over its job (`runs/scd_meco.png`). Every cell and filler of release 1.2 stays where it was, and the
+GDS differs from 1.2's on V1, M2, V2, M3, V3 and M4 only (run E3). Run S16 signed it off (`scd_meco`, SIGNOFF
+PASS). Releases 1.2 (commit d6eec14, runs S13 and S14), 1.1 (commit 6cf7823, runs S9 and S10) and
+1.0 (commit ef61bde, runs S6 and S7) still build from this checkout and are signed off again by every `make
+signoff`. The release notes (`doc/release_notes.rst`) list the hand-off set and the known limitations of each
+release.
 
 ## Targets and results
 
-Release 1.2 figures are from run S13, the clean checkout of commit d6eec14, where a row names no other run; those
-of release 1.1 are from run S9 (commit 6cf7823) and those of release 1.0 from run S6 (commit ef61bde).
+Release 1.3 figures are from run S16, the recorded sign-off of the E3 layout, where a row names no other run; those
+of release 1.2 are from run S13 (commit d6eec14), those of release 1.1 from run S9 (commit 6cf7823) and those of
+release 1.0 from run S6 (commit ef61bde).
 `runs/README.rst` describes each run.
 
-| target | specification | release 1.2 | release 1.1 | release 1.0 |
-|---|---|---|---|---|
-| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | slack +11.7 ps | slack +12.3 ps | slack +36.5 ps |
-| hold at FF and SS | 8 ps uncertainty | slack +8.1 ps at FF, +24.5 ps at SS | the same | slack +7.3 ps at FF, +19.9 ps at SS |
-| clk_cfg | 1683.4 ps, 50 ps uncertainty, related to clk_core | met in the same analysis; shift mode met at 10 ns | the same | the same |
-| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; record port setup +81.0 ps, AXI4-Lite hold +8.1 ps (margins on S13) | met; record port setup +81.6 ps, AXI4-Lite hold +8.1 ps (margins on S9) | met; worst port setup +55.3 ps, port hold +9.6 ps (margins S5) |
-| die area | at most 33,710 um2 | 33,704 um2, unchanged | 33,704 um2, unchanged | 33,704 um2 (195.048 x 172.800 um) |
-| utilization | 56% | 56.7% | 56.3% | 56.1% |
-| aspect ratio | at most 1.5 | 1.13, unchanged | 1.13, unchanged | 1.13, core 190.7 x 168.5 um |
-| SLVT share | at most 28% of cells | 5.87% routed, 4.63% synthesized (own check) | 5.98% routed, 4.63% synthesized (own check) | 6.05% routed, 4.34% synthesized (own check) |
-| cells | about 50,000 placed (estimate) | 46,492 placed, 880 of them spares and ties | 45,612 placed | 45,117 placed with LANES = 64 |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | the same (floorplan check) |
-| DRC and LVS | no class of error beyond a stock block's | pass | pass | pass |
-| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate |
-| power at SS | no target; the drop limit counts it | 55.0 mW on the workload, estimate; leakage 1.334 mW | 55.0 mW, estimate; leakage 1.325 mW | 54.8 mW, estimate |
-| analysis cycles | at most 396,000 | 296,101 (bench workload) | 296,101 | 296,101 |
-| pixels per cycle | 1 | 1.000 (bench workload) | 1.000 | 1.000 |
-| candidates per cycle | at least 0.95 | 1.000 (bench workload) | 1.000 | 1.000 |
-| scaled search cycles | at most 396,000 at 120 x 68 | not run again: the search is unchanged | not run again | 296,101 (own check) |
-| ECO | bounded by goals of its own | 880 spares and ties added; none removed, moved or resized; 143 nets rerouted; ports, pins, pin order, outline, placement, logic and clock tree kept | 574 cells added, 79 removed, none moved or resized, 1,369 nets rerouted | - |
-| spares | about 1% to 2% of placed cells, utilization up by at most 1.5 points | 55 groups, 1.93% of placed cells, utilization +0.35 points (run E2) | - | - |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9%, 98.8%; 30 of 30 and 18 of 20; 26 of 26 own mutants of the splice logic | 99.9%, 98.8%; 30 of 30 and 18 of 20 (the other two proved equal, M2); 25 of 25 own mutants | 99.9%, 98.6%; 30 of 30 and 18 of 20 |
+| target | specification | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|---|
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | slack +36.5 ps, release 1.0's worst path | slack +11.7 ps | slack +12.3 ps | slack +36.5 ps |
+| hold at FF and SS | 8 ps uncertainty | slack +8.1 ps at FF, +24.5 ps at SS | slack +8.1 ps at FF, +24.5 ps at SS | the same | slack +7.3 ps at FF, +19.9 ps at SS |
+| clk_cfg | 1683.4 ps, 50 ps uncertainty, related to clk_core | the same | met in the same analysis; shift mode met at 10 ns | the same | the same |
+| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met (S16) | met; record port setup +81.0 ps, AXI4-Lite hold +8.1 ps (margins on S13) | met; record port setup +81.6 ps, AXI4-Lite hold +8.1 ps (margins on S9) | met; worst port setup +55.3 ps, port hold +9.6 ps (margins S5) |
+| die area | at most 33,710 um2 | 33,704 um2, unchanged | 33,704 um2, unchanged | 33,704 um2, unchanged | 33,704 um2 (195.048 x 172.800 um) |
+| utilization | 56% | 56.7%, unchanged | 56.7% | 56.3% | 56.1% |
+| aspect ratio | at most 1.5 | 1.13, unchanged | 1.13, unchanged | 1.13, unchanged | 1.13, core 190.7 x 168.5 um |
+| SLVT share | at most 28% of cells | 5.87% routed (own check, E3) | 5.87% routed, 4.63% synthesized (own check) | 5.98% routed, 4.63% synthesized (own check) | 6.05% routed, 4.34% synthesized (own check) |
+| cells | about 50,000 placed (estimate) | 46,492 placed, unchanged | 46,492 placed, 880 of them spares and ties | 45,612 placed | 45,117 placed with LANES = 64 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | M2 to M7, 0 router violations | the same (floorplan check) |
+| DRC and LVS | no class of error beyond a stock block's | pass | pass | pass | pass |
+| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate | 1.89% (11.9 mV), estimate |
+| power at SS | no target; the drop limit counts it | 55.0 mW, estimate; leakage 1.334 mW | 55.0 mW on the workload, estimate; leakage 1.334 mW | 55.0 mW, estimate; leakage 1.325 mW | 54.8 mW, estimate |
+| analysis cycles | at most 396,000 | 296,101 (bench workload) | 296,101 (bench workload) | 296,101 | 296,101 |
+| pixels per cycle | 1 | 1.000 (bench workload) | 1.000 (bench workload) | 1.000 | 1.000 |
+| candidates per cycle | at least 0.95 | 1.000 (bench workload) | 1.000 (bench workload) | 1.000 | 1.000 |
+| scaled search cycles | at most 396,000 at 120 x 68 | not run again | not run again: the search is unchanged | not run again | 296,101 (own check) |
+| ECO | bounded by goals of its own | none added, removed, moved or resized; 9 nets rerouted; ports, pins, pin order, outline, placement, base layers and clock tree kept, M5 to M9 and V4 to V8 untouched | 880 spares and ties added; none removed, moved or resized; 143 nets rerouted; ports, pins, pin order, outline, placement, logic and clock tree kept | 574 cells added, 79 removed, none moved or resized, 1,369 nets rerouted | - |
+| spares | about 1% to 2% of placed cells, utilization up by at most 1.5 points | 2 used (spare_c09_ao22_0, spare_c09_inv_0), 768 free | 55 groups, 1.93% of placed cells, utilization +0.35 points (run E2) | - | - |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9%, 98.8%; 30 of 30 and 18 of 20; 17 of 17 own mutants of the fix | 99.9%, 98.8%; 30 of 30 and 18 of 20; 26 of 26 own mutants of the splice logic | 99.9%, 98.8%; 30 of 30 and 18 of 20 (the other two proved equal, M2); 25 of 25 own mutants | 99.9%, 98.6%; 30 of 30 and 18 of 20 |
 
 Power and drop rest on the memories' typical-only Liberty plus the specification's fixed macro figures, which the
 sign-off command adds together, so they are estimates above the specification's basis (see Open).
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- The fix as RTL in a patch of its own (`eco/meco/rtl.patch`), after release 1.1's; no output sees it, so the
+  reference model is unchanged, and the specification says why (Floorplan, First metal-only change).
+- A review broke the edit first (rows 39 to 41 of the design review). It found no fault in the edit; it found that
+  row 32's failing case cannot occur, so the capture's gating serves the netlist's equivalence and no output.
+- Bench: four cases of the fix, each run on release 1.1's RTL and on the fixed RTL against verdicts written down
+  before the first run (`make meco-bench`, 56 as expected), and 17 mutants of the fixed logic, all caught.
+- One stage on the final 1.2 database (`make meco`, run E3), with an estimate before it and a report after it: no
+  cell added, removed, moved or resized, 9 nets changed, 6 layers of the GDS changed, all within the plan's M1 to
+  M4 and V1 to V3. No timing exception stands in for the fix.
+- Sign-off `scd_meco` (SIGNOFF PASS, run S16) with a `[frozen]` table on the 1.2 layout that keeps ports, pins, pin
+  order, outline, placement, base layers and clock tree and holds M5 to M9 and V4 to V8, and goals of zero cells
+  changed and at most 9 nets. The worst setup path no longer starts at rst_core_n.
+- The project's own checks on the 1.3 layout (`make checks-meco`), with new ones: the edited netlist proved equal
+  to the fixed RTL's synthesis register by register, failing on each partial edit of rows 32 and 33; what the fix
+  changes (only the four forced marks' data); the GDS layer by layer against 1.2's; and the used spares read from
+  their table. The scan checks' spare-flop exception has its bad input.
+- Views of release 1.3 in `views/release-1.3`; the LEF equals that of 1.0, 1.1 and 1.2.
 
 Closed in release 1.2:
 
@@ -118,25 +138,27 @@ Open:
 - Sign-off's DRC runs on a seeded sample of windows (72 of 360), and its equivalence check leaves 52 of 35,222
   compare points, the window loader's weight products, to random simulation (run S6).
 - Only LANES = 64 is implemented; other values stop elaboration.
-- The worst setup path of releases 1.1 and 1.2 runs from rst_core_n through the start match of frame control into
-  the frame queue (+12.3 ps in S9, +11.7 ps in S13, against +36.5 ps in 1.0). The first metal-only fix, planned on
-  the 1.2 spares, removes it; it is not laid out.
+- The cut of release 1.3 leaves stubs of net3312, eco_net7955 and eco_net7956 above M4, open at one end (49 pieces),
+  so that M5 to M7 keep their masks; the router's checker counts 31 dead ends on them. The join to net831 taps its
+  M4 trunk, so M4 and V3 are among the changed layers.
+- No output can see the fix, so no bench case fails on a partial edit; the register-by-register proof does.
 - The spares lie within 16 um of every register of the register file, the classifier and the GOP restructurer,
   but registers at the east edge of the thumbnail memories, 98 of frame control's among them, lie 20 to 40 um from
   the nearest spare (run E2). A spare flop's clock and scan pins are tied, so a fix
-  that uses one also joins it to a clock leaf and, if it is to be tested, to a chain.
+  that uses one also joins it to a clock leaf and, if it is to be tested, to a chain. Inputs of a used spare that
+  stay on a tie (B1 and B2 of spare_c09_ao22_0) cannot be tested.
 - The splice cases' check that ARM never reads unknown means something only in four states; the project's
-  four-state reset check runs on the patched RTL and, for release 1.2, on the laid-out netlist.
-- The scan checks' exception for spare flops (counted apart, on no chain) has no bad input of its own.
+  four-state reset check runs on the patched RTL and, for releases 1.2 and 1.3, on the laid-out netlist.
 
 ## Hand-off views
 
-`make views` writes the hand-off sets of all three releases: release 1.2 into `build/spares/views` (`make
-spares-views` alone), release 1.1 into `build/splice/views` and release 1.0 into `build/flow/views`. Each holds
-GDS, abstract (LEF), Liberty at SS and FF, the final netlist, SPEF and the constraints of both modes. The
-abstracts, models and constraints are committed, in `views/release-1.2`, `views/release-1.1` and `views/`, and
-each sign-off compares them with a rebuild. `doc/integration.rst` gives the top level's owner the pin table,
-clocks, budgets, keep-out, power, scan and the spare cells.
+`make views` writes the hand-off sets of all four releases: release 1.3 into `build/meco/views` (`make meco-views`
+alone), release 1.2 into `build/spares/views`, release 1.1 into `build/splice/views` and release 1.0 into
+`build/flow/views`. Each holds GDS, abstract (LEF), Liberty at SS and FF, the final netlist, SPEF and the
+constraints of both modes. The abstracts, models and constraints are committed, in `views/release-1.3`,
+`views/release-1.2`, `views/release-1.1` and `views/`, and each sign-off compares them with a rebuild.
+`doc/integration.rst` gives the top level's owner the pin table, clocks, budgets, keep-out, power, scan, the spare
+cells and what each release changed for the top.
 
 ## Building
 
@@ -146,11 +168,11 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of release 1.2, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of releases 1.2 and 1.3, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place`, `make route`, `make final` | the flow through detailed placement, routing, and GDS |
-| `make views` | hand-off views of the three releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the three releases from a clean checkout: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout |
+| `make views` | hand-off views of the four releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
+| `make signoff` | the four releases from a clean checkout: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout; for release 1.3 also its bench on both RTLs and its mutants |
 | `make checks` | the project's own checks and their failing cases on release 1.0, after a whole sign-off run |
 | `make splice-src`, `make splice-bench` | the patched sources of release 1.1, and its bench |
 | `make splice-estimate`, `make splice`, `make splice-views` | the change counted before placement, the ECO on the 1.0 database to GDS, and the views of release 1.1 |
@@ -159,6 +181,10 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `make spares-mix`, `make spares-estimate`, `make spares`, `make spares-views` | release 1.2: the data behind the group's mix, the groups counted before the stage, the stage on the 1.1 database to GDS, and the views |
 | `make spares-report`, `make spares-picture`, `make spares-fix-plan` | what the stage changed, counted and drawn, and the first metal-only fix timed in memory |
 | `make checks-spares` | the project's own checks on release 1.2's layout and sign-off run, with the spare ties and the gate-level reset |
+| `make meco-src`, `make meco-synth`, `make meco-bench` | release 1.3: the fixed sources, their synthesis, and the fix's bench on release 1.1's RTL and on the fixed RTL |
+| `make meco-estimate`, `make meco`, `make meco-views` | the cuts and joins counted before routing, the metal-only change on the 1.2 database to GDS, and the views |
+| `make meco-report`, `make meco-picture`, `make meco-timing` | what the change touched, counted and drawn, and the start-match registers' timing on the routed 1.2 and 1.3 databases |
+| `make checks-meco` | the project's own checks on release 1.3's layout and sign-off run, with the register-by-register proof, the layer comparison and the used spares |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
 
@@ -170,9 +196,9 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `models/` | simulation models of the memories and the clock-gate cell |
 | `tb/` | the reference model and the self-checking bench |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 and 1.2 and the spare group's table, make rules |
-| `views/` | the committed abstract, timing models and constraints of release 1.0, and of releases 1.1 and 1.2 in `views/release-1.1` and `views/release-1.2` |
-| `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed |
+| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules |
+| `views/` | the committed abstract, timing models and constraints of release 1.0, and of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3` |
+| `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed; release 1.3 in `eco/meco`: the fix's patches of RTL and bench, its design description and the bench's expected verdicts |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail on |
 | `formal/` | the proofs about the surviving mutants |
@@ -185,3 +211,7 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 - The locked limits plan 100,000 cells where the requirements plan about 50,000 (an estimate). The design has
   45,117 placed cells with LANES = 64 (run S1), so the size bar that follows from the plan binds nothing. This
   stood as a row of the project's own in the pending list until release 1.0 and names no open item.
+- Sign-off's `[frozen]` `layers` names the layers that must stay as they were. `scd_meco` names every layer above
+  the plan's, M5 to M9 and V4 to V8, so the plan's own layers, M1 to M4 and V1 to V3, are the only ones that may
+  change, and the GDS comparison (`make check-meco-layers`) holds the change to them as well.
+
