@@ -64,6 +64,14 @@ coverage, lines/branches   99.9% / 98.8%        99.9% / 98.8%
 cells added, removed       0, 0                 880, 0
 cells moved, resized       0, 0                 0, 0
 nets rerouted              9                    143
+GDS layers changed         6 of 42: V1, M2,     22 of 42: base layers,
+                           V2, M3, V3, M4       M1 to M5, V0 to V4
 =========================  ===================  ===================
+
+The margins by class on S16 (``make checks-meco``) put the record port's setup at +82.5 ps and the AXI4-Lite hold
+at +8.1 ps (+81.0 and +8.1 ps in release 1.2, S13). The core reset's worst path now ends at
+u_ctrl.cnt_candidates[30], +56.3 ps at SS, in the class of other paths. The layer counts compare each release's
+GDS with its predecessor's (flow/gds_layers.py: for release 1.3 in ``make check-meco-layers``, for release 1.2 by
+hand on the builds of E1 and E2).
 
 Power and drop are estimates, as the release notes say.

@@ -40,7 +40,7 @@ release 1.0 from run S6 (commit ef61bde).
 | clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | slack +36.5 ps, release 1.0's worst path | slack +11.7 ps | slack +12.3 ps | slack +36.5 ps |
 | hold at FF and SS | 8 ps uncertainty | slack +8.1 ps at FF, +24.5 ps at SS | slack +8.1 ps at FF, +24.5 ps at SS | the same | slack +7.3 ps at FF, +19.9 ps at SS |
 | clk_cfg | 1683.4 ps, 50 ps uncertainty, related to clk_core | the same | met in the same analysis; shift mode met at 10 ns | the same | the same |
-| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met (S16) | met; record port setup +81.0 ps, AXI4-Lite hold +8.1 ps (margins on S13) | met; record port setup +81.6 ps, AXI4-Lite hold +8.1 ps (margins on S9) | met; worst port setup +55.3 ps, port hold +9.6 ps (margins S5) |
+| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; record port setup +82.5 ps, AXI4-Lite hold +8.1 ps (margins on S16) | met; record port setup +81.0 ps, AXI4-Lite hold +8.1 ps (margins on S13) | met; record port setup +81.6 ps, AXI4-Lite hold +8.1 ps (margins on S9) | met; worst port setup +55.3 ps, port hold +9.6 ps (margins S5) |
 | die area | at most 33,710 um2 | 33,704 um2, unchanged | 33,704 um2, unchanged | 33,704 um2, unchanged | 33,704 um2 (195.048 x 172.800 um) |
 | utilization | 56% | 56.7%, unchanged | 56.7% | 56.3% | 56.1% |
 | aspect ratio | at most 1.5 | 1.13, unchanged | 1.13, unchanged | 1.13, unchanged | 1.13, core 190.7 x 168.5 um |
