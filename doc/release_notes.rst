@@ -14,6 +14,12 @@ and filler of release 1.2 stays where it was, and only V1, M2, V2, M3, V3 and M4
 
 Run S16 signed off the layout of run E3 (scd_meco, SIGNOFF PASS) and wrote its figures into runs/signoff.csv.
 
+The layout was built from commit 56fa149, whose build inputs are those of b195e13. Run S19 built all four releases
+from a clean checkout of that commit with ``make signoff``: scd, scd_splice, scd_spares and scd_meco all ended in SIGNOFF PASS, and the project's own checks passed on all four layouts. Run S20, on a second clean checkout of the
+same commit, ran ``signoff run signoff/scd_meco.toml --release`` and ended in SIGNOFF PASS, release true. An earlier
+clean run on b195e13 (S17) was cut off by the machine's shutdown during release 1.3, after releases 1.0 to 1.2 had
+passed; the release bars on its build (S18) had passed. Nothing is pending.
+
 What changed
 ------------
 

@@ -253,6 +253,43 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 46,492 placed cells, 56.7%
+   * - S17
+     - releases 1.0 to 1.3: make signoff from a clean checkout of b195e13
+     - cut off by the machine's shutdown during release 1.3; SIGNOFF PASS on scd, scd_splice and scd_spares and
+       their own checks before that
+     - as S13
+     - 0
+     - as S13
+     - 0
+     - 0
+     - no verdict on scd_meco
+   * - S18
+     - release bars (--release) of release 1.3 on the build of S17
+     - SIGNOFF PASS, release true
+     - +36.5 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 46,492 placed cells, 56.7%
+   * - S19
+     - releases 1.0 to 1.3: make signoff from a clean checkout of 56fa149
+     - SIGNOFF PASS on scd, scd_splice, scd_spares and scd_meco; own checks pass on all four layouts
+     - +36.5 ps (1.3, 1.0), +11.7 ps (1.2), +12.3 ps (1.1)
+     - 0
+     - +8.1 ps (1.3, 1.2, 1.1), +7.3 ps (1.0)
+     - 0
+     - 0
+     - final DEFs and GDS as S20's and as the first pass's after each rerun
+   * - S20
+     - release bars (--release) of release 1.3 on a second clean checkout of 56fa149
+     - SIGNOFF PASS, release true
+     - +36.5 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 46,492 placed cells, 56.7%; no cell changed, 9 nets
 
 Records:
 
@@ -278,6 +315,8 @@ Records:
 - s13_release.rst: the three releases from a clean checkout (S13) and the release bars of release 1.2 (S14).
 - e3_meco.rst: the metal-only change of release 1.3, its estimate, its layers and its timing against release 1.2.
 - s15_meco_signoff.rst: the whole sign-off of release 1.3, the first run (S15) and the recorded one (S16).
+- s17_release.rst: the four releases from a clean checkout, cut off (S17) and whole (S19), and the release bars
+  of release 1.3 on S17's build (S18) and on a second clean checkout (S20).
 
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares) and S16 (scd_meco), written
 by the sign-off command.

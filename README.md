@@ -23,14 +23,16 @@ Release 1.3 is the current hand-off. It is release 1.2 with the first metal-only
 start match of frame control, which carried the worst setup path of releases 1.1 and 1.2, and two of the 1.2
 spares take over its job (`runs/scd_meco.png`). Every cell and filler of release 1.2 stays where it was, and the
 GDS differs from 1.2's on V1, M2, V2, M3, V3 and M4 only (run E3). Run S16 signed it off (`scd_meco`, SIGNOFF
-PASS). Releases 1.2 (commit d6eec14, runs S13 and S14), 1.1 (commit 6cf7823, runs S9 and S10) and
+PASS). It was built from commit 56fa149: run S19 signed off all four releases from a clean checkout of it
+with `make signoff`, and run S20 passed sign-off's release bars for 1.3 on a second clean checkout. Releases 1.2 (commit d6eec14, runs S13 and S14), 1.1 (commit 6cf7823, runs S9 and S10) and
 1.0 (commit ef61bde, runs S6 and S7) still build from this checkout and are signed off again by every `make
 signoff`. The release notes (`doc/release_notes.rst`) list the hand-off set and the known limitations of each
 release.
 
 ## Targets and results
 
-Release 1.3 figures are from run S16, the recorded sign-off of the E3 layout, where a row names no other run; those
+Release 1.3 figures are from run S16, the recorded sign-off of the E3 layout, where a row names no other run (S19
+and S20 gave the same); those
 of release 1.2 are from run S13 (commit d6eec14), those of release 1.1 from run S9 (commit 6cf7823) and those of
 release 1.0 from run S6 (commit ef61bde).
 `runs/README.rst` describes each run.
@@ -82,6 +84,8 @@ Closed in release 1.3:
   changes (only the four forced marks' data); the GDS layer by layer against 1.2's; and the used spares read from
   their table. The scan checks' spare-flop exception has its bad input.
 - Views of release 1.3 in `views/release-1.3`; the LEF equals that of 1.0, 1.1 and 1.2.
+- From a clean checkout, `make signoff` signed off all four releases with the project's own checks on each layout
+  (run S19), and `signoff run signoff/scd_meco.toml --release` passed (run S20).
 
 Closed in release 1.2:
 
@@ -149,6 +153,9 @@ Open:
   stay on a tie (B1 and B2 of spare_c09_ao22_0) cannot be tested.
 - The splice cases' check that ARM never reads unknown means something only in four states; the project's
   four-state reset check runs on the patched RTL and, for releases 1.2 and 1.3, on the laid-out netlist.
+- In a clean build, release 1.0's ECO stage first runs without the parasitics of scd's sign-off, which it reads;
+  once that sign-off has written them, the next make runs the ECO stage and every later stage of releases 1.1 to
+  1.3 again. The layouts came out byte for byte the same, and the reruns cost about 12 minutes (run S19).
 
 ## Hand-off views
 
