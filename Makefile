@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/splice.mk
 include flow/spares.mk
 include flow/meco.mk
+include flow/l128.mk
 include tools/equivalence.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
