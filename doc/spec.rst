@@ -173,17 +173,21 @@ MV_SUM_Y           16     signed sum over blocks of dy of the best candidate aga
 Lanes and search range
 ----------------------
 
-``LANES`` sets the size: each lane is one absolute difference feeding the adder tree.
+``LANES`` sets the size: each lane is one absolute difference feeding an adder tree. The search range R follows
+from it.
 
-=====  ==  =================  ==========================================
-LANES  R   candidates/cycle   search cycles at 120 x 68
-=====  ==  =================  ==========================================
-32     12  1/2                135 x 2 x 625 x 2 = 337,500
-64     16  1                  135 x 2 x 1089 = 294,030
-128    24  2                  135 x 2 x 49 x 25 = 330,750
-=====  ==  =================  ==========================================
+=====  ==  =================  ==========================================  ==========================
+LANES  R   candidates/cycle   search cycles at 120 x 68                   level
+=====  ==  =================  ==========================================  ==========================
+32     12  1/2                135 x 2 x 625 x 2 = 337,500                 none
+64     16  1                  135 x 2 x 1089 = 294,030                    ``scd``
+128    24  2                  135 x 2 x 49 x 25 = 330,750                 ``scd_l128``
+=====  ==  =================  ==========================================  ==========================
 
-This revision builds LANES = 64 with R = 16 (see the runs table for the cell count that kept it).
+Any other value stops elaboration with a message. ``scd`` builds LANES = 64 with R = 16 (see the runs table for
+the cell count that kept it). The derivative ``scd_l128`` builds 128 lanes with R = 24 from the same sources, and
+its section (Derivative scd_l128) gives what changes at 128 and at 32 lanes. The rest of this section describes
+64 lanes.
 
 Candidates are swept one row of dx at a time. A working strip of 8 rows x (8 + 2R) pixels shifts one column a
 candidate, so each lane reads a fixed strip position and no wide multiplexer sits in front of the lanes. A shadow
@@ -198,20 +202,25 @@ best.
 Analysis budget
 ---------------
 
-At 4Kp120 with 64 lanes:
+At 4Kp120:
 
-=====================================================  ===========
-phase                                                  cycles
-=====================================================  ===========
-weight and offset                                      200
-search, 270 passes x 1089 candidates                   294,030
-window and block loads not hidden, 270 x 60 at most    16,200
-histogram difference (parallel to the weight unit)     0
-classification, record, GOP step                       100
-total                                                  310,530
-=====================================================  ===========
+=====================================================  ===========  ===========
+phase                                                  64 lanes     128 lanes
+=====================================================  ===========  ===========
+weight and offset                                      200          200
+search, 270 passes                                     294,030      330,750
+window and block loads not hidden, 270 x 60 at most    16,200       16,200
+histogram difference (parallel to the weight unit)     0            0
+classification, record, GOP step                       100          100
+total                                                  310,530      347,250
+=====================================================  ===========  ===========
 
-That is 78% of the 396,000 cycles. The bench measures the longest analysis and prints it.
+That is 78% of the 396,000 cycles at 64 lanes and 88% at 128. A pass takes 1,089 candidate cycles at 64 lanes and
+1,225 at 128 (49 rows of 25 cycles), and the schedule leaves 7 and 4 cycles a pass unhidden, so the analysis is
+expected to take about 296,100 and 332,000 cycles. The allowance of 60 cycles a pass is kept at both sizes. At 32
+lanes the search takes 337,500 cycles, 3 cycles a pass are unhidden, and the total is at most 354,000. At 8Kp30 the
+thumbnail is again at most 120 x 68 and the blanking is 1,584,000 cycles, so 4Kp120 sets the budget for both
+formats. The bench measures the longest analysis and prints it.
 
 Classifier
 ==========
@@ -668,3 +677,196 @@ All at SS, 0.63 V, 100 C; hold also at FF.
 
 The two one-cycle loops, the histogram bypass and the running minimum, must close in 841.7 ps within the SLVT cap.
 m_axis_rec_tready has 841.7 - 463 - 25 = 354 ps to reach the load enables of the record output register.
+
+Derivative scd_l128
+===================
+
+``scd_l128`` is a second hard macro from the same sources, for rendition ladders whose content pans faster than
+the 16 thumbnail pixels a frame that ``scd`` can follow. It searches at R = 24 on 128 lanes, two candidates a
+cycle. Its level, top module and cell name are ``scd_l128`` (netlist, LEF, GDS and Liberty), so that one chip can
+hold it beside ``scd``. The top module is a thin wrapper around ``scd`` with LANES = 128, instance ``u_scd``, so
+every register name of its netlist begins with ``u_scd.`` and every query by unit takes that prefix. Its ports,
+clocks, modes, memories, register map and records are those of ``scd`` release 1.3. Only the search range, what the
+counters count and the value of ID change. The derivative's RTL is release 1.3's with a patch of its own, and with
+LANES = 64 that patch leaves every register and output of ``scd`` as it was, which the equivalence tool proves
+register by register (make l128-equal-64).
+
+Search at two candidates a cycle
+--------------------------------
+
+The window of block (bx, by) covers columns 8 bx - 24 to 8 bx + 31 and rows 8 by - 24 to 8 by + 31, 56 x 56
+pixels. Both start on a tile boundary, so a window row is exactly 7 tiles wide. The working strip is 8 x 56 pixels
+and shifts two columns a cycle. At step k of a sweep (k = 0 to 24), strip column j holds window column j + 2k. Two
+64-lane trees read it, and every lane reads one fixed strip position:
+
+========  ==============================  ======================
+tree      lane (row r, column i)          candidate at step k
+========  ==============================  ======================
+even      strip row r, column i           dx = 2k - 24
+odd       strip row r, column i + 1       dx = 2k - 23
+========  ==============================  ======================
+
+with r and i from 0 to 7 and dy = sweep - 24. Strip columns 1 to 7 feed two lanes, columns 0 and 8 one, and
+columns 9 to 55 only the shift. The block register has a copy for the odd tree, loaded in the same cycles, so that
+each block pixel drives one lane as at 64 lanes. A row of dx has 49 candidates, so a sweep is 25
+steps: 24 pairs (dx, dx + 1) and, at step 24, dx = +24 alone. At step 24 the odd tree reads strip column 8,
+which the rotation has filled with window column 0, and its result is discarded. A pass is 49 sweeps, 2,401
+candidates in 1,225 cycles.
+
+The two trees give the SADs of dx and dx + 1 three cycles after the lanes. A pair stage then registers the lower
+of the two keys (SAD, |dx| + |dy|) with its dx, and the running minimum takes the pair's winner one cycle later as
+it takes a candidate at 64 lanes. The loop stays one compare and one select, and the pair compare has a cycle of its
+own. The two keys of a pair are never equal, because the magnitudes of dx and dx + 1 differ by one. Equal SADs
+inside a pair therefore go to the candidate nearer the origin, dx + 1 when dx is negative and dx otherwise, and a
+pair stage that gave dx + 1 the tie of whole keys would behave the same. Across pairs only a strictly lower key
+replaces the best, so the best candidate is still the one of lowest SAD, then lowest |dx| + |dy|, then earliest in
+raster order of (dy, dx). On the single candidate at step 24 the pair stage passes dx on.
+
+Window loading
+--------------
+
+The shadow strip holds 7 chunk columns, each a chain of 8 row slots of 8 pixels. A chunk for column c enters its
+chain at row 7 and moves the chain's other rows up by one. During sweep s (s = dy + 24), window row s + 8 enters,
+7 chunks at one a cycle, so the shadow holds the rows of the next sweep when the working strip
+copies it. The copy is wiring only: strip row r, columns 8c to 8c + 7, take chain c's row r.
+
+The next pass's 8 rows enter as 4 pairs of rows. A tile holds 4 rows, and a pair's rows (2j and 2j + 1 of a
+window whose first row is a multiple of 4) lie in one tile, also after clamping at the top and bottom edges. Each
+read of the reference macro therefore yields 16 pixels. The loader replicates and weights both rows in the two
+stages of 64 lanes, with 16 multipliers. The upper row has its own copies of the weight factor and the offset, so
+that neither drives more multipliers or adders than at 64 lanes. The loader hands on the lower row at once and the
+upper row a cycle later. Meanwhile the next read's lower row goes to
+the next chain, so a chain never takes two chunks in one cycle, and the only select in front of the shadow is each
+chain's input (lower or delayed upper row). The 28 reads of the next window enter from the edge that copies the last
+rows into the working strip until 28 edges later. The block register of the next block takes two rows of a tile a
+cycle from the other read port, in 4 cycles, the first pair at the edge that takes the last candidate into the
+lanes. The pass gap is therefore 29 - 25 = 4 cycles, against 7 at 64 lanes, and a pass takes 1,229 cycles.
+
+Edge replication
+----------------
+
+Replication works as at 64 lanes, with a reach of 24 pixels. Column tiles bx - 3 to bx + 3 are read. A tile left
+of the thumbnail gives its column 0 on all 8 pixels, a tile right of it the last column (Wt - 1), and the last tile
+gives its pixels up to Wt - 1 and that column beyond. Rows are clamped to 0 .. Ht - 1 before the tile address is
+formed. At a corner both apply, so a candidate at dx = dy = -24 on block (0, 0) reads columns and rows -24 to
+-17 and sees the corner pixel (0, 0) at all 64 positions. A thumbnail smaller than the window
+works the same way. An 8 x 8 thumbnail is one block whose window holds its 64 pixels with every other position
+replicated. Many of its 2,401 candidates then see the same pixels, and among equal SADs the tie-break takes the
+smallest |dx| + |dy|, then the earliest in raster order. The smallest thumbnail, 8 x 8, and the largest,
+120 x 68, bound the indices before clamping: tile columns -3 to 17 and pixel rows -24 to 95.
+
+Counters and registers
+----------------------
+
+CANDIDATES counts candidates times 64 / LANES. SEARCH_CYCLES counts, as at 64 lanes, the cycles from the first to
+the last candidate of each pass, which are the cycles in which the lanes take a candidate, a pair or half a
+candidate:
+
+=====  ========================================  ==========  ==========  =============
+LANES  CANDIDATES adds                           SEARCH      CANDIDATES  SEARCH_CYCLES
+                                                 _CYCLES a   a frame     a frame
+                                                 pass
+=====  ========================================  ==========  ==========  =============
+32     1 for each half of a candidate            1,250       337,500     337,500
+64     1 for each candidate                      1,089       294,030     294,030
+128    1 for each pair, and 1 for every second   1,225       324,135     330,750
+       single candidate
+=====  ========================================  ==========  ==========  =============
+
+A frame here is 120 x 68, 270 passes.
+
+At 128 lanes CANDIDATES therefore holds half the candidates evaluated since the core reset, rounded down, and the
+bench's candidates_per_cycle is 2,401 / 2,450 = 0.980. The single that is not counted is carried by a flip-flop
+that the core reset clears.
+
+The register map, the record format and every reset value but ID's are those of release 1.3, with no new address.
+A host tells the sizes apart by bits 7:0 of ID, which hold the build's search:
+
+=============  =====  ==  ===========
+level          LANES  R   ID
+=============  =====  ==  ===========
+``scd``        64     16  0x53434401
+``scd_l128``   128    24  0x53434402
+none           32     12  0x53434403
+=============  =====  ==  ===========
+
+MOTION and MV_SUM keep their widths. A block adds at most 48 to MOTION, 6,480 over 135 blocks, within its 13 bits,
+and at most 24 to the size of each MV_SUM field.
+
+32 lanes
+--------
+
+At 32 lanes R is 12 and a candidate takes two cycles: the lanes read strip rows 0 to 3 and block rows 0 to 3 in
+the first cycle, rows 4 to 7 in the second, through a two-input select in front of the lanes. One 32-lane tree
+gives the two halves, and a stage after it adds them before the running minimum, so the loop is the one of 64
+lanes. The working strip of 8 x 32 shifts one column every second cycle. A window that starts 12 columns left of
+the block is not tile-aligned, so the loader reads 5 tile columns (bx - 2 to bx + 2, 40 pixels) as at 64 lanes,
+and the strip takes columns 4 to 35 of them. The loader and the block register are those of 128 lanes. A sweep is
+50 cycles and a pass 1,250 plus 3, set by the block's 4 loads. No 32-lane layout is planned; the size is kept so that
+the sources stay general, and it is checked by lint and the bench.
+
+Timing of the hardest units
+---------------------------
+
+At SS the clock leaves 816.7 ps after the 25 ps uncertainty. With 5% OCV on the launching clock and the data
+and a setup of about 30 ps, a register-to-register stage has about 680 ps for logic and wire after the launching
+register's clock-to-output. Synthesis picks the threshold flavour per cell, and SLVT must stay within 28% of the
+cells. Every stage of the table fits without SLVT beyond what 64 lanes uses, and each is registered at both ends:
+
+======================  ====================================================  ==========  =====================
+unit                    stage and logic                                       budget      at 64 lanes
+======================  ====================================================  ==========  =====================
+strip shift             working_load, registered a cycle ahead, through a     350 ps      strips +90.2 ps
+                        buffer tree to 3,584 bits, and a two-input select                 (sign-off, S5)
+                        of the load or the rotation by two columns
+shadow chains           last weighting stage to a chain's row 7: round,       680 ps      +90.2 ps (S5)
+                        offset, clamp and the chain's input select
+lanes, first stage      strip and block to the pair sum: 8-bit difference,    680 ps      +36.5 ps (S1), the
+                        absolute value and 9-bit add, strip columns 1 to 7                worst of the block
+                        with a fanout of two
+trees, second stage     four pair sums to a group sum (11 bits)               450 ps      +26.9 ps (S5)
+trees, third stage      eight group sums to a 14-bit SAD, each tree alone     600 ps      within the first
+pair stage              20-bit compare of the two keys, select of SAD,        400 ps      new
+                        distance and dx
+running minimum         20-bit compare against the best and the select,       450 ps      +69.5 ps (R2)
+                        the one-cycle loop
+======================  ====================================================  ==========  =====================
+
+The first tree stage is the one at risk. At 64 lanes it is the block's worst path, and at 128 lanes strip columns 1
+to 7 drive two lanes each. The first synthesis decided that the absolute differences need no register stage of
+their own.
+
+First synthesis
+---------------
+
+The derivative's top was synthesized at SS with the flow's script and constraints (make l128-trial-synth, run L1),
+and release 1.3's RTL with it for comparison:
+
+==========================================  ===============  ===============  ===============
+figure                                      ``scd`` 1.3      ``scd_l128``,    ``scd_l128``
+                                                             first version
+==========================================  ===============  ===============  ===============
+cells                                       38,968           48,330           49,806
+registers                                   11,304           14,055           14,582
+area, memories included (um2)               16,306.7         18,062.2         18,296.4
+SLVT share of the cells                     4.9%             6.6%             5.3%
+slack by synthesis's layout estimate         +2.9 ps          +4 ps            +3.2 ps
+lanes before repair (block or strip to      -45.1 ps         -54.2 ps         -41.8 ps
+pair sum)
+multipliers before repair (factor to        -78.0 ps         -173.8 ps        -112.9 ps
+product)
+==========================================  ===============  ===============  ===============
+
+Release 1.0 grew from 38,156 synthesized cells to 45,117 placed ones (P1, R2), a factor of 1.18. At that growth the
+derivative places about 58,900 cells, 0.5% over the estimate of 58,600 and half the locked ceiling of 117,200. The
+10,838 cells over release 1.3 are the strips (2,048 more flip-flops and their selects), the odd tree, the pair
+stage, the upper row's replication, multipliers and delay, and the block copy.
+
+In the first version both trees read one block register and one weight factor fed all 16 multipliers. Before
+repair (ideal clocks and wires by fanout) its lanes started at a block pixel with a fanout of seven, and the factor
+drove 109 loads through one buffer. The block copy and the upper row's own factor and offset brought the lanes back
+to where they are at 64 lanes, with the strip, not the block, at the start of the worst path. By synthesis's own
+estimate of the layout every path meets, and the latest is that first lane stage at +3.2 ps (+5.1 ps at 64
+lanes). The multiplier stage stays 35 ps behind 64 lanes before repair. It met at sign-off at 64 lanes with
++45.8 ps (S5), and it is the first place to look if the derivative's placed timing misses.
+
