@@ -413,3 +413,118 @@ runs that the last column names.
      - The edit moves the loads first and measures each join to a pin that stays on its net.
      - make meco-estimate (E3)
 
+Review of the derivative scd_l128
+=================================
+
+The derivative adds 128 SAD lanes at a range of 24 to the sources of release 1.3 (specification, Derivative
+scd_l128). Its plan was reviewed before RTL freeze, from the requirements and the plan, by a reviewer with no part
+in it. The cases worked through were ordinary operation, the range edges at dx and dy of -24 and +24, thumbnails of
+8 x 8 and 120 x 68 with blocks at every edge and corner, the analysis budget at 4Kp120 and 8Kp30, the tie-break
+through the pair stage, the counters, the timing table and the floorplan budgets. Where the RTL of the derivative
+was needed to show a case, its first patch was read or simulated.
+
+Much of the plan holds. A pass is 49 sweeps of 25 cycles and a gap of 4, 1,229 cycles. The 270 passes of a
+120 x 68 thumbnail, the weight unit and the classification then take about 332,000 of the 396,000 cycles at
+4Kp120, and 8Kp30 has four times that blanking for the same thumbnail. The loader's row pairs stay in one tile after
+clamping, because the lower row is even and tiles are four rows high. The pair stage followed by the running
+minimum keeps the order of lowest SAD, lowest distance, then raster order. The single dx = +24 closes every row,
+and MOTION, MV_SUM and SAD1 keep their widths. The faults below were found. Wording fixes are made in the
+specification, and the rows marked "plan change" are changes to the plan or to a check that are still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - Equal keys inside a pair cannot occur. The two candidates share dy, and the magnitudes of dx and dx + 1
+       differ by one, so their distances always differ by one (dx = -1 and 0 at dy = 0 give 1 and 0). The plan's
+       rule "or dx when they are equal" never acts. A build of the derivative's sources whose pair stage gives
+       dx + 1 the tie (the compare made less or equal) produced logs equal line for line to those of the RTL in all
+       17 runs at 128 lanes, including lanes_pair_ties with its 112 equal SADs inside pairs. A case of equal keys
+       inside a pair cannot be written, and that mutant of the pair logic cannot be caught.
+     - moderate
+     - Wording, done: the keys of a pair never tie, and equal SADs inside a pair go to the candidate nearer the
+       origin, dx + 1 when dx is negative and dx otherwise (Derivative scd_l128, Search at two candidates a cycle).
+       The case is one of equal SADs inside a pair, and the mutant stays out of the list of mutants that a case
+       must catch. The RTL is unchanged.
+     - bench ``lanes_pair_ties`` (equal SADs won by dx and by dx + 1); make l128-mutants-bad, whose failing case
+       is this mutant, one that no run can see
+   * - 43
+     - The interface specification binds, and it gives ID as 0x53434401 for every build, where ``scd_l128`` returns
+       0x53434402. A testbench written from it fails at the ID read of ``registers`` on the derivative. It also does
+       not say what CANDIDATES holds at 128 lanes: half the candidates, rounded down, with a carry that only the
+       core reset clears, so 324,135 for a 120 x 68 frame against 648,270 evaluated. The derivative's section said
+       at the same time that the reset values are those of release 1.3 and that only the search range and the
+       counters change.
+     - moderate
+     - Plan change: the interface specification gives ID for each level (0x53434401, 0x53434402, and 0x53434403 at
+       32 lanes) and CANDIDATES and SEARCH_CYCLES at each size, with the carry and its reset. Wording, done: ID's is
+       the one reset value that differs (Derivative scd_l128, Counters and registers, and its first paragraph).
+     - bench ``registers`` (ID against the build's value) and ``workload`` (CANDIDATES against the model's count)
+       at 128 lanes
+   * - 44
+     - The derivative's section has no floorplan, and the floorplan of ``scd`` does not carry over. The frozen core
+       of ``scd``, 190.728 x 168.480 um (32,134 um2), stops the 128-lane netlist: the 18,296.4 um2 that L1
+       synthesizes, memories included, need 32,672 um2 at 56% before scan, hold buffers, clock tree and spares are
+       counted. The only spare plan is release 1.2's lattice, which keeps a 30 um pitch at data path points, so a
+       register in the middle of a lattice square is 30 um from every point. E2 measured 33.6 to 39.7 um for the
+       search engine, the downscaler and the histogram engine, and a snap radius of one pitch, which keeps those
+       squares, took 64 groups (2.25%). That lattice cannot reach 20 um at release 1.2's share.
+     - moderate
+     - Plan change: the derivative's section gains a floorplan. The outline comes from its own synthesis at 56%
+       with the scan, hold, clock tree and spare allowances, the core height is that of ``scd`` and the aspect
+       ratio at most 1.5. The channel width follows from the search engine's share of the registers, and the pins
+       keep the sides and order of ``scd``'s table. The spare lattice bounds the distance with x and y added: a
+       diamond lattice with a step of 14 um leaves 6 um for the spread of a group's cells and needs one point per
+       2 x 14 x 14 = 392 um2. On some 24,000 um2 of rows outside the memories that is about 61 groups, 1.7% of
+       the 58,900 cells expected from L1.
+     - make check-floorplan-l128, check-pin-order and check-spare-reach, each with its failing case (the -bad
+       targets)
+   * - 45
+     - At 32 lanes the running minimum takes a whole candidate every second cycle, so SEARCH_CYCLES as the plan
+       defined it ("the cycles in which the running minimum takes a candidate, a pair or half a candidate") counts
+       625 cycles a pass. The plan's own table and the RTL count 1,250, one for each half that the lanes take, and
+       by the wording candidates_per_cycle would read 2 at 32 lanes.
+     - minor
+     - Wording, done: SEARCH_CYCLES counts, as at 64 lanes, the cycles from the first to the last candidate of
+       each pass, the cycles in which the lanes take a candidate, a pair or half a candidate (Derivative scd_l128,
+       Counters and registers).
+     - bench ``workload`` at 32 lanes (make l128-bench-short): 1,250 search cycles a pass and
+       candidates_per_cycle 1
+   * - 46
+     - Three sentences about the reach cannot be checked as written. A candidate at dx = dy = -24 on block (0, 0)
+       reads columns and rows -24 to -17, all outside, so it sees pixel (0, 0) at all 64 positions, not "over
+       24 x 24 of the block's 8 x 8 positions". The bounds "columns -3 to 17 and rows -24 to 95" mix tile columns
+       with pixel rows. At step 24 the odd tree reads strip column 8, which the rotation by two columns has filled
+       with window column 0, not a "window column 56".
+     - minor
+     - Wording, done (Derivative scd_l128, Search at two candidates a cycle and Edge replication).
+     - bench ``lanes_reach`` (plateaus past every edge and corner at a reach of 24) and ``lanes_dx1_lower``
+       (dx = +24 taken alone)
+   * - 47
+     - Two figures in the column "at 64 lanes" of the timing table do not belong to their rows. The +26.9 ps of
+       the second tree stage is the SAD lanes' worst hold at FF (pair_sum[135] to group_sum[33], S5), not a setup
+       slack. The +90.2 ps of the strip shift is the shadow strip's entry path (b6_bias[0] to shadow[2508], S5),
+       which only bounds the shift. The table also leaves out the loader's multiply, which L1 puts 35 ps behind
+       64 lanes before repair and the plan names as the first place to look if the placed timing misses.
+     - minor
+     - Plan change: each row gives its own stage's path and slack from S5, and a row for the multiply stage
+       (factor to product, +45.8 ps at 64 lanes, S5) is added with its figure from L1.
+     - placed timing of the derivative at SS with the margins by path class (still to be run for ``scd_l128``,
+       see row 48)
+   * - 48
+     - The top holds ``scd`` as ``u_scd``, so every register name of the derivative begins with ``u_scd.``
+       (synthesis of a wrapper of two levels names its flip-flops u_scd.u_search.q[0] and so on). A check that sorts
+       paths by unit name then finds no unit: the margins by path class put every path of ``scd_l128`` into
+       "other", and fail on six empty classes (SAD lanes, weight unit, histogram, running minimum, window loader and
+       window strips). The floorplan's regions and the derivative's spare reach check already take the prefix.
+     - minor
+     - Wording, done: the prefix is stated (Derivative scd_l128, first paragraph). Plan change: the classes of the
+       margins check, and every other query by unit, take the level's prefix.
+     - make check-spare-reach (reports per unit with the prefix); the margins check on the derivative's sign-off
+       (still to be written)
