@@ -75,7 +75,7 @@ with 1.
 =======  ================  ====  ===========  =================================================================
 address  name              type  reset        fields
 =======  ================  ====  ===========  =================================================================
-0x000    ID                RO    0x53434401   block identifier
+0x000    ID                RO    see below    block identifier: 0x53434401 for scd, 0x53434402 for scd_l128
 0x004    STATUS            W1C   0            sticky error flags, see below
 0x008    FRAME_SIZE        RW    0x08700F00   15:0 active width W, 31:16 active height H
 0x00C    SCALE             RW    0x00000005   2:0 scale exponent k (s = 2^k)
@@ -98,6 +98,11 @@ address  name              type  reset        fields
 =======  ================  ====  ===========  =================================================================
 
 Unused bits read as zero. Counters are 32 bits and wrap; they count clk_core events and reset with rst_core_n.
+
+ID bits 7:0 tell the search of the build: 0x01 for 64 lanes at a range of 16 (``scd``), 0x02 for 128 lanes at 24
+(``scd_l128``) and 0x03 for 32 lanes at 12. CANDIDATES adds one for each candidate at 64 lanes, one for each half of
+a candidate at 32 lanes, and one for every two candidates at 128 lanes, so that it counts candidates x 64 / LANES
+rounded down. SEARCH_CYCLES counts the cycles in which the lanes take a candidate, a pair or half a candidate.
 MAX_B values over 4 act as 4. A KEY_INTERVAL of 0 or 1 makes every frame that is not a flash a key frame.
 
 KEY_AT names a splice point. It is copied at each start of frame with the other settings. When the copy has ARM
