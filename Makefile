@@ -7,6 +7,8 @@ include flow/splice.mk
 include flow/spares.mk
 include flow/meco.mk
 include flow/l128.mk
+include l128/l128_rtl.mk
+include l128/l128_bench.mk
 include tools/equivalence.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -22,8 +24,8 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-splice \
-    signoff-spares signoff-meco clean-bench splice-bench
+.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-scd \
+    signoff-splice signoff-spares signoff-meco clean-bench splice-bench
 
 all: place
 
@@ -118,46 +120,79 @@ ci: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) check-outline-bad
 
-# The whole sign-off of the four releases: for release 1.0 the flow to GDS and the hand-off views, the sign-off
-# command, then the project's own checks and the floorplan check on the final layout with their failing cases; then
-# the same for releases 1.1, 1.2 and 1.3. Each is run to its end, and the target fails if any of them failed.
-signoff: final views
+# THE FOUR RELEASES
+# make signoff rebuilds the four levels and signs them off side by side. The layouts chain, since each ECO stage
+# starts from the final database of the release before, but each level's sign-off starts as soon as its own layout
+# and views exist, and its own checks follow its sign-off. The patched sources, which several levels and their
+# checks read, are made first and alone. Every part runs to its end, and the target fails if any part failed.
+#
+# SIGNOFF_LEVELS steps run at once, a step being a layout or view step or one level's sign-off with its checks.
+# At 4 every level starts as soon as its layout is done, about 4 minutes after the one before (S19). A sign-off's
+# time scales with its jobs (S6: 70 minutes at 4 jobs, 37 at 8), and its memory grows with them. At 8 jobs each
+# the four took 49, 53, 54 and 63 minutes (S19), so the later levels get more jobs to end with the others: 13 jobs
+# in all, which leave 2 of the 15 cores and most of the 48 GB free (two sign-offs at 8 and 6 jobs ran side by side,
+# S19 and S20). A level signed off alone takes the same jobs.
+SIGNOFF_LEVELS ?= 4
+SIGNOFF_JOBS_SCD ?= 3
+SIGNOFF_JOBS_SPLICE ?= 3
+SIGNOFF_JOBS_SPARES ?= 3
+SIGNOFF_JOBS_MECO ?= 4
+
+# Each level's part is one step, so its output is held together and printed when the step ends.
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) splice-src meco-src || status=1; \
+	$(MAKE) --keep-going --jobs=$(SIGNOFF_LEVELS) --output-sync=recurse signoff-scd signoff-splice signoff-spares \
+	    signoff-meco || status=1; \
+	exit $$status
+
+# Each level ends with a line of the times of its sign-off and checks, for the run record.
+level_times = echo "$(1): sign-off $$start to $$signed, own checks to $$(date -u +%T) UTC, status $$status"
+
+# Release 1.0: the flow to GDS and its views, the sign-off command, then the project's own checks and the
+# floorplan check on the final layout with their failing cases.
+signoff-scd: final $(VIEW_FILES)
+	status=0; start=$$(date -u +%T); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_SCD) || status=1; \
+	signed=$$(date -u +%T); \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) check-floorplan-routed-bad || status=1; \
 	$(MAKE) check-outline-bad || status=1; \
-	$(MAKE) signoff-splice || status=1; \
-	$(MAKE) signoff-spares || status=1; \
-	$(MAKE) signoff-meco || status=1; \
+	$(call level_times,scd); \
 	exit $$status
 
 # Release 1.1: the ECO on the layout of release 1.0, its views, the sign-off command and the project's own checks
 # on the ECO layout.
 signoff-splice: splice splice-views
-	status=0; \
-	signoff run signoff/scd_splice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	status=0; start=$$(date -u +%T); \
+	signoff run signoff/scd_splice.toml -j $(SIGNOFF_JOBS_SPLICE) || status=1; \
+	signed=$$(date -u +%T); \
 	$(MAKE) splice-bench || status=1; \
 	$(MAKE) checks-splice || status=1; \
+	$(call level_times,scd_splice); \
 	exit $$status
 
 # Release 1.2: the spare groups on the layout of release 1.1, its views, the sign-off command and the project's own
 # checks on the spare-cell layout.
 signoff-spares: spares spares-views
-	status=0; \
-	signoff run signoff/scd_spares.toml -j $(SIGNOFF_JOBS) || status=1; \
+	status=0; start=$$(date -u +%T); \
+	signoff run signoff/scd_spares.toml -j $(SIGNOFF_JOBS_SPARES) || status=1; \
+	signed=$$(date -u +%T); \
 	$(MAKE) checks-spares || status=1; \
+	$(call level_times,scd_spares); \
 	exit $$status
 
 # Release 1.3: the metal-only change on the layout of release 1.2, its views, the sign-off command, the fix's
 # bench on both RTLs with its mutants, and the project's own checks on the changed layout.
 signoff-meco: meco meco-views meco-synth
-	status=0; \
-	signoff run signoff/scd_meco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	status=0; start=$$(date -u +%T); \
+	signoff run signoff/scd_meco.toml -j $(SIGNOFF_JOBS_MECO) || status=1; \
+	signed=$$(date -u +%T); \
 	$(MAKE) meco-bench || status=1; \
 	$(MAKE) meco-bench-bad || status=1; \
 	$(MAKE) check-meco-mutants || status=1; \
 	$(MAKE) check-meco-mutants-bad || status=1; \
 	$(MAKE) checks-meco || status=1; \
+	$(call level_times,scd_meco); \
 	exit $$status

@@ -30,11 +30,12 @@ routed-image: $(FLOW_BUILD)/scd_routed.png
 # CONTENT STAMPS
 # A stamp holds one hash of a step's input files, the tool versions and the stamp of the step before.
 # It is rewritten only when that hash changes, so a step reruns when its inputs change in content, never
-# because a fresh checkout gave them new dates.
+# because a fresh checkout gave them new dates. Two makes can check one stamp at once, so each hashes into a
+# file of its own and replaces the stamp in one rename.
 define stamp
 @mkdir -p $(@D)
-@{ $(TOOL_VERSIONS); sha256sum /dev/null $(1); } 2>&1 | sha256sum > $@.next
-@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+@next=$@.next.$$$$; { $(TOOL_VERSIONS); sha256sum /dev/null $(1); } 2>&1 | sha256sum > $$next; \
+    if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; fi
 endef
 
 FORCE:
@@ -68,18 +69,6 @@ before_final := eco
 input_floorplan := $(FLOW_BUILD)/synth.v
 inputs_pins := flow/pin_places.tcl
 
-# The ECO stage also reads the parasitics of the last full sign-off, so new ones run it again. They are
-# hashed without their date line: a new sign-off run of the same layout leaves the stage as it is.
-export ECO_SIGNOFF ?= build/signoff/scd
-ECO_SPEFS = $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef)
-inputs_eco := $(FLOW_BUILD)/eco_parasitics.sum
-
-$(FLOW_BUILD)/eco_parasitics.sum: FORCE
-	@mkdir -p $(@D)
-	@for spef in $(ECO_SPEFS); do echo $$spef; grep -v '^\*DATE' $$spef | sha256sum; done > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
-
-
 define layout_stage
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(before_$(1)).stamp FORCE
 	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(CONSTRAINTS) tools/flow.mk $(inputs_$(1)) $$<)
@@ -91,7 +80,6 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp $(or $(input_$(1)),$(FLOW_BUILD
 $(FLOW_BUILD)/$(1).def: $(FLOW_BUILD)/$(1).odb ;
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/eco_parasitics.sum
 
 # PICTURES
 # The placed design shows cells alone; the routed one, small, also shows the signal layers.
