@@ -79,6 +79,12 @@ if {$routed} {
     set projected [expr {($placed + [dict get $allowance hold] + [dict get $allowance clock]) / $core_area}]
     set text [format "%.1f%% placed, %.1f%% with hold buffers and clock tree" [expr {100 * $placed / $core_area}] \
                   [expr {100 * $projected}]]
+    # A level whose flow lays the spare cells after placement counts them as still to come until they are in.
+    set spares_in [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]]
+    if {[dict get $allowance spares] > 0 && !$spares_in} {
+        set projected [expr {$projected + [dict get $allowance spares] / $core_area}]
+        append text [format ", %.1f%% with spare cells" [expr {100 * $projected}]]
+    }
 }
 verdict utilization [expr {abs($projected - $utilization_target) <= $utilization_band}] \
     [format "%s, target %.0f%% +- %.1f" $text [expr {100 * $utilization_target}] [expr {100 * $utilization_band}]]

@@ -16,8 +16,10 @@ proc read_physical_libraries {} {
     foreach master $::memory_masters { read_lef $::platform_dir/lef/$master.lef }
 }
 
+# FLOW_STAGE_INPUT names another database than the stage's usual one, where a level adds a stage in between.
 proc open_stage {previous {corners single}} {
     if {$corners eq "both"} { read_corner_libraries } else { read_libraries }
+    if {[info exists ::env(FLOW_STAGE_INPUT)]} { set previous $::env(FLOW_STAGE_INPUT) }
     read_db $::build_dir/$previous.odb
     read_constraints
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
@@ -164,14 +166,15 @@ proc design_figures {} {
 }
 
 # ALLOWANCES
-# Cell area still to come: scan swap, hold buffers, clock tree
+# Cell area still to come: scan swap, hold buffers, clock tree, spare cells
 proc allowances {figures} {
     set flops [expr {[dict get $figures plain_flops] + [dict get $figures scan_flops]}]
     set scan [expr {[dict get $figures plain_flops] * ([master_area $::scan_flop] - [master_area $::plain_flop])}]
     set hold [expr {[dict get $figures macro_inputs] * $::hold_buffers_per_input * [master_area $::hold_buffer]}]
     set clock_buffers [expr {int(ceil($::clock_tree_levels_factor * $flops / $::sinks_per_clock_buffer))}]
     set clock [expr {$clock_buffers * [master_area $::clock_buffer]}]
-    dict create scan $scan hold $hold clock $clock
+    set spares [expr {$::spare_area_share * [dict get $figures cell_area]}]
+    dict create scan $scan hold $hold clock $clock spares $spares
 }
 
 # Registers by unit prefix: the synthesized netlist keeps hierarchical names on registers only.

@@ -171,18 +171,19 @@ foreach corner {slow fast} {
 
 # SCAN ENABLE TREE
 # Sinks of the scan enable: the scan flops and clock gates behind the buffers that earlier repairs put on
-# it. Those buffers go, and the sinks are split in halves across their spread until each group fits one
-# buffer; the groups' buffers are split the same way, up to a single root at the port.
+# it, clock inverters among them. Those buffers go, and the sinks are split in halves across their spread
+# until each group fits one buffer; the groups' buffers are split the same way, up to a single root at the
+# port.
 proc enable_sinks {net inverted} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
         set name [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $name]} {
+        if {[regexp {^(BUF|INV|CKINV)} $name]} {
             set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
             set inner [$output getNet]
-            lappend sinks {*}[enable_sinks $inner [expr {$inverted ^ [string match INV* $name]}]]
+            lappend sinks {*}[enable_sinks $inner [expr {$inverted ^ [regexp {^(CK)?INV} $name]}]]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $inner
         } elseif {$inverted} {

@@ -436,6 +436,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--wrapper", default="", help="instance path that holds the units, such as u_scd.")
     args = parser.parse_args()
 
     try:
@@ -444,6 +445,11 @@ def main():
         design = read_def(args.def_file)
     except OSError as error:
         fail(error)
+    if args.wrapper:
+        inner = lambda name: name[len(args.wrapper):] if name.startswith(args.wrapper) else name
+        for component in design["components"]:
+            component["name"] = inner(component["name"])
+        design["nets"] = [[inner(name) for name in net] for net in design["nets"]]
     units = [unit for region in regions.values() for unit in region]
     dbu = design["dbu"]
     die = tuple(value / dbu for value in design["die"])

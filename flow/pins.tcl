@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
-source flow/pin_places.tcl
+source $pin_table
 open_stage macros
 
 set block [ord::get_db_block]

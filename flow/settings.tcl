@@ -45,6 +45,9 @@ set plain_flop DFFHQNx1_ASAP7_75t_R
 set scan_flop SDFHx1_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffers_per_input 5
+# Spare cells as a share of the synthesized cell area. The spares of scd came by an ECO after its outline was
+# frozen, so it reserves none.
+set spare_area_share 0.0
 set clock_buffer BUFx4_ASAP7_75t_L
 set sinks_per_clock_buffer 16
 set clock_tree_levels_factor 1.25
@@ -61,6 +64,7 @@ set keepout_fill 0.5
 set min_keepout 2.16
 
 # PINS
+set pin_table flow/pin_places.tcl
 set pin_layer(west) M4
 set pin_layer(east) M4
 set pin_layer(north) M5
@@ -124,38 +128,9 @@ proc derive_sizes {} {
     set figures [design_figures]
     set allowance [allowances $figures]
     set cells [expr {[dict get $figures cell_area] + [dict get $allowance scan] + [dict get $allowance hold]
-                     + [dict get $allowance clock]}]
+                     + [dict get $allowance clock] + [dict get $allowance spares]}]
     set macros [dict get $figures macro_area]
-
-    # Core height: the thumbnail stack, both flush with the core edges. The upper one keeps its M4 pins on
-    # the M4 tracks, so the gap between the two is the least that does.
-    set row [expr {round($::row_height * $dbu)}]
-    set track [[[ord::get_db_tech] findLayer M4] getPitch]
-    set stack 0
-    foreach name $stack_masters { incr stack [[$db findMaster $name] getHeight] }
-    set upper [[$db findMaster [lindex $stack_masters end]] getHeight]
-    set rows [expr {($stack + $row - 1) / $row}]
-    while {($rows * $row - $upper) % $track != 0} { incr rows }
-    set core_height [microns [expr {$rows * $row}]]
-
-    # Core width: area at the target utilization, taps included.
-    set tap_area 0.0
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set core_width [expr {($cells + $tap_area + $macros) / ($::target_utilization * $core_height)}]
-        set core_width [expr {ceil($core_width / $::site_width) * $::site_width}]
-        set taps [expr {$rows * (ceil($core_width / $::tap_distance) + 2)}]
-        set tap_area [expr {$taps * [master_area $::tap_master]}]
-    }
-
-    # Past the aspect limit the core grows taller, leaving a row of tap length between the two thumbnails.
-    if {$core_width > $::max_aspect * $core_height} {
-        set area [expr {($cells + $tap_area + $macros) / $::target_utilization}]
-        set least [expr {max($stack + $::min_macro_edge_gap * $dbu, sqrt($area / $::max_aspect) * $dbu)}]
-        set rows [expr {int(ceil($least / $row))}]
-        while {($rows * $row - $upper) % $track != 0} { incr rows }
-        set core_height [microns [expr {$rows * $row}]]
-        set core_width [expr {ceil($area / $core_height / $::site_width) * $::site_width}]
-    }
+    lassign [derive_core $cells $macros] core_width core_height tap_area
 
     # The netlist must fit the frozen core at the target utilization and aspect ratio; the regions are then
     # laid out across the frozen core, not the derived one.
@@ -194,7 +169,8 @@ proc derive_sizes {} {
     set thumbnail [$db findMaster [lindex $stack_masters 0]]
     set thumbnail_width [microns [$thumbnail getWidth]]
     set thumbnail_height [microns [$thumbnail getHeight]]
-    set spread [expr {[dict get $figures cell_area] + [dict get $allowance scan] + [dict get $allowance clock]}]
+    set spread [expr {[dict get $figures cell_area] + [dict get $allowance scan] + [dict get $allowance clock]
+                      + [dict get $allowance spares]}]
     foreach region {west channel east} {
         set share($region) [register_share $::region_units($region)]
         set area($region) [expr {$share($region) * $spread}]
@@ -222,10 +198,10 @@ proc derive_sizes {} {
     set most [expr {floor(($rest - $column(east) - $::min_macro_edge_gap) / $::site_width) * $::site_width}]
     set west_width [expr {min(max(round($west_width / $::site_width) * $::site_width, $least), $most)}]
 
-    puts [format "cells %.0f um2: synthesized %.0f, scan %.0f (%.3f a flop), hold %.0f, clock tree %.0f; taps %.0f; macros %.0f" \
+    puts [format "cells %.0f um2: synthesized %.0f, scan %.0f (%.3f a flop), hold %.0f, clock tree %.0f, spares %.0f; taps %.0f; macros %.0f" \
               $cells [dict get $figures cell_area] [dict get $allowance scan] \
               [expr {[master_area $::scan_flop] - [master_area $::plain_flop]}] [dict get $allowance hold] \
-              [dict get $allowance clock] $tap_area $macros]
+              [dict get $allowance clock] [dict get $allowance spares] $tap_area $macros]
     puts [format "core %.3f x %.3f um (%d rows), aspect %.2f, utilization %.1f%% at the end" $core_width \
               $core_height $rows [expr {$core_width / $core_height}] \
               [expr {100 * ($cells + $tap_area + $macros) / ($core_width * $core_height)}]]
@@ -243,3 +219,47 @@ proc derive_sizes {} {
         }
     }
 }
+
+# Core of a netlist of the given cell and macro area at the target utilization: the height from the thumbnail
+# stack, the width from the area, taps included. Returns the width, the height and the taps' area.
+proc derive_core {cells macros} {
+    set db [ord::get_db]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Core height: the thumbnail stack, both flush with the core edges. The upper one keeps its M4 pins on
+    # the M4 tracks, so the gap between the two is the least that does.
+    set row [expr {round($::row_height * $dbu)}]
+    set track [[[ord::get_db_tech] findLayer M4] getPitch]
+    set stack 0
+    foreach name $::stack_masters { incr stack [[$db findMaster $name] getHeight] }
+    set upper [[$db findMaster [lindex $::stack_masters end]] getHeight]
+    set rows [expr {($stack + $row - 1) / $row}]
+    while {($rows * $row - $upper) % $track != 0} { incr rows }
+    set core_height [microns [expr {$rows * $row}]]
+
+    # Core width: area at the target utilization, taps included.
+    set tap_area 0.0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set core_width [expr {($cells + $tap_area + $macros) / ($::target_utilization * $core_height)}]
+        set core_width [expr {ceil($core_width / $::site_width) * $::site_width}]
+        set taps [expr {$rows * (ceil($core_width / $::tap_distance) + 2)}]
+        set tap_area [expr {$taps * [master_area $::tap_master]}]
+    }
+
+    # Past the aspect limit the core grows taller, leaving a row of tap length between the two thumbnails.
+    if {$core_width > $::max_aspect * $core_height} {
+        set area [expr {($cells + $tap_area + $macros) / $::target_utilization}]
+        set least [expr {max($stack + $::min_macro_edge_gap * $dbu, sqrt($area / $::max_aspect) * $dbu)}]
+        set rows [expr {int(ceil($least / $row))}]
+        while {($rows * $row - $upper) % $track != 0} { incr rows }
+        set core_height [microns [expr {$rows * $row}]]
+        set core_width [expr {ceil($area / $core_height / $::site_width) * $::site_width}]
+    }
+
+    list $core_width $core_height $tap_area
+}
+
+# OTHER LEVELS
+# A level built from these scripts with settings of its own names them here; they are read last and replace
+# what they set.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} { source $::env(FLOW_LEVEL_SETTINGS) }

@@ -14,6 +14,6 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 rename set_driving_cell {}
 rename boundary_driving_cell set_driving_cell
-read_spef $build_dir/views/scd_$corner.spef
+read_spef $build_dir/views/${top}_$corner.spef
 
-write_timing_model -library_name scd_$corner -cell_name scd $build_dir/views/scd_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/views/${top}_$corner.lib

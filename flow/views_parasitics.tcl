@@ -11,4 +11,4 @@ read_libraries
 source $rc_script
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} { write_spef $build_dir/views/scd_$corner.spef }
+foreach corner {slow fast} { write_spef $build_dir/views/${top}_$corner.spef }

@@ -4,14 +4,14 @@ source flow/common.tcl
 set mode $::env(VIEW_MODE)
 read_corner_libraries
 read_db $build_dir/final.odb
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/views/scd_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/views/${top}_$corner.spef }
 
 # CONSTRAINTS
 # Read as sign-off reads them behind the tree, but with both corners loaded: each port delay then takes
 # the register nearest the mean clock arrival at both corners as its reference, so one file serves both.
 set ::clock_tree_built 1
 read_sdc constraints/scd_$mode.sdc
-set view $build_dir/views/scd_$mode.sdc
+set view $build_dir/views/${top}_$mode.sdc
 write_sdc $view
 
 # SINGLE-CORNER FORM
