@@ -128,15 +128,33 @@ ci: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 #
 # SIGNOFF_LEVELS steps run at once, a step being a layout or view step or one level's sign-off with its checks.
 # At 4 every level starts as soon as its layout is done, about 4 minutes after the one before (S19). A sign-off's
-# time scales with its jobs (S6: 70 minutes at 4 jobs, 37 at 8), and its memory grows with them. At 8 jobs each
-# the four took 49, 53, 54 and 63 minutes (S19), so the later levels get more jobs to end with the others: 13 jobs
-# in all, which leave 2 of the 15 cores and most of the 48 GB free (two sign-offs at 8 and 6 jobs ran side by side,
-# S19 and S20). A level signed off alone takes the same jobs.
+# time falls with its jobs (S6: 70 minutes at 4 jobs, 37 at 8) while its memory grows with them. At 8 jobs the
+# four took 49, 53, 54 and 63 minutes (S19), so release 1.3, the longest and the last to start, gets a fourth job.
+# The 13 jobs leave 2 of the 15 cores free. A level signed off alone takes the same jobs.
 SIGNOFF_LEVELS ?= 4
 SIGNOFF_JOBS_SCD ?= 3
 SIGNOFF_JOBS_SPLICE ?= 3
 SIGNOFF_JOBS_SPARES ?= 3
 SIGNOFF_JOBS_MECO ?= 4
+
+# Memory, not cores, limits how many sign-offs can start together, since their first minutes are the heaviest. In
+# S21 the four levels' sign-offs started within minutes beside a fifth one, and the kernel stopped release 1.2's when
+# the five held 47 GB, 9.1 GB of it in that one's main process. The levels therefore take turns at a lock: each
+# waits there until SIGNOFF_FREE_GB is available, starts its sign-off and keeps the lock for SIGNOFF_SETTLE_S seconds
+# or until the sign-off ends.
+SIGNOFF_FREE_GB ?= 16
+SIGNOFF_SETTLE_S ?= 300
+
+# $(call run_signoff,CONFIG,JOBS) sets start to the time the sign-off started and status to 1 if it failed.
+define run_signoff
+mkdir -p build; exec 9> build/signoff-start.lock; flock 9; \
+while (( $$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo) < $(SIGNOFF_FREE_GB) )); do sleep 30; done; \
+start=$$(date -u +%T); \
+signoff run $(1) -j $(2) 9>&- & pid=$$!; \
+for second in $$(seq $(SIGNOFF_SETTLE_S)); do kill -0 $$pid 2> /dev/null || break; sleep 1; done; \
+flock -u 9; exec 9>&-; \
+wait $$pid || status=1
+endef
 
 # Each level's part is one step, so its output is held together and printed when the step ends.
 signoff:
@@ -146,14 +164,14 @@ signoff:
 	    signoff-meco || status=1; \
 	exit $$status
 
-# Each level ends with a line of the times of its sign-off and checks, for the run record.
-level_times = echo "$(1): sign-off $$start to $$signed, own checks to $$(date -u +%T) UTC, status $$status"
+# Each level ends with a line of its times, for the run record: layout and views ready, sign-off, own checks.
+level_times = echo "$(1): ready $$ready, sign-off $$start to $$signed, own checks to $$(date -u +%T) UTC, status $$status"
 
 # Release 1.0: the flow to GDS and its views, the sign-off command, then the project's own checks and the
 # floorplan check on the final layout with their failing cases.
 signoff-scd: final $(VIEW_FILES)
-	status=0; start=$$(date -u +%T); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_SCD) || status=1; \
+	status=0; ready=$$(date -u +%T); \
+	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_JOBS_SCD)); \
 	signed=$$(date -u +%T); \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
@@ -165,8 +183,8 @@ signoff-scd: final $(VIEW_FILES)
 # Release 1.1: the ECO on the layout of release 1.0, its views, the sign-off command and the project's own checks
 # on the ECO layout.
 signoff-splice: splice splice-views
-	status=0; start=$$(date -u +%T); \
-	signoff run signoff/scd_splice.toml -j $(SIGNOFF_JOBS_SPLICE) || status=1; \
+	status=0; ready=$$(date -u +%T); \
+	$(call run_signoff,signoff/scd_splice.toml,$(SIGNOFF_JOBS_SPLICE)); \
 	signed=$$(date -u +%T); \
 	$(MAKE) splice-bench || status=1; \
 	$(MAKE) checks-splice || status=1; \
@@ -176,8 +194,8 @@ signoff-splice: splice splice-views
 # Release 1.2: the spare groups on the layout of release 1.1, its views, the sign-off command and the project's own
 # checks on the spare-cell layout.
 signoff-spares: spares spares-views
-	status=0; start=$$(date -u +%T); \
-	signoff run signoff/scd_spares.toml -j $(SIGNOFF_JOBS_SPARES) || status=1; \
+	status=0; ready=$$(date -u +%T); \
+	$(call run_signoff,signoff/scd_spares.toml,$(SIGNOFF_JOBS_SPARES)); \
 	signed=$$(date -u +%T); \
 	$(MAKE) checks-spares || status=1; \
 	$(call level_times,scd_spares); \
@@ -186,8 +204,8 @@ signoff-spares: spares spares-views
 # Release 1.3: the metal-only change on the layout of release 1.2, its views, the sign-off command, the fix's
 # bench on both RTLs with its mutants, and the project's own checks on the changed layout.
 signoff-meco: meco meco-views meco-synth
-	status=0; start=$$(date -u +%T); \
-	signoff run signoff/scd_meco.toml -j $(SIGNOFF_JOBS_MECO) || status=1; \
+	status=0; ready=$$(date -u +%T); \
+	$(call run_signoff,signoff/scd_meco.toml,$(SIGNOFF_JOBS_MECO)); \
 	signed=$$(date -u +%T); \
 	$(MAKE) meco-bench || status=1; \
 	$(MAKE) meco-bench-bad || status=1; \
