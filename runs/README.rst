@@ -290,6 +290,42 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 46,492 placed cells, 56.7%; no cell changed, 9 nets
+   * - L1
+     - trial synthesis of scd_l128, LANES = 128, R = 24
+     - synthesis
+     - met by synthesis's estimate after two RTL changes
+     - 
+     - 
+     - 
+     - 
+     - 49,806 cells, 18,296 um2 with memories
+   * - D1
+     - first full pass of scd_l128, first RTL version
+     - GDS; superseded by D2
+     - +25.0 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 58,504 placed cells, 56.3%
+   * - D2
+     - first full pass of scd_l128 at RTL freeze (0ea05d4), outline recorded from its synthesis
+     - GDS and views
+     - +20.2 ps (+25.1 ps placed, ideal clocks)
+     - 0
+     - +7.2 ps
+     - 39 gcell edges at global route
+     - 0
+     - 58,921 placed cells, 56.1%, die 38,323 um2
+   * - DS1
+     - whole sign-off of D2, both modes, SS, TT and FF
+     - SIGNOFF FAIL on record alone (no row yet), 28 passed
+     - +24.9 ps (sign-off)
+     - 0
+     - +5.9 ps (sign-off)
+     - 0
+     - 0
+     - 58,921 placed cells, 56.1%
 
 Records:
 
@@ -315,6 +351,7 @@ Records:
 - s13_release.rst: the three releases from a clean checkout (S13) and the release bars of release 1.2 (S14).
 - e3_meco.rst: the metal-only change of release 1.3, its estimate, its layers and its timing against release 1.2.
 - s15_meco_signoff.rst: the whole sign-off of release 1.3, the first run (S15) and the recorded one (S16).
+- d1_l128.rst: the derivative's trial synthesis (L1), first full passes (D1, D2) and its sign-off (DS1).
 - s17_release.rst: the four releases from a clean checkout, cut off (S17) and whole (S19), and the release bars
   of release 1.3 on S17's build (S18) and on a second clean checkout (S20).
 

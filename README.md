@@ -29,6 +29,9 @@ with `make signoff`, and run S20 passed sign-off's release bars for 1.3 on a sec
 signoff`. The release notes (`doc/release_notes.rst`) list the hand-off set and the known limitations of each
 release.
 
+The derivative `scd_l128`, with 128 SAD lanes and a search range of ±24, is built from the same sources and has
+had its first full pass and RTL freeze; it is not yet signed off (see Derivative scd_l128).
+
 ## Targets and results
 
 Release 1.3 figures are from run S16, the recorded sign-off of the E3 layout, where a row names no other run (S19
@@ -63,7 +66,68 @@ release 1.0 from run S6 (commit ef61bde).
 Power and drop rest on the memories' typical-only Liberty plus the specification's fixed macro figures, which the
 sign-off command adds together, so they are estimates above the specification's basis (see Open).
 
+## Derivative scd_l128
+
+`scd_l128` is a second hard macro from the same sources, for ladders whose content pans faster than the ±16
+thumbnail pixels a frame that `scd` follows: 128 SAD lanes, two candidates a cycle, and a search range of ±24. Its
+ports, clocks, modes, memories, register map and records are those of release 1.3; ID reads 0x53434402, and
+CANDIDATES counts candidates x 64 / 128. The specification (Derivative scd_l128) gives the search, the loader, edge
+replication, the counters, the timing of the hardest units and the floorplan. Its sources are release 1.3's with
+the derivative's own patches (`l128/rtl.patch`, `l128/bench.patch`) applied after them (`make l128-src`).
+
+RTL freeze of the derivative: commit 0ea05d4, the last change of `l128/rtl.patch`. Die area of its outline:
+38,323 um2 (221.778 x 172.800 um; core 217.458 x 168.480 um, aspect 1.29), recorded by `make l128-outline` from
+the synthesis of that RTL (run D2). The outline and the pin places are frozen from here on as those of `scd` are;
+the die-area goal is not yet in the locked limits, which state none for the derivative.
+
+First full pass (run D2, flow to GDS and views) and its sign-off in both modes at SS, TT and FF (run DS1):
+
+| target | specification | scd_l128, first pass |
+|---|---|---|
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | +24.9 ps (DS1), u_scd.u_search.u_strips.block[384] -> u_scd.u_search.u_sad.pair_sum[223] |
+| hold at FF and SS | 8 ps uncertainty | +5.9 ps at FF, +28.1 ps at SS (DS1) |
+| shift mode | 10 ns | setup +6.65 ns at SS, hold as func (DS1) |
+| placed timing before routing | within 5% of the period | +25.1 ps after detailed placement, ideal clocks (D2) |
+| cells | about 58,600 placed (estimate) | 49,798 synthesized; 58,921 placed, +0.5% (D2) |
+| die area | the outline at 56% utilization | 38,323 um2 |
+| utilization | 56% | 56.1% (DS1) |
+| aspect ratio | at most 1.5 | 1.29 |
+| pins | the edges and order of scd | equal (make check-pin-order, D2) |
+| spares | about 2% of placed cells, within 20 um of every register | 66 groups, 1,056 cells (1.79% of 58,921 routed, 1.94% at the spare stage); farthest register 16.8 um (D2) |
+| SLVT share | at most 28% of cells | 7.29% routed, 5.29% synthesized (own check, D2) |
+| routing | signals M1 to M7 | M2 to M7, 0 router violations, 423,893 um (DS1) |
+| DRC and LVS | no class of error beyond a stock block's | pass; 83 of 414 windows (DS1) |
+| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate (DS1) |
+| power at SS | no target | 58.4 mW on the workload, estimate; leakage 1.457 mW (DS1) |
+| analysis cycles | at most 396,000 | 332,004 (bench workload, DS1) |
+| pixels per cycle | 1 | 1.000 (DS1) |
+| candidates per cycle | at least 0.95 | 0.980 (DS1) |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.87%, 98.91%; 29 of 30 and 17 of 20 (DS1); 25 of 25 own mutants of the pair logic and row pairs |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on record alone: runs/signoff.csv has no row for scd_l128 yet; 28 checks pass (DS1) |
+
 ## Closed and open
+
+Closed for the derivative `scd_l128` (first full pass and RTL freeze):
+
+- LANES is a real parameter: 32, 64 and 128 elaborate and lint clean, and any other value stops elaboration with
+  a message (`make l128-lint`, which fails on 48 and 96). With LANES = 64 the patched RTL synthesizes to release
+  1.3's netlist byte for byte, and the equivalence tool proves the two netlists equal register by register and
+  the patched netlist equal to release 1.3's RTL (`make l128-equal-64`; a changed 64-lane constant fails it,
+  `make l128-equal-64-bad`). Release 1.3's twelve bench runs give identical logs on the patched RTL at 64 lanes,
+  and the final DEF, GDS and views of releases 1.0 to 1.3 are byte for byte those of the commit before the
+  derivative (S22).
+- The specification's derivative sections, and a review that broke the plan first (rows 42 to 48 of the design
+  review); the interface specification gives ID and CANDIDATES for each size.
+- Bench: the model takes R from LANES; the twelve runs and five new cases (ties inside and across pairs, a lower
+  key on dx+1, a fast pan that `scd` cannot follow and `scd_l128` does, the reach at every edge and corner, a fade
+  during a fast pan), with verdicts written before the first run, end as written at 128 lanes (17 of 17) and in the
+  short runs at 32 (8 of 8) (`make l128-bench`, `make l128-bench-short`, `make l128-bench-64`). 25 of 25 own
+  mutants of the pair logic and row pairs are caught (`make l128-mutants`).
+- Trial synthesis, floorplan, spares laid by the flow, placement and the first full pass to GDS and views
+  (runs L1, D1, D2), and the sign-off run in both modes at every corner (DS1), recorded in
+  `runs/d1_l128.rst`.
+- Build time: release 1.0's ECO stage reads only its own extraction, so a clean build runs each stage once, and
+  `make signoff` signs off the four releases side by side (run S22).
 
 Closed in release 1.3:
 
@@ -141,7 +205,16 @@ Open:
 - The kit has no layout for the memories, so the GDS holds them as black boxes that the top must fill.
 - Sign-off's DRC runs on a seeded sample of windows (72 of 360), and its equivalence check leaves 52 of 35,222
   compare points, the window loader's weight products, to random simulation (run S6).
-- Only LANES = 64 is implemented; other values stop elaboration.
+- The derivative is not signed off: DS1 failed on the record check alone, since runs/signoff.csv has no row for
+  `scd_l128` until a run with `--record`. Its die-area goal (38,323 um2) is not in the locked limits yet.
+- Four mutants of sign-off's draw on `scd_l128` survived within its bars (DS1): downscaler.sv:169 and :194,
+  gop_restructurer.sv:129 and hist_engine.sv:310, none in the search engine. They still need a better test or a
+  proof.
+- Hold at FF on `scd_l128` is +5.9 ps (DS1), 1.4 ps below release 1.3's, on the AXI4-Lite write data.
+- LANES = 32 elaborates, lints and passes its short bench runs; it has no layout and no timing.
+- The bench's candidates_per_cycle at 128 lanes is 0.980 by the specification's definition (2,401 candidates in
+  2,450 lane-pair slots a pass); CANDIDATES rounds the count down at 128 lanes, which shows only after an
+  aborted analysis.
 - The cut of release 1.3 leaves stubs of net3312, eco_net7955 and eco_net7956 above M4, open at one end (49 pieces),
   so that M5 to M7 keep their masks; the router's checker counts 31 dead ends on them. The join to net831 taps its
   M4 trunk, so M4 and V3 are among the changed layers.
@@ -153,9 +226,6 @@ Open:
   stay on a tie (B1 and B2 of spare_c09_ao22_0) cannot be tested.
 - The splice cases' check that ARM never reads unknown means something only in four states; the project's
   four-state reset check runs on the patched RTL and, for releases 1.2 and 1.3, on the laid-out netlist.
-- In a clean build, release 1.0's ECO stage first runs without the parasitics of scd's sign-off, which it reads;
-  once that sign-off has written them, the next make runs the ECO stage and every later stage of releases 1.1 to
-  1.3 again. The layouts came out byte for byte the same, and the reruns cost about 12 minutes (run S19).
 
 ## Hand-off views
 
@@ -175,11 +245,15 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of releases 1.2 and 1.3, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case |
+| `make ci` | the test command, in two parts side by side. Releases: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of releases 1.2 and 1.3, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case. Derivative (`make ci-l128`): the lock and design of `scd_l128`, its bench at 128 lanes and short runs at 32, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, and the early sign-off |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place`, `make route`, `make final` | the flow through detailed placement, routing, and GDS |
 | `make views` | hand-off views of the four releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the four releases from a clean checkout: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout; for release 1.3 also its bench on both RTLs and its mutants |
+| `make signoff` | the four releases from a clean checkout: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout; for release 1.3 also its bench on both RTLs and its mutants. The levels' sign-offs run side by side (`SIGNOFF_LEVELS`, jobs by level in `SIGNOFF_JOBS_SCD` and the like), each starting in turn once 16 GB are free (`SIGNOFF_FREE_GB`) |
+| `make signoff-l128` | the derivative alone: its flow to GDS and views, its sign-off and its own checks (`make checks-l128`) |
+| `make l128-src`, `make l128-lint`, `make l128-equal-64` | the derivative's sources, lint at 32, 64 and 128 lanes, and the 64-lane build proved equal to release 1.3's |
+| `make l128-bench`, `make l128-bench-short`, `make l128-bench-64`, `make l128-mutants` | the derivative's bench at 128 lanes, short runs at 32, release 1.3's runs at 64, and the mutants of the pair logic |
+| `make l128-synth`, `make l128-outline`, `make l128-place`, `make l128-route`, `make l128-final`, `make l128-views`, `make l128-picture` | the derivative's synthesis, outline and pin table from it, layout stages, GDS, views and picture |
 | `make checks` | the project's own checks and their failing cases on release 1.0, after a whole sign-off run |
 | `make splice-src`, `make splice-bench` | the patched sources of release 1.1, and its bench |
 | `make splice-estimate`, `make splice`, `make splice-views` | the change counted before placement, the ECO on the 1.0 database to GDS, and the views of release 1.1 |
@@ -203,9 +277,10 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `models/` | simulation models of the memories and the clock-gate cell |
 | `tb/` | the reference model and the self-checking bench |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules |
+| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules; the derivative's settings, recorded outline, pin table and spare stage (`flow/l128_*`) |
 | `views/` | the committed abstract, timing models and constraints of release 1.0, and of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3` |
 | `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed; release 1.3 in `eco/meco`: the fix's patches of RTL and bench, its design description and the bench's expected verdicts |
+| `l128/` | the derivative `scd_l128`: its patches of RTL and bench, its design description, the bench's expected verdicts and its make rules |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail on |
 | `formal/` | the proofs about the surviving mutants |
@@ -215,6 +290,8 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 
 ## Notes
 
+- The locked limits of `scd_l128` plan a cell ceiling of 117,200, twice the estimate of 58,600; the first full pass
+  has 58,921 placed cells (D2).
 - The locked limits plan 100,000 cells where the requirements plan about 50,000 (an estimate). The design has
   45,117 placed cells with LANES = 64 (run S1), so the size bar that follows from the plan binds nothing. This
   stood as a row of the project's own in the pending list until release 1.0 and names no open item.
