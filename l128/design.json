@@ -67,7 +67,7 @@
       "+test=workload +cases=splice_phase",
       "+test=flash +cases=splice_gop,lanes_fade_pan",
       "+test=gop +cases=splice_order,lanes_pair_ties",
-      "+test=scales +cases=splice_cfg_reset",
+      "+test=scales +cases=splice_cfg_reset,lanes_narrow_column",
       "+test=ready +cases=splice_strobe,splice_write_start",
       "+test=malformed +cases=splice_flagged,splice_reset_open",
       "+test=overrun +cases=splice_back_to_back,splice_cancel_reset,lanes_dx1_lower",
@@ -75,7 +75,7 @@
       "+test=registers +cases=splice_power_up,lanes_fast_pan",
       "+test=resets +cases=splice_core_reset,splice_reset_start",
       "+test=settings +cases=splice_write_window",
-      "+test=full +cases=splice_full"
+      "+test=full +cases=splice_full,lanes_store_group"
     ]
   },
   "spec": "doc/spec.rst",
