@@ -109,6 +109,12 @@ downscaler.sv:194 (queue_first stuck at 0), gop_restructurer.sv:129 (group_count
 hist_engine.sv:310 (diff_read[1] stuck at 1). Hold at FF is 1.4 ps below release 1.3's +7.3 ps. Power and drop
 rest on the memories' typical-only Liberty plus the specification's fixed figures, as for ``scd``.
 
+After DS1 the survivors got better tests (make l128-survivors-bench-bad, make prove-l128-survivors): the
+queue_col mutant fails the new case lanes_narrow_column (10 errors) and the group_count mutant fails
+lanes_store_group (14 records never emitted), while the real RTL passes both; the diff_read mutant is proved equal
+by k-induction under an argued assumption on frame control. The head_port mutant passes all 19 runs and has no
+proof.
+
 Not run: a recorded sign-off (``--record``), so the level is not signed off.
 
 The layout picture is runs/scd_l128_layout.png (``make l128-picture``).

@@ -207,9 +207,12 @@ Open:
   compare points, the window loader's weight products, to random simulation (run S6).
 - The derivative is not signed off: DS1 failed on the record check alone, since runs/signoff.csv has no row for
   `scd_l128` until a run with `--record`. Its die-area goal (38,323 um2) is not in the locked limits yet.
-- Four mutants of sign-off's draw on `scd_l128` survived within its bars (DS1): downscaler.sv:169 and :194,
-  gop_restructurer.sv:129 and hist_engine.sv:310, none in the search engine. They still need a better test or a
-  proof.
+- Four mutants of sign-off's draw on `scd_l128` survived within its bars (DS1), none in the search engine. Two
+  now fail new bench cases (lanes_narrow_column, lanes_store_group; `make l128-survivors-bench-bad`), and the
+  histogram engine's extra read is proved equal by k-induction (`make prove-l128-survivors`), under an assumption
+  on frame control's start of the histogram difference that is argued, not proved. The downscaler's head_port
+  mutant (downscaler.sv:194) has neither a test nor a proof; we believe it only adds column-sum writes that are
+  overwritten before any read. The new cases have not yet been through a sign-off run.
 - Hold at FF on `scd_l128` is +5.9 ps (DS1), 1.4 ps below release 1.3's, on the AXI4-Lite write data.
 - LANES = 32 elaborates, lints and passes its short bench runs; it has no layout and no timing.
 - The bench's candidates_per_cycle at 128 lanes is 0.980 by the specification's definition (2,401 candidates in
