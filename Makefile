@@ -24,7 +24,7 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-scd \
+.PHONY: all lint bench sim ci ci-releases signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-scd \
     signoff-splice signoff-spares signoff-meco clean-bench splice-bench
 
 all: place
@@ -112,7 +112,11 @@ signoff-ci-spares: $(SPLICE_SRC)/applied.stamp
 signoff-ci-meco: $(MECO_SRC)/applied.stamp
 	signoff run signoff/scd_meco.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ci-meco
 
-ci: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
+# The derivative's part (ci-l128) runs beside the releases' part, so that CI stays within its time.
+ci:
+	$(MAKE) --keep-going --jobs=2 --output-sync=recurse ci-releases ci-l128
+
+ci-releases: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) gpl
 	$(MAKE) equivalence
 	$(MAKE) signoff-early

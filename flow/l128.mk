@@ -153,13 +153,17 @@ l128-placed-image: $(L128_BUILD)/spares.def
 # SIGN-OFF
 # The derivative alone, until its release: the flow to GDS and views, the sign-off command, and the project's own
 # checks on the final layout with their failing cases. Each part runs to its end, and the target fails if any did.
+# The first whole run must add --record (L128_SIGNOFF_OPTIONS=--record), which writes the derivative's row of
+# runs/signoff.csv that the sign-off's record check compares against.
 L128_SIGNOFF_JOBS ?= 4
+L128_SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff-l128 ci-l128
 
 signoff-l128: l128-final l128-views
 	status=0; \
-	signoff run signoff/scd_l128.toml -j $(L128_SIGNOFF_JOBS) --out build/signoff/scd_l128 || status=1; \
+	signoff run signoff/scd_l128.toml -j $(L128_SIGNOFF_JOBS) $(L128_SIGNOFF_OPTIONS) --out build/signoff/scd_l128 \
+	    || status=1; \
 	$(MAKE) checks-l128 || status=1; \
 	exit $$status
 
