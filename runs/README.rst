@@ -326,6 +326,24 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 58,921 placed cells, 56.1%
+   * - S21
+     - releases 1.0 to 1.3: make signoff with the sign-offs side by side, clean checkout of 829db5e
+     - stopped: release 1.2's sign-off killed for lack of memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S22
+     - releases 1.0 to 1.3: make signoff with the sign-offs started in turn at a lock, clean checkout of 0f8c91b
+     - SIGNOFF PASS on all four, own checks pass; 98 minutes
+     - +36.5 ps (1.3, 1.0), +11.7 ps (1.2), +12.3 ps (1.1)
+     - 0
+     - +8.1 ps (1.3, 1.2, 1.1), +7.3 ps (1.0)
+     - 0
+     - 0
+     - final DEFs and GDS unchanged
 
 Records:
 
@@ -352,6 +370,8 @@ Records:
 - e3_meco.rst: the metal-only change of release 1.3, its estimate, its layers and its timing against release 1.2.
 - s15_meco_signoff.rst: the whole sign-off of release 1.3, the first run (S15) and the recorded one (S16).
 - d1_l128.rst: the derivative's trial synthesis (L1), first full passes (D1, D2) and its sign-off (DS1).
+- s21_build_time.rst: make signoff with the four sign-offs side by side, stopped for memory (S21) and whole in
+  98 minutes (S22).
 - s17_release.rst: the four releases from a clean checkout, cut off (S17) and whole (S19), and the release bars
   of release 1.3 on S17's build (S18) and on a second clean checkout (S20).
 

@@ -127,7 +127,8 @@ Closed for the derivative `scd_l128` (first full pass and RTL freeze):
   (runs L1, D1, D2), and the sign-off run in both modes at every corner (DS1), recorded in
   `runs/d1_l128.rst`.
 - Build time: release 1.0's ECO stage reads only its own extraction, so a clean build runs each stage once, and
-  `make signoff` signs off the four releases side by side (run S22).
+  `make signoff` signs off the four releases side by side: from a clean checkout of 0f8c91b it ended in 98
+  minutes with SIGNOFF PASS and the own checks passing on all four (run S22, against 329 minutes in S19).
 
 Closed in release 1.3:
 
