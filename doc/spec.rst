@@ -870,3 +870,71 @@ estimate of the layout every path meets, and the latest is that first lane stage
 lanes). The multiplier stage stays 35 ps behind 64 lanes before repair. It met at sign-off at 64 lanes with
 +45.8 ps (S5), and it is the first place to look if the derivative's placed timing misses.
 
+Floorplan of the derivative
+---------------------------
+
+``scd_l128`` keeps the arrangement of ``scd`` (Floorplan, Placement): the histogram register files and the
+column-sum memory in the west column, thumbnails 0 and 1 stacked against the west region and thumbnail 2 across the
+search channel, the record store in the south-east corner. The flow's stage scripts are those of ``scd`` and read
+the derivative's own settings, outline and pin table. Only the sizes below differ.
+
+The outline comes from the derivative's synthesis as it does for ``scd`` (Sizes), with one allowance more: the flow
+lays the spare groups itself, after detailed placement, so the outline reserves them at 2% of the cell area. The
+make target l128-outline writes the outline and the pin table from the synthesized netlist. The floorplan takes the
+outline as ``scd`` takes its frozen one and stops on a netlist that no longer fits it. The figures are those of the
+second version of the RTL (run D2):
+
+=====================================  ============================  =================================
+figure                                 ``scd`` (frozen outline)      ``scd_l128`` (D2)
+=====================================  ============================  =================================
+synthesized standard cells             see Sizes                     49,798, 8,183 um2
+scan swap, 0.073 um2 a flip-flop                                     14,582 flip-flops, 1,063 um2
+hold buffers, five on each memory                                    502 um2
+input
+clock tree                                                           116 um2
+spare cells, 2% of the cell area       none (added by an ECO)        164 um2
+cells with allowances                                                10,028 um2
+taps and memories                                                    200 um2 and 10,285 um2
+core at 56% utilization                190.728 x 168.480 um          217.458 x 168.480 um, 36,637 um2
+aspect ratio                           1.13                          1.29
+die, with a 2.16 um margin             195.048 x 172.800 um,         221.778 x 172.800 um, 38,323 um2
+                                       33,704 um2
+=====================================  ============================  =================================
+
+The core height stays that of the thumbnail stack, since the aspect ratio is well under 1.5. The regions are
+derived from the register shares as for ``scd``: the search engine holds 74% of the registers (67% at 64 lanes),
+which at the channel's fill of 55% widens the search channel from 54.3 um to 79.7 um. The west region is 38.4 um
+wide (37.0 um in ``scd``) and the east region 32.9 um, as in ``scd``.
+
+Every port keeps its side, layer and order along the edge. The die is as high as that of ``scd``, so the west and
+east pins keep their places, except that the east pins move out with the edge. The north pins keep their distance
+from the east edge, so the AXI4-Lite pins stay over the register file, and the south pins keep theirs from the middle
+of the edge. Both move by whole M5 tracks (26.736 um and 13.344 um). The check make check-pin-order holds the
+derivative's pins to the frozen pin table of ``scd``, and fails on two record pins that trade places.
+
+The spare groups are those of release 1.2 (Spare cells), with its mix and tie plan, laid by the flow's stage
+l128_spares after detailed placement, before the clock tree. Every register of every unit must lie within 20 um of
+a spare of each kind, including the registers at the east edge of the thumbnail memories that release 1.2 left 20
+to 40 um away. A square lattice reaches every point within its pitch, counting x and y together, and would need a
+pitch of about 15 um over the whole core, about 120 groups (3.2% of the cells). We use a diamond lattice instead,
+every second crossing of a 15 um grid, which gives the same reach with half the points. A point on a memory or its
+keep-out moves to the nearest row within half a step, a point with no register within a step is dropped, and a
+register still farther than 16 um from every point gets a point of its own. The 4 um left up to 20 um cover the
+spread of a group's cells around its point. The spare gates and ties are kept from repair, the flops are left free
+for the tree builder.
+
+====================  ==========================================================================
+groups                66 (16 control, 50 data path), 64 on the lattice and 2 added (D2)
+cells                 1,056, 1.94% of the 54,379 cells at the spare stage, 1.79% of 58,921 routed
+largest distance      16.8 um (search engine), 16.5 um (frame control and register file),
+                      15.8 to 16.2 um for the other units (make check-spare-reach on the final layout)
+====================  ==========================================================================
+
+The routed derivative has 58,921 cells (D2), 0.5% over the estimate of 58,600, and 58,504 with the first version
+of the RTL (D1). Beside 49,775 cells of synthesized logic they are 3,731 hold buffers, 2,442 repair buffers, 1,093
+scan enable buffers, 510 clock buffers, 264 port buffers, 50 others and the 1,056 spares.
+
+Placed timing meets the period before routing: after detailed placement the worst clk_core path has +25.1 ps at SS
+with ideal clocks, scan flip-flops, clock gates, 5% OCV and 25 ps of uncertainty, from a weight factor of the
+loader to its product (D2; -123.9 ps before repair). Sign-off of the routed layout gives +24.9 ps of setup at SS,
+from the block register to a pair sum, and +5.9 ps of hold at FF, on an AXI4-Lite data input (run DS1).
