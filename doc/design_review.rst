@@ -462,7 +462,7 @@ specification, and the rows marked "plan change" are changes to the plan or to a
        at the same time that the reset values are those of release 1.3 and that only the search range and the
        counters change.
      - moderate
-     - Plan change: the interface specification gives ID for each level (0x53434401, 0x53434402, and 0x53434403 at
+     - Plan change, made: the interface specification gives ID for each level (0x53434401, 0x53434402, and 0x53434403 at
        32 lanes) and CANDIDATES and SEARCH_CYCLES at each size, with the carry and its reset. Wording, done: ID's is
        the one reset value that differs (Derivative scd_l128, Counters and registers, and its first paragraph).
      - bench ``registers`` (ID against the build's value) and ``workload`` (CANDIDATES against the model's count)
@@ -476,7 +476,7 @@ specification, and the rows marked "plan change" are changes to the plan or to a
        search engine, the downscaler and the histogram engine, and a snap radius of one pitch, which keeps those
        squares, took 64 groups (2.25%). That lattice cannot reach 20 um at release 1.2's share.
      - moderate
-     - Plan change: the derivative's section gains a floorplan. The outline comes from its own synthesis at 56%
+     - Plan change, made: the derivative's section gains a floorplan. The outline comes from its own synthesis at 56%
        with the scan, hold, clock tree and spare allowances, the core height is that of ``scd`` and the aspect
        ratio at most 1.5. The channel width follows from the search engine's share of the registers, and the pins
        keep the sides and order of ``scd``'s table. The spare lattice bounds the distance with x and y added: a
@@ -513,7 +513,7 @@ specification, and the rows marked "plan change" are changes to the plan or to a
        which only bounds the shift. The table also leaves out the loader's multiply, which L1 puts 35 ps behind
        64 lanes before repair and the plan names as the first place to look if the placed timing misses.
      - minor
-     - Plan change: each row gives its own stage's path and slack from S5, and a row for the multiply stage
+     - Plan change, made: each row gives its own stage's path and slack from S5, and a row for the multiply stage
        (factor to product, +45.8 ps at 64 lanes, S5) is added with its figure from L1.
      - placed timing of the derivative at SS with the margins by path class (still to be run for ``scd_l128``,
        see row 48)

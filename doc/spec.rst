@@ -152,20 +152,20 @@ Block search
 
 The thumbnail is cut into nbx x nby blocks of 8 x 8, nbx = ceil(Wt / 8) and nby = ceil(Ht / 8), 15 x 9 = 135 at
 120 x 68. Blocks are taken in raster order. Each block of frame n is searched over all (2R+1)^2 displacements
-(dx, dy) with |dx|, |dy| <= R, first against the weighted thumbnail n-1 and then against the plain thumbnail n-2.
+(dx, dy) with \|dx\|, \|dy\| <= R, first against the weighted thumbnail n-1 and then against the plain thumbnail n-2.
 Every pixel read outside a thumbnail, in the block or in a reference, takes the value of the nearest edge pixel
 (coordinates clamped to 0 .. Wt-1 and 0 .. Ht-1). The weighted reference pixel is
 clamp(((w x p + 32) >> 6) + o, 0, 255), computed once as a pixel enters the search window.
 
 The SAD of a candidate is the sum of the 64 absolute differences. The best candidate of a block has the lowest SAD,
-then the lowest |dx| + |dy|, then the earliest in raster order of (dy, dx). The engine reports
+then the lowest \|dx\| + \|dy\|, then the earliest in raster order of (dy, dx). The engine reports
 
 =================  =====  ==================================================================
 figure             bits   definition
 =================  =====  ==================================================================
 SAD1               22     sum over blocks of the best SAD against weighted n-1
 SAD2               22     sum over blocks of the best SAD against n-2
-MOTION             13     sum over blocks of |dx| + |dy| of the best candidate against n-1
+MOTION             13     sum over blocks of \|dx\| + \|dy\| of the best candidate against n-1
 MV_SUM_X           16     signed sum over blocks of dx of the best candidate against n-1
 MV_SUM_Y           16     signed sum over blocks of dy of the best candidate against n-1
 =================  =====  ==================================================================
@@ -195,7 +195,7 @@ strip holds the next row set unshifted and takes one new window row during each 
 without a bubble. The window loader registers raw tile words at the macros' read pins into a tile buffer. Edge
 replication and the weight follow in two pipeline stages between the tile buffer and the shadow strip, eight
 pixels a cycle, because an 8 x 7 multiply cannot share a cycle with the macro's clock-to-output. The adder tree is
-pipelined, and the running minimum is a one-cycle loop: a compare of the key (SAD, |dx| + |dy|) against the best so
+pipelined, and the running minimum is a one-cycle loop: a compare of the key (SAD, \|dx\| + \|dy\|) against the best so
 far and a select. The raster tie-break follows from the sweep order, since only a strictly lower key replaces the
 best.
 
@@ -232,7 +232,7 @@ For each analysed frame n the classifier compares against the thresholds copied 
   of n-1 was, so a brightness flash that the weight cancels is still a flash.
 - Cut candidate n: SAD1 > CUT_SAD_THR and HD over threshold, and n-1 is not a flash. The frame after a flash
   matches the frame before it, so it is never a cut candidate.
-- Fade n: n is not a cut candidate and |w - 64| > FADE_W_THR or |o| > FADE_O_THR, with the derived weight w
+- Fade n: n is not a cut candidate and \|w - 64\| > FADE_W_THR or \|o\| > FADE_O_THR, with the derived weight w
   and the offset that the search used.
 - A flash of n-1 removes the fade marks of n-1 and n.
 
@@ -714,12 +714,12 @@ which the rotation has filled with window column 0, and its result is discarded.
 candidates in 1,225 cycles.
 
 The two trees give the SADs of dx and dx + 1 three cycles after the lanes. A pair stage then registers the lower
-of the two keys (SAD, |dx| + |dy|) with its dx, and the running minimum takes the pair's winner one cycle later as
+of the two keys (SAD, \|dx\| + \|dy\|) with its dx, and the running minimum takes the pair's winner one cycle later as
 it takes a candidate at 64 lanes. The loop stays one compare and one select, and the pair compare has a cycle of its
 own. The two keys of a pair are never equal, because the magnitudes of dx and dx + 1 differ by one. Equal SADs
 inside a pair therefore go to the candidate nearer the origin, dx + 1 when dx is negative and dx otherwise, and a
 pair stage that gave dx + 1 the tie of whole keys would behave the same. Across pairs only a strictly lower key
-replaces the best, so the best candidate is still the one of lowest SAD, then lowest |dx| + |dy|, then earliest in
+replaces the best, so the best candidate is still the one of lowest SAD, then lowest \|dx\| + \|dy\|, then earliest in
 raster order of (dy, dx). On the single candidate at step 24 the pair stage passes dx on.
 
 Window loading
@@ -752,7 +752,7 @@ formed. At a corner both apply, so a candidate at dx = dy = -24 on block (0, 0) 
 -17 and sees the corner pixel (0, 0) at all 64 positions. A thumbnail smaller than the window
 works the same way. An 8 x 8 thumbnail is one block whose window holds its 64 pixels with every other position
 replicated. Many of its 2,401 candidates then see the same pixels, and among equal SADs the tie-break takes the
-smallest |dx| + |dy|, then the earliest in raster order. The smallest thumbnail, 8 x 8, and the largest,
+smallest \|dx\| + \|dy\|, then the earliest in raster order. The smallest thumbnail, 8 x 8, and the largest,
 120 x 68, bound the indices before clamping: tile columns -3 to 17 and pixel rows -24 to 95.
 
 Counters and registers
@@ -816,15 +816,18 @@ cells. Every stage of the table fits without SLVT beyond what 64 lanes uses, and
 ======================  ====================================================  ==========  =====================
 unit                    stage and logic                                       budget      at 64 lanes
 ======================  ====================================================  ==========  =====================
-strip shift             working_load, registered a cycle ahead, through a     350 ps      strips +90.2 ps
-                        buffer tree to 3,584 bits, and a two-input select                 (sign-off, S5)
-                        of the load or the rotation by two columns
+strip shift             working_load, registered a cycle ahead, through a     350 ps      above +16.2 ps hold;
+                        buffer tree to 3,584 bits, and a two-input select                 setup under the
+                        of the load or the rotation by two columns                        strips' +90.2 ps (S5)
+loader multiply         weight factor times pixel, 8 x 7 bits, 16             680 ps      +45.8 ps (S5)
+                        multipliers at 128 lanes
 shadow chains           last weighting stage to a chain's row 7: round,       680 ps      +90.2 ps (S5)
                         offset, clamp and the chain's input select
 lanes, first stage      strip and block to the pair sum: 8-bit difference,    680 ps      +36.5 ps (S1), the
                         absolute value and 9-bit add, strip columns 1 to 7                worst of the block
                         with a fanout of two
-trees, second stage     four pair sums to a group sum (11 bits)               450 ps      +26.9 ps (S5)
+trees, second stage     four pair sums to a group sum (11 bits)               450 ps      above the lanes'
+                                                                                          +36.5 ps (S5)
 trees, third stage      eight group sums to a 14-bit SAD, each tree alone     600 ps      within the first
 pair stage              20-bit compare of the two keys, select of SAD,        400 ps      new
                         distance and dx

@@ -55,18 +55,18 @@ core 217.458 x 168.480 um, die 221.778 x 172.800 um, 38,323 um2, aspect 1.29. Th
 54.3 um to 79.7 um, since the search engine holds 74% of the registers. The north pins move east with the edge by
 26.736 um and the south pins by 13.344 um, whole M5 tracks; every pin keeps its edge and order.
 
-===============  ======  =====  =====  ==============================  ==================
-stage            cells   util   SLVT   setup, clk_core at SS           hold (worst)
-===============  ======  =====  =====  ==============================  ==================
+===============  ======  =====  =====  ===============================  ==================
+stage            cells   util   SLVT   setup, clk_core at SS            hold (worst)
+===============  ======  =====  =====  ===============================  ==================
 global_place     52,808  54.3%  3.6%   -123.9 ps, ideal, before repair
 detail_place     53,323  54.4%  6.5%   +25.1 ps, ideal clocks
 spares           54,379  54.8%  6.4%   66 groups, 1,056 cells
 cts              55,107  55.3%  6.3%   skew 7.2 ps clk_core
-post_cts_repair  57,939  55.8%  7.2%   +9.9 ps                         +5.0 ps FF
-global_route     58,921  56.1%  7.3%   +15.3 ps                        +5.5 ps FF
-detail_route     58,921  56.1%  7.3%   +20.2 ps                        +7.2 ps FF
-final            58,921  56.1%  7.3%   +20.2 ps (nothing to repair)    +7.2 ps FF
-===============  ======  =====  =====  ==============================  ==================
+post_cts_repair  57,939  55.8%  7.2%   +9.9 ps                          +5.0 ps FF
+global_route     58,921  56.1%  7.3%   +15.3 ps                         +5.5 ps FF
+detail_route     58,921  56.1%  7.3%   +20.2 ps                         +7.2 ps FF
+final            58,921  56.1%  7.3%   +20.2 ps (nothing to repair)     +7.2 ps FF
+===============  ======  =====  =====  ===============================  ==================
 
 Global routing overflowed on 39 gcell edges (3 horizontal, 2 vertical at most); detailed routing ended with 0
 violations. The placed worst paths were all in the loader's multipliers (u_loader.b5_factor[2] to

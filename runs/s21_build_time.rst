@@ -27,15 +27,14 @@ S22
 A clean clone of 0f8c91b, ``make signoff``, 18:09:51 to 19:48:00 UTC, exit 0: 98 minutes in all. DS1 ran beside it
 until about 18:25, and a test of the derivative's CI part from 19:30 to 19:34.
 
-===========  ==========  =====================  ==========  =================  ==========================
-level        layout and  sign-off               jobs        own checks end     verdict
-             views ready
-===========  ==========  =====================  ==========  =================  ==========================
-scd          18:13:04    18:13:04 to 19:19:10   3           19:27:53           SIGNOFF PASS, 30 passed
-scd_splice   18:13:35    18:18:04 to 19:36:27   3           19:45:41           SIGNOFF PASS, 31 passed
-scd_spares   18:14:07    18:23:05 to 19:40:59   3           19:45:51           SIGNOFF PASS, 31 passed
-scd_meco     18:16:04    18:28:06 to 19:35:12   4           19:48:00           SIGNOFF PASS, 31 passed
-===========  ==========  =====================  ==========  =================  ==========================
+==========  ======================  ====================  ====  ==============  =======================
+level       layout and views ready  sign-off              jobs  own checks end  verdict
+==========  ======================  ====================  ====  ==============  =======================
+scd         18:13:04                18:13:04 to 19:19:10  3     19:27:53        SIGNOFF PASS, 30 passed
+scd_splice  18:13:35                18:18:04 to 19:36:27  3     19:45:41        SIGNOFF PASS, 31 passed
+scd_spares  18:14:07                18:23:05 to 19:40:59  3     19:45:51        SIGNOFF PASS, 31 passed
+scd_meco    18:16:04                18:28:06 to 19:35:12  4     19:48:00        SIGNOFF PASS, 31 passed
+==========  ======================  ====================  ====  ==============  =======================
 
 The four layouts and their views were ready six minutes in, each stage run once. The own checks passed on every
 level: 21 of 21 and 24 bench runs with 26 of 26 splice mutants for releases 1.0 and 1.1, 15 of 15 for 1.2, and for

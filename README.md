@@ -24,7 +24,8 @@ start match of frame control, which carried the worst setup path of releases 1.1
 spares take over its job (`runs/scd_meco.png`). Every cell and filler of release 1.2 stays where it was, and the
 GDS differs from 1.2's on V1, M2, V2, M3, V3 and M4 only (run E3). Run S16 signed it off (`scd_meco`, SIGNOFF
 PASS). It was built from commit 56fa149: run S19 signed off all four releases from a clean checkout of it
-with `make signoff`, and run S20 passed sign-off's release bars for 1.3 on a second clean checkout. Releases 1.2 (commit d6eec14, runs S13 and S14), 1.1 (commit 6cf7823, runs S9 and S10) and
+with `make signoff`, and run S20 passed sign-off's release bars for 1.3 on a second clean checkout. Run S22
+signed off all four again from a clean checkout of 0f8c91b, with the same final layouts. Releases 1.2 (commit d6eec14, runs S13 and S14), 1.1 (commit 6cf7823, runs S9 and S10) and
 1.0 (commit ef61bde, runs S6 and S7) still build from this checkout and are signed off again by every `make
 signoff`. The release notes (`doc/release_notes.rst`) list the hand-off set and the known limitations of each
 release.
@@ -34,8 +35,8 @@ had its first full pass and RTL freeze; it is not yet signed off (see Derivative
 
 ## Targets and results
 
-Release 1.3 figures are from run S16, the recorded sign-off of the E3 layout, where a row names no other run (S19
-and S20 gave the same); those
+Release 1.3 figures are from run S16, the recorded sign-off of the E3 layout, where a row names no other run (S19,
+S20 and S22 gave the same); those
 of release 1.2 are from run S13 (commit d6eec14), those of release 1.1 from run S9 (commit 6cf7823) and those of
 release 1.0 from run S6 (commit ef61bde).
 `runs/README.rst` describes each run.
