@@ -217,6 +217,11 @@ Open:
   overwritten before any read. The new cases have not yet been through a sign-off run.
 - Hold at FF on `scd_l128` is +5.9 ps (DS1), 1.4 ps below release 1.3's, on the AXI4-Lite write data.
 - LANES = 32 elaborates, lints and passes its short bench runs; it has no layout and no timing.
+- The project's own checks that sort paths or cells by unit name (margins by path class, clock report) are not yet
+  written for `scd_l128`, whose unit names begin with `u_scd.` (review row 48); the floorplan, pin-order,
+  spare-reach, spare-tie, scan-shift and SLVT checks run on it (`make checks-l128`).
+- The loader's bottom clamp of a prefill's upper row acts only on rows that no chain takes, so its cells serve no
+  output; it stays in the frozen RTL and is listed here.
 - The bench's candidates_per_cycle at 128 lanes is 0.980 by the specification's definition (2,401 candidates in
   2,450 lane-pair slots a pass); CANDIDATES rounds the count down at 128 lanes, which shows only after an
   aborted analysis.
