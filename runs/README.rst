@@ -378,6 +378,9 @@ Records:
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares) and S16 (scd_meco), written
 by the sign-off command.
 
+scd_l128_layout.png shows the derivative's placement of D2 by unit (``make l128-picture``), with the memories
+named and the widened search channel.
+
 The picture scd_layout.png shows the floorplan of F1 by unit, with the memories named; scd_routed.png shows R2
 with the signal layers M2 to M7. scd_splice_eco.png shows what E1 changed (``make splice-picture``): the cells of
 release 1.0 in grey and the memories darker, removed cells as orange outlines, new flip-flops in magenta, new gates
