@@ -74,7 +74,8 @@ thumbnail pixels a frame that `scd` follows: 128 SAD lanes, two candidates a cyc
 ports, clocks, modes, memories, register map and records are those of release 1.3; ID reads 0x53434402, and
 CANDIDATES counts candidates x 64 / 128. The specification (Derivative scd_l128) gives the search, the loader, edge
 replication, the counters, the timing of the hardest units and the floorplan. Its sources are release 1.3's with
-the derivative's own patches (`l128/rtl.patch`, `l128/bench.patch`) applied after them (`make l128-src`).
+the derivative's own patches (`l128/rtl.patch`, `l128/bench.patch`) applied after them (`make l128-src`). The placement
+of run D2 is drawn in `runs/scd_l128_layout.png`.
 
 RTL freeze of the derivative: commit 0ea05d4, the last change of `l128/rtl.patch`. Die area of its outline:
 38,323 um2 (221.778 x 172.800 um; core 217.458 x 168.480 um, aspect 1.29), recorded by `make l128-outline` from
