@@ -68,3 +68,9 @@ min = 1.0
 [[goal]]
 figure = "bench_candidates_per_cycle"
 min = 0.95
+
+# OUTLINE
+# The die that the specification's 56% utilization gives to the derivative at its RTL freeze (221.78 x 172.80 um).
+[[goal]]
+figure = "die_area_um2"
+max = 38330
