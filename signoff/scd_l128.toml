@@ -8,3 +8,18 @@ design = "l128/design.json"
 synth = "build/l128/synth.v"
 def = "build/l128/final.def"
 gds = "build/l128/final.gds"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing models and constraints equal the ones that make l128-views builds from the final
+# layout.
+[[rebuilt]]
+committed = "views/scd_l128/scd_l128.lef"
+built = "build/l128/views/scd_l128.lef"
+
+[[rebuilt]]
+committed = "views/scd_l128/scd_l128_*.lib"
+built = "build/l128/views/scd_l128_*.lib"
+
+[[rebuilt]]
+committed = "views/scd_l128/scd_l128_*.sdc"
+built = "build/l128/views/scd_l128_*.sdc"
