@@ -124,22 +124,24 @@ ci-releases: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) check-outline-bad
 
-# THE FOUR RELEASES
-# make signoff rebuilds the four levels and signs them off side by side. The layouts chain, since each ECO stage
-# starts from the final database of the release before, but each level's sign-off starts as soon as its own layout
-# and views exist, and its own checks follow its sign-off. The patched sources, which several levels and their
-# checks read, are made first and alone. Every part runs to its end, and the target fails if any part failed.
+# THE FIVE LEVELS
+# make signoff rebuilds the four releases and the derivative and signs them off side by side. The releases' layouts
+# chain, since each ECO stage starts from the final database of the release before, while the derivative's layout
+# stands alone. Each level's sign-off starts as soon as its own layout and views exist, and its own checks follow
+# its sign-off. The patched sources, which several levels and their checks read, are made first and alone. Every
+# part runs to its end, and the target fails if any part failed.
 #
 # SIGNOFF_LEVELS steps run at once, a step being a layout or view step or one level's sign-off with its checks.
-# At 4 every level starts as soon as its layout is done, about 4 minutes after the one before (S19). A sign-off's
-# time falls with its jobs (S6: 70 minutes at 4 jobs, 37 at 8) while its memory grows with them. At 8 jobs the
-# four took 49, 53, 54 and 63 minutes (S19), so release 1.3, the longest and the last to start, gets a fourth job.
-# The 13 jobs leave 2 of the 15 cores free. A level signed off alone takes the same jobs.
-SIGNOFF_LEVELS ?= 4
+# A sign-off's time falls with its jobs (S6: 70 minutes at 4 jobs, 37 at 8) while its memory grows with them. The
+# derivative's sign-off is the longest (DS1: 2 h 3 min at 4 jobs beside the four releases), so it gets the most
+# jobs. The 15 jobs take every core, since most of a sign-off's time is spent in single-threaded tools that wait
+# on each other. A level signed off alone takes the same jobs.
+SIGNOFF_LEVELS ?= 5
 SIGNOFF_JOBS_SCD ?= 3
-SIGNOFF_JOBS_SPLICE ?= 3
-SIGNOFF_JOBS_SPARES ?= 3
-SIGNOFF_JOBS_MECO ?= 4
+SIGNOFF_JOBS_SPLICE ?= 2
+SIGNOFF_JOBS_SPARES ?= 2
+SIGNOFF_JOBS_MECO ?= 3
+SIGNOFF_JOBS_L128 ?= 5
 
 # Memory, not cores, limits how many sign-offs can start together, since their first minutes are the heaviest. In
 # S21 the four levels' sign-offs started within minutes beside a fifth one, and the kernel stopped release 1.2's when
@@ -149,23 +151,24 @@ SIGNOFF_JOBS_MECO ?= 4
 SIGNOFF_FREE_GB ?= 16
 SIGNOFF_SETTLE_S ?= 300
 
-# $(call run_signoff,CONFIG,JOBS) sets start to the time the sign-off started and status to 1 if it failed.
+# $(call run_signoff,CONFIG,JOBS[,OPTIONS]) sets start to the time the sign-off started and status to 1 if it failed.
 define run_signoff
 mkdir -p build; exec 9> build/signoff-start.lock; flock 9; \
 while (( $$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo) < $(SIGNOFF_FREE_GB) )); do sleep 30; done; \
 start=$$(date -u +%T); \
-signoff run $(1) -j $(2) 9>&- & pid=$$!; \
+signoff run $(1) -j $(2) $(3) 9>&- & pid=$$!; \
 for second in $$(seq $(SIGNOFF_SETTLE_S)); do kill -0 $$pid 2> /dev/null || break; sleep 1; done; \
 flock -u 9; exec 9>&-; \
 wait $$pid || status=1
 endef
 
-# Each level's part is one step, so its output is held together and printed when the step ends.
+# Each level's part is one step, so its output is held together and printed when the step ends. The derivative is
+# named first, so that its layout, the longest way to a sign-off, starts at once.
 signoff:
 	status=0; \
-	$(MAKE) splice-src meco-src || status=1; \
-	$(MAKE) --keep-going --jobs=$(SIGNOFF_LEVELS) --output-sync=recurse signoff-scd signoff-splice signoff-spares \
-	    signoff-meco || status=1; \
+	$(MAKE) splice-src meco-src l128-src || status=1; \
+	$(MAKE) --keep-going --jobs=$(SIGNOFF_LEVELS) --output-sync=recurse signoff-l128 signoff-scd signoff-splice \
+	    signoff-spares signoff-meco || status=1; \
 	exit $$status
 
 # Each level ends with a line of its times, for the run record: layout and views ready, sign-off, own checks.

@@ -95,13 +95,13 @@ def paragraph(text):
     return textwrap.wrap(text, 115) + [""]
 
 
-def write_table(macro, units, run, path):
+def write_table(macro, units, run, path, target):
     width, height = macro.size
     full = [layer for layer, rects in macro.obstructions.items() if re.fullmatch(r"M\d+", layer)
             and any(rect[0] <= 0 and rect[1] <= 0 and rect[2] >= width and rect[3] >= height for rect in rects)]
     signal_shapes = {tuple(sorted((round(rect[2] - rect[0], 3), round(rect[3] - rect[1], 3))))
                      for pin in macro.pins.values() if pin.use not in SUPPLY_USES for _, rect in pin.shapes}
-    lines = [".. make pin-table writes this file from the abstract (LEF) of the hand-off views.", ""]
+    lines = [f".. make {target} writes this file from the abstract (LEF) of the hand-off views.", ""]
     lines += paragraph(f"The abstract of run {run} is {microns(width)} um wide and {microns(height)} um high, "
                        f"{width * height:,.1f} um2, with its origin at the lower-left corner. Its obstructions "
                        f"cover the whole outline on {layer_range(full)}, so the top routes nothing across the block.")
@@ -128,10 +128,11 @@ def main():
     parser.add_argument("--top", default="scd")
     parser.add_argument("--run", required=True, help="the run whose views the abstract belongs to")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--target", default="pin-table", help="the make target named in the file's first line")
     options = parser.parse_args()
     try:
         units, macros = read_lef(options.lef)
-        write_table(the_macro(macros, options.top), units, options.run, options.output)
+        write_table(the_macro(macros, options.top), units, options.run, options.output, options.target)
     except (CannotRun, OSError, ValueError) as problem:
         print(f"pin table: {problem}")
         return 1

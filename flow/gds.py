@@ -7,6 +7,7 @@ import klayout.db as db
 
 platform = os.environ["PLATFORM_DIR"]
 def_file, gds_file = sys.argv[1:3]
+prefix = sys.argv[3] if len(sys.argv) > 3 else ""
 memories = ["fakeram7_128x64", "fakeram7_256x256", "fakeregfile_128x64", "fakeram_256x64"]
 
 # LEF AND DEF
@@ -34,6 +35,13 @@ for lef in lefdef.lef_files:
     with open(lef) as text:
         masters.update(re.findall(r"^MACRO\s+(\S+)", text.read(), re.M))
 placed = {cell.name for cell in layout.each_cell() if cell.name in masters}
+
+# A block that a chip holds beside scd names its via cells after itself, so that no cell of its own shares a name
+# with one of scd's. Library cells and memories keep the kit's names.
+if prefix:
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() != top.cell_index() and cell.name not in masters:
+            layout.rename_cell(cell.cell_index(), prefix + cell.name)
 for name in placed:
     layout.cell(name).clear()
 for gds in sorted(glob.glob(f"{platform}/gds/asap7sc7p5t_28_*_220121a.gds")):

@@ -14,7 +14,7 @@ L128_RTL ?= $(addprefix $(L128_SRC)/,$(sort $(RTL_FILES) $(L128_ADDED)))
 ifneq ($(FLOW_BUILD),$(L128_BUILD))
 
 .PHONY: l128-src l128-synth l128-outline l128-gpl l128-stitch l128-place l128-spares l128-cts l128-route l128-final
-.PHONY: l128-views l128-picture l128-placed-image
+.PHONY: l128-views l128-picture l128-placed-image l128-pin-table
 
 l128-src: $(L128_SRC)/applied.stamp
 l128-synth: $(L128_BUILD)/synth.v
@@ -88,10 +88,10 @@ $(L128_BUILD)/final.v: $(L128_BUILD)/final.odb ;
 
 # GDS
 $(L128_BUILD)/gds.stamp: $(L128_BUILD)/final.stamp FORCE
-	$(call stamp,flow/gds.py tools/flow.mk $<)
+	$(call stamp,flow/gds.py tools/flow.mk flow/l128.mk $<)
 
 $(L128_BUILD)/final.gds: $(L128_BUILD)/gds.stamp $(L128_BUILD)/final.def
-	python3 flow/gds.py $(L128_BUILD)/final.def $@ > $(L128_BUILD)/logs/gds.log 2>&1 \
+	python3 flow/gds.py $(L128_BUILD)/final.def $@ $(L128_TOP)_ > $(L128_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(L128_BUILD)/logs/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
@@ -138,6 +138,14 @@ $(L128_VIEWS)/$(L128_TOP)_slow.spef $(L128_VIEWS)/$(L128_TOP)_fast.spef &: $(L12
 	@mkdir -p $(L128_VIEWS)
 	$(L128_ENV) $(call run_viewer,flow/views_parasitics.tcl,$(L128_BUILD)/logs/views_parasitics.log)
 
+# PIN TABLE
+# The integration notes' pin table of the derivative, written from its abstract.
+L128_PIN_TABLE_RUN ?= D3
+
+l128-pin-table:
+	python3 checks/pin_table.py --lef $(L128_VIEWS)/$(L128_TOP).lef --top $(L128_TOP) --run $(L128_PIN_TABLE_RUN) \
+	    --target l128-pin-table --output doc/pin_table_l128.rst
+
 # PICTURES
 # The final layout coloured by unit, for the README; it reads the final DEF as it stands and never starts the
 # flow. The placed design, cells alone, is drawn from the spare stage's DEF.
@@ -151,20 +159,20 @@ l128-placed-image: $(L128_BUILD)/spares.def
 	    $(call run_viewer,flow/layout_image.tcl,$(L128_BUILD)/logs/layout_image.log)
 
 # SIGN-OFF
-# The derivative alone, until its release: the flow to GDS and views, the sign-off command, and the project's own
-# checks on the final layout with their failing cases. Each part runs to its end, and the target fails if any did.
-# The first whole run must add --record (L128_SIGNOFF_OPTIONS=--record), which writes the derivative's row of
-# runs/signoff.csv that the sign-off's record check compares against.
-L128_SIGNOFF_JOBS ?= 4
+# The derivative as the fifth level of make signoff, or alone: the flow to GDS and views, the sign-off command,
+# then the project's own checks on the final layout with their failing cases. Each part runs to its end, and the
+# target fails if any did. After a change that moves the main figures, a whole run with --record
+# (L128_SIGNOFF_OPTIONS=--record) writes the derivative's row of runs/signoff.csv anew.
 L128_SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff-l128 ci-l128
 
 signoff-l128: l128-final l128-views
-	status=0; \
-	signoff run signoff/scd_l128.toml -j $(L128_SIGNOFF_JOBS) $(L128_SIGNOFF_OPTIONS) --out build/signoff/scd_l128 \
-	    || status=1; \
+	status=0; ready=$$(date -u +%T); \
+	$(call run_signoff,signoff/scd_l128.toml,$(SIGNOFF_JOBS_L128),$(L128_SIGNOFF_OPTIONS)); \
+	signed=$$(date -u +%T); \
 	$(MAKE) checks-l128 || status=1; \
+	$(call level_times,$(L128_TOP)); \
 	exit $$status
 
 # CI
