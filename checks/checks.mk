@@ -9,7 +9,7 @@ CHECK_RUN = python3 checks/run_check.py --timeout $(CHECK_TIMEOUT_S)
 CHECK_TARGETS := check-slvt check-search-cycles check-reset-x check-scan-shift check-abstract check-gds \
     check-liberty check-sdc margins clock-report prove-survivors
 CASE_TARGETS := check-slvt-bad check-search-cycles-bad check-reset-x-bad check-scan-shift-bad check-abstract-bad \
-    check-gds-bad check-liberty-bad check-sdc-bad margins-bad prove-survivors-bad
+    check-gds-bad check-liberty-bad check-sdc-bad margins-bad clock-report-bad prove-survivors-bad
 
 .PHONY: checks $(CHECK_TARGETS) $(CASE_TARGETS) check-reset-x-gates check-reset-x-gates-bad check-scan-spare-flop-bad
 

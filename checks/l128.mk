@@ -8,11 +8,16 @@ L128_CHECK_CASES := $(L128_BUILD)/cases
 L128_CHECK_ENV = FLOW_BUILD=$(L128_BUILD) FLOW_LEVEL_SETTINGS=flow/l128_settings.tcl
 L128_VARIABLES = FLOW_BUILD=$(L128_BUILD) RTL_FILES="$(L128_RTL)" CHECKS_BUILD=$(L128_BUILD)/checks
 L128_SCD_CHECKS := check-slvt
+L128_VIEW_CHECKS := check-abstract-l128 check-abstract-l128-bad check-gds-l128 check-gds-l128-bad check-liberty-l128 \
+    check-liberty-l128-bad check-sdc-l128 check-sdc-l128-bad
 L128_OWN_CHECKS := check-floorplan-l128 check-floorplan-l128-bad check-pin-order check-pin-order-bad check-spare-reach \
-    check-spare-reach-bad check-spare-ties-l128 check-scan-shift-l128
+    check-spare-reach-bad check-spare-ties-l128 check-scan-shift-l128 margins-l128 margins-l128-bad clock-report-l128 \
+    clock-report-l128-bad $(L128_VIEW_CHECKS) check-side-by-side check-side-by-side-bad
 
 .PHONY: checks-l128 check-floorplan-l128 check-floorplan-l128-bad check-pin-order check-pin-order-bad
 .PHONY: check-spare-reach check-spare-reach-bad check-spare-ties-l128 check-scan-shift-l128
+.PHONY: margins-l128 margins-l128-bad clock-report-l128 clock-report-l128-bad
+.PHONY: $(L128_VIEW_CHECKS) check-side-by-side check-side-by-side-bad
 
 checks-l128:
 	@failed=0; for target in $(L128_OWN_CHECKS); do \
@@ -101,3 +106,76 @@ check-scan-shift-l128:
 	sed -e 's/^module $(L128_TOP) (/module scd (/' $(SCAN_BUILD)/scan.v > $(SCAN_BUILD)/scan_as_scd.v
 	@grep -q '^module scd (' $(SCAN_BUILD)/scan_as_scd.v
 	$(call scan_shift_run,$(SCAN_BUILD)/scan_as_scd.v,$(CHECK_LOGS)/scan_shift.log)
+
+# CLASS MARGINS
+# The margins of scd by path class on the derivative's sign-off, its units found under the wrapper's prefix.
+# L128_SIGNOFF may name a copy of a whole sign-off run instead.
+L128_SIGNOFF ?= build/signoff/$(L128_TOP)
+L128_MARGINS_VARIABLES = MARGINS_SIGNOFF=$(L128_SIGNOFF) MARGINS_BUILD=build/l128-margins MARGINS_WRAPPER=$(L128_WRAPPER)
+
+margins-l128 margins-l128-bad:
+	$(MAKE) --no-print-directory $(L128_MARGINS_VARIABLES) $(subst -l128,,$@)
+
+# HAND-OFF VIEWS
+# The view checks of scd and their failing cases on the derivative's views, its final layout and its sign-off run
+# (L128_SIGNOFF), each in a folder of its own.
+L128_VIEWS_CHECK_BUILD ?= build/l128-views-check
+L128_VIEW_VARIABLES = FLOW_BUILD=$(L128_BUILD) VIEWS_TOP=$(L128_TOP) VIEWS_CHECK_BUILD=$(L128_VIEWS_CHECK_BUILD)/layout \
+    LIBERTY_BUILD=$(L128_VIEWS_CHECK_BUILD)/liberty LIBERTY_SIGNOFF=$(L128_SIGNOFF) \
+    LIBERTY_LIMITS="signoff/scd_l128.limits.toml signoff/scd_block.toml" \
+    SDC_CHECK_BUILD=$(L128_VIEWS_CHECK_BUILD)/sdc SDC_REPORT=$(L128_SIGNOFF)/report.json
+
+$(L128_VIEW_CHECKS):
+	$(MAKE) --no-print-directory $(L128_VIEW_VARIABLES) $(subst -l128,,$@)
+
+# SIDE BY SIDE
+# scd and the derivative in one chip: no macro, Liberty cell, library or GDS cell name of the one in the other,
+# except the kit's standard cells and the memories. The derivative renamed scd must fail on its abstract and its
+# GDS top cell.
+SIDE_SCD_LEF ?= views/scd.lef
+SIDE_SCD_GDS ?= build/flow/views/scd.gds
+SIDE_SCD_LIBERTY ?= views/scd_slow.lib views/scd_fast.lib
+SIDE_L128_LEF ?= $(L128_BUILD)/views/$(L128_TOP).lef
+SIDE_L128_GDS ?= $(L128_BUILD)/views/$(L128_TOP).gds
+SIDE_L128_LIBERTY ?= $(L128_BUILD)/views/$(L128_TOP)_slow.lib $(L128_BUILD)/views/$(L128_TOP)_fast.lib
+SIDE_BUILD = $(L128_VIEWS_CHECK_BUILD)/side-by-side
+SIDE_KIT_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# $(call side_by_side,LEF,GDS,LOG) reads the derivative's LEF and GDS beside scd's views.
+side_by_side = $(CHECK_RUN) --name "SIDE BY SIDE" --item side-by-side --log $(3) -- $(VIEWS_PYTHON) checks/side_by_side.py \
+    --block $(SIDE_SCD_LEF) $(SIDE_SCD_GDS) $(SIDE_SCD_LIBERTY) --block $(1) $(2) $(SIDE_L128_LIBERTY) \
+    --kit-lefs $(SIDE_KIT_LEFS)
+
+check-side-by-side:
+	@mkdir -p $(SIDE_BUILD)
+	$(call side_by_side,$(SIDE_L128_LEF),$(SIDE_L128_GDS),$(SIDE_BUILD)/side_by_side.log)
+
+check-side-by-side-bad:
+	@mkdir -p $(SIDE_BUILD)/cases
+	$(VIEWS_PYTHON) tests/cases/side_by_side_renamed.py $(SIDE_L128_LEF) $(SIDE_L128_GDS) $(L128_TOP) scd \
+	    $(SIDE_BUILD)/cases/renamed.lef $(SIDE_BUILD)/cases/renamed.gds
+	@if $(call side_by_side,$(SIDE_BUILD)/cases/renamed.lef,$(SIDE_BUILD)/cases/renamed.gds,$(SIDE_BUILD)/renamed.log) \
+	    > $(SIDE_BUILD)/renamed.out; then \
+	    cat $(SIDE_BUILD)/renamed.out; echo "the check passed the derivative renamed scd"; exit 1; fi
+	@cat $(SIDE_BUILD)/renamed.out
+	@grep -qx 'lef          FAIL  $(notdir $(SIDE_SCD_LEF)) defines scd, renamed.lef defines scd, both define scd' \
+	    $(SIDE_BUILD)/renamed.out
+	@grep -qx 'gds-top      FAIL  top cell scd in $(notdir $(SIDE_SCD_GDS)), top cell scd in renamed.gds, scd in both' \
+	    $(SIDE_BUILD)/renamed.out
+	@grep -q '^libraries    pass ' $(SIDE_BUILD)/renamed.out
+	@grep -q '^liberty      pass ' $(SIDE_BUILD)/renamed.out
+	@! grep -q 'cannot run\|time-out\|exited\|no verdict' $(SIDE_BUILD)/renamed.out
+
+# CLOCK ARRIVALS
+# The clock report of scd on the derivative's final database and views. L128_CLOCKS_SIGNOFF may name a sign-off
+# folder instead, whose layout and parasitics are read. The viewer reads that layout, because the sign-off
+# writes its database in a schema that the layout tool of the flow refuses.
+L128_CLOCKS_SIGNOFF ?=
+L128_CLOCKS_DB = $(if $(L128_CLOCKS_SIGNOFF),$(L128_CLOCKS_SIGNOFF)/layout/final.odb,$(L128_BUILD)/final.odb)
+L128_CLOCKS_SPEF = $(if $(L128_CLOCKS_SIGNOFF),$(L128_CLOCKS_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef,$(L128_BUILD)/views/$(L128_TOP)_$(1).spef)
+L128_CLOCKS_VARIABLES = CLOCKS_BUILD=build/l128-clocks CLOCKS_DB=$(L128_CLOCKS_DB) 'CLOCKS_SPEF=$$(call L128_CLOCKS_SPEF,$$(1))' \
+    FLOW_BUILD=$(L128_BUILD) THREADS=$(CHECK_THREADS) \
+    $(if $(L128_CLOCKS_SIGNOFF),CLOCKS_RUN=run_viewer 'CLOCKS_COMMAND=$$(VIEWER_COMMAND)')
+
+clock-report-l128 clock-report-l128-bad:
+	$(MAKE) --no-print-directory $(L128_CLOCKS_VARIABLES) $(subst -l128,,$@)

@@ -6,7 +6,8 @@ set model $::env(LIBERTY_MODEL)
 set cell_library $::env(LIBERTY_CELLS)
 set signoff_dir $::env(LIBERTY_SIGNOFF)
 set build_dir $::env(LIBERTY_BUILD)
-set limit_files {signoff/scd.limits.toml signoff/scd_block.toml}
+set design $::env(LIBERTY_DESIGN)
+set limit_files $::env(LIBERTY_LIMITS)
 set mode func
 set top liberty_top
 
@@ -201,8 +202,8 @@ proc port_limits {name} {
 # MODEL
 read_liberty $cell_library
 if {[catch { read_liberty $model } message]} { stop model "cannot read $model: $message" }
-set cell [lindex [get_lib_cells -quiet */scd] 0]
-if {$cell eq ""} { stop model "$model holds no cell scd" }
+set cell [lindex [get_lib_cells -quiet */$design] 0]
+if {$cell eq ""} { stop model "$model holds no cell $design" }
 
 # TOP
 # Every port of the model is wired to a top-level port of the same name.
@@ -229,7 +230,7 @@ set netlist $build_dir/${top}_$corner.v
 set channel [open $netlist w]
 puts $channel "module $top ([join [dict keys $bits] {, }]);"
 puts $channel [join $declarations \n]
-puts $channel "    scd u_scd (\n[join $connections ,\n]\n    );\nendmodule"
+puts $channel "    $design u_scd (\n[join $connections ,\n]\n    );\nendmodule"
 close $channel
 read_verilog $netlist
 if {![link_design $top]} { stop model "the top netlist does not link" }

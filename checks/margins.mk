@@ -4,8 +4,10 @@
 MARGINS_BUILD := build/margins
 MARGINS_LOGS := $(MARGINS_BUILD)/logs
 MARGINS_SIGNOFF := build/signoff/scd
+MARGINS_WRAPPER :=
 MARGINS_SESSIONS := func_SS func_FF shift_SS shift_FF
-MARGINS_CHECK = python3 checks/margins.py --timing $(1) --netlist $(MARGINS_SIGNOFF)/layout/final.v
+MARGINS_PROGRAM = python3 checks/margins.py$(if $(MARGINS_WRAPPER), --wrapper $(MARGINS_WRAPPER))
+MARGINS_CHECK = $(MARGINS_PROGRAM) --timing $(1) --netlist $(MARGINS_SIGNOFF)/layout/final.v
 
 .PHONY: margins margins-bad
 
@@ -42,7 +44,7 @@ MARGINS_CASES := $(MARGINS_BUILD)/cases
 margins-bad: $(foreach session,$(MARGINS_SESSIONS),$(MARGINS_BUILD)/$(session).paths)
 	@rm -rf $(MARGINS_CASES)
 	@mkdir -p $(MARGINS_CASES)
-	python3 tests/cases/margins_drop_class.py $(MARGINS_SIGNOFF)/timing $(MARGINS_CASES)/drop_class u_search.u_best.
+	python3 tests/cases/margins_drop_class.py $(MARGINS_SIGNOFF)/timing $(MARGINS_CASES)/drop_class $(MARGINS_WRAPPER)u_search.u_best.
 	@if $(call MARGINS_CHECK,$(MARGINS_CASES)/drop_class) --sessions $(MARGINS_BUILD) > $(MARGINS_LOGS)/drop_class.log 2>&1; then \
 	    cat $(MARGINS_LOGS)/drop_class.log; echo "the check passed a sign-off without running-minimum paths"; exit 1; fi
 	@grep -E 'FAIL' $(MARGINS_LOGS)/drop_class.log

@@ -49,20 +49,22 @@ def is_scan_port(name):
     return name.startswith("scan_in[") or name.startswith("scan_out[")
 
 
-def classify(mode, start, end, launch, capture):
+# A level that wraps scd names every instance with its wrapper's prefix (u_scd. in scd_l128). Ports keep their names.
+def classify(mode, start, end, launch, capture, wrapper=""):
     if end.endswith("/SI") or is_scan_port(start) or is_scan_port(end):
         return SCAN
     if mode != "func":
         return OTHER
     if launch != capture:
         return CORE_TO_CFG if launch == "clk_core" else CFG_TO_CORE
-    if end.startswith("m_axis_rec_") or start == "m_axis_rec_tready" or end.startswith("u_gop.m_axis_rec_"):
+    if end.startswith("m_axis_rec_") or start == "m_axis_rec_tready" or end.startswith(wrapper + "u_gop.m_axis_rec_"):
         return RECORDS
-    if end.startswith("s_axil_") or start.startswith("s_axil_") or end.startswith("u_cfg.") or start.startswith("u_cfg."):
+    config = wrapper + "u_cfg."
+    if end.startswith("s_axil_") or start.startswith("s_axil_") or end.startswith(config) or start.startswith(config):
         return AXIL
     for point in (end, start):
         for name, prefixes in UNITS:
-            if point.startswith(prefixes):
+            if point.startswith(tuple(wrapper + prefix for prefix in prefixes)):
                 return name
     return OTHER
 
@@ -187,7 +189,7 @@ def clock_of(point, clocks, ports):
 
 
 # WORST PATHS
-def worst_paths(timing, network):
+def worst_paths(timing, network, wrapper):
     worst = {}
     counts = {}
     for mode, corner in sorted({(row[1], row[2]) for row in ROWS}):
@@ -198,7 +200,7 @@ def worst_paths(timing, network):
             capture = clock_of(end, clocks, facts["ports"])
             if launch is None or capture is None:
                 raise CannotRun(f"{mode} {corner}: no clock known for {start if launch is None else end}")
-            name = classify(mode, start, end, launch, capture)
+            name = classify(mode, start, end, launch, capture, wrapper)
             key = (name, mode, corner, side)
             counts[key] = counts.get(key, 0) + 1
             if key not in worst or slack < worst[key][0]:
@@ -450,10 +452,11 @@ def main():
     parser.add_argument("--netlist", required=True, help="the netlist that the sign-off timed")
     parser.add_argument("--endpoints", help="write each session's endpoints to time again into this folder")
     parser.add_argument("--sessions", help="the folder of the timer's rerun: crossings and full paths")
+    parser.add_argument("--wrapper", default="", help="prefix of every instance name, such as u_scd.")
     options = parser.parse_args()
     try:
         network = read_clock_network(options.netlist)
-        worst, counts = worst_paths(options.timing, network)
+        worst, counts = worst_paths(options.timing, network, options.wrapper)
         if options.endpoints:
             written = write_endpoints(worst, options.endpoints)
             print(f"{written} endpoints to time again written to {options.endpoints}")

@@ -15,7 +15,18 @@ close $channel
 if {![regexp -line {^set ::so::libs \[list (.*)\]$} $script -> words]} {
     error "no list of views in $signoff_dir/timing/$mode/$corner/sta.tcl"
 }
-foreach lib [regexp -all -inline {[^" ]+\.lib(?:\.gz)?} $words] { read_liberty $lib }
+
+# A copy of a sign-off folder keeps its own copies of those views, while its script still names the folder that
+# the run wrote, which a later run may have emptied or filled again. The views are read from the copy.
+if {![regexp -line {^set ::so::here "(.*)/timing/[^/"]+/[^/"]+"$} $script -> run_dir]} {
+    error "no folder of its own in $signoff_dir/timing/$mode/$corner/sta.tcl"
+}
+foreach lib [regexp -all -inline {[^" ]+\.lib(?:\.gz)?} $words] {
+    if {[string first $run_dir/ $lib] == 0} {
+        set lib [file normalize $signoff_dir][string range $lib [string length $run_dir] end]
+    }
+    read_liberty $lib
+}
 read_db $signoff_dir/layout/final.odb
 set spef $signoff_dir/parasitics/$corner.spef
 read_spef $spef

@@ -4,6 +4,7 @@ source flow/common.tcl
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set tolerance $::env(CHECK_TOLERANCE)
+set top $::env(CHECK_TOP)
 
 # SIGN-OFF FIGURES
 # The report must be of this layout: it lists the DEF it read with its checksum.

@@ -1,6 +1,7 @@
-LEF ?= $(FLOW_BUILD)/views/scd.lef
+VIEWS_TOP ?= scd
+LEF ?= $(FLOW_BUILD)/views/$(VIEWS_TOP).lef
 DEF ?= $(FLOW_BUILD)/final.def
-GDS ?= $(FLOW_BUILD)/views/scd.gds
+GDS ?= $(FLOW_BUILD)/views/$(VIEWS_TOP).gds
 PIN_TABLE_RUN ?= R2
 
 VIEWS_CHECK_BUILD := build/views-check-layout
@@ -44,7 +45,7 @@ check-abstract-bad:
 
 # GDS
 gds_check = python3 checks/run_check.py --name GDS --item gds --log $(2) --timeout $(CHECK_TIMEOUT_S) -- \
-    $(VIEWS_PYTHON) checks/gds_check.py --gds $(1) --lef $(LEF) --top scd \
+    $(VIEWS_PYTHON) checks/gds_check.py --gds $(1) --lef $(LEF) --top $(VIEWS_TOP) \
     --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --kit $(PLATFORM_DIR)
 
 check-gds:
@@ -63,13 +64,13 @@ check-gds-bad:
 	@test "$$(grep -c FAIL $(VIEWS_CHECK_LOGS)/gds_label_removed.out)" = 2
 	@grep -q '^labels .*FAIL .*s_axil_awvalid has no label' $(VIEWS_CHECK_LOGS)/gds_label_removed.out
 	@test "$$(grep FAIL $(VIEWS_CHECK_LOGS)/gds_label_removed.out | grep -oE '$(PORT_NAME)' | sort -u)" = s_axil_awvalid
-	$(VIEWS_PYTHON) tests/cases/gds_empty_cell.py $(GDS) $(VIEWS_CHECK_CASES)/gds_empty_cell.gds
+	$(VIEWS_PYTHON) tests/cases/gds_empty_cell.py $(GDS) $(VIEWS_CHECK_CASES)/gds_empty_cell.gds $(VIEWS_TOP)_spare_cell
 	@if $(call gds_check,$(VIEWS_CHECK_CASES)/gds_empty_cell.gds,$(VIEWS_CHECK_LOGS)/gds_empty_cell.log) \
 	    > $(VIEWS_CHECK_LOGS)/gds_empty_cell.out; then \
 	    cat $(VIEWS_CHECK_LOGS)/gds_empty_cell.out; echo "the check passed a GDS with an empty cell placed"; exit 1; fi
 	@cat $(VIEWS_CHECK_LOGS)/gds_empty_cell.out
 	@test "$$(grep -c FAIL $(VIEWS_CHECK_LOGS)/gds_empty_cell.out)" = 2
-	@grep -q '^cells .*FAIL .*scd_spare_cell is empty' $(VIEWS_CHECK_LOGS)/gds_empty_cell.out
+	@grep -q '^cells .*FAIL .*$(VIEWS_TOP)_spare_cell is empty' $(VIEWS_CHECK_LOGS)/gds_empty_cell.out
 
 # PIN TABLE
 pin-table:

@@ -1,15 +1,18 @@
 # LIBERTY VIEWS
 # The views and the sign-off run are read as they are and never rebuilt here, so a missing one fails the check.
 LIBERTY_BUILD := build/views-check-liberty
-LIBERTY_SLOW ?= $(FLOW_BUILD)/views/scd_slow.lib
-LIBERTY_FAST ?= $(FLOW_BUILD)/views/scd_fast.lib
+VIEWS_TOP ?= scd
+LIBERTY_SLOW ?= $(FLOW_BUILD)/views/$(VIEWS_TOP)_slow.lib
+LIBERTY_FAST ?= $(FLOW_BUILD)/views/$(VIEWS_TOP)_fast.lib
 LIBERTY_SIGNOFF ?= build/signoff/scd
+LIBERTY_LIMITS ?= signoff/scd.limits.toml signoff/scd_block.toml
 LIBERTY_TIMER ?= sta
 liberty_cells = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 # $(call liberty_run,CORNER,MODEL,LOG)
 liberty_run = LIBERTY_CORNER=$(1) LIBERTY_MODEL=$(2) LIBERTY_CELLS=$(call liberty_cells,$(1)) \
-    LIBERTY_SIGNOFF=$(LIBERTY_SIGNOFF) LIBERTY_BUILD=$(LIBERTY_BUILD) \
+    LIBERTY_SIGNOFF=$(LIBERTY_SIGNOFF) LIBERTY_BUILD=$(LIBERTY_BUILD) LIBERTY_DESIGN=$(VIEWS_TOP) \
+    LIBERTY_LIMITS="$(LIBERTY_LIMITS)" \
     $(CHECK_RUN) --name "LIBERTY $(1)" --item liberty --log $(3) -- \
     $(LIBERTY_TIMER) -no_init -no_splash -exit checks/liberty_check.tcl
 

@@ -2,6 +2,8 @@ SDC_CHECK_BUILD := build/views-check-sdc
 SDC_CHECK_LOGS := $(SDC_CHECK_BUILD)/logs
 SDC_CHECK_CASES := $(SDC_CHECK_BUILD)/cases
 SDC_REPORT ?= build/signoff/scd/report.json
+SDC_DEF ?= $(FLOW_BUILD)/final.def
+VIEWS_TOP ?= scd
 SDC_MODES := func shift
 SDC_CORNERS := SS FF
 
@@ -16,8 +18,8 @@ SDC_CORNERS := SS FF
 # period or port delay changed by more shows.
 SDC_TOLERANCE_PS ?= 1
 
-sdc_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_NETLIST=$(VIEWS)/scd.v \
-    CHECK_SPEF=$(VIEWS)/scd_$$(test $(2) = SS && echo slow || echo fast).spef CHECK_REPORT=$(SDC_REPORT) CHECK_DEF=$(FLOW_BUILD)/final.def \
+sdc_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_TOP=$(VIEWS_TOP) CHECK_NETLIST=$(VIEWS)/$(VIEWS_TOP).v \
+    CHECK_SPEF=$(VIEWS)/$(VIEWS_TOP)_$$(test $(2) = SS && echo slow || echo fast).spef CHECK_REPORT=$(SDC_REPORT) CHECK_DEF=$(SDC_DEF) \
     CHECK_TOLERANCE=$(SDC_TOLERANCE_PS) CHECK_LIBERTY=$(SDC_CHECK_BUILD)/liberty \
     $(CHECK_RUN) --name SDC --item $(1)-$(2) --log $(4) -- \
     $(VIEWER) -exit -no_init -threads $(CHECK_THREADS) checks/sdc_check.tcl
@@ -25,7 +27,7 @@ sdc_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_NETLIST=$(VIE
 check-sdc:
 	@mkdir -p $(SDC_CHECK_LOGS)
 	@failed=0; for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
-	    $(call sdc_check,$$mode,$$corner,$(VIEWS)/scd_$$mode.sdc,$(SDC_CHECK_LOGS)/$${mode}_$${corner}.log) \
+	    $(call sdc_check,$$mode,$$corner,$(VIEWS)/$(VIEWS_TOP)_$$mode.sdc,$(SDC_CHECK_LOGS)/$${mode}_$${corner}.log) \
 	        || failed=$$((failed + 1)); \
 	done; done; \
 	test $$failed -eq 0
@@ -34,8 +36,8 @@ check-sdc:
 # functional setup at both corners alone.
 check-sdc-bad:
 	@mkdir -p $(SDC_CHECK_LOGS) $(SDC_CHECK_CASES)
-	sed -f tests/cases/sdc_period_cut.sed $(VIEWS)/scd_func.sdc > $(SDC_CHECK_CASES)/sdc_period_cut.sdc
-	@if cmp -s $(VIEWS)/scd_func.sdc $(SDC_CHECK_CASES)/sdc_period_cut.sdc; then \
+	sed -f tests/cases/sdc_period_cut.sed $(VIEWS)/$(VIEWS_TOP)_func.sdc > $(SDC_CHECK_CASES)/sdc_period_cut.sdc
+	@if cmp -s $(VIEWS)/$(VIEWS_TOP)_func.sdc $(SDC_CHECK_CASES)/sdc_period_cut.sdc; then \
 	    echo "the case left the clock periods as they were"; exit 1; fi
 	@rm -f $(SDC_CHECK_LOGS)/sdc_period_cut.out
 	@passed=0; for corner in $(SDC_CORNERS); do \

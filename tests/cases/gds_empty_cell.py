@@ -4,7 +4,7 @@ import klayout.db as db
 
 # An empty cell is defined and placed once in the top, as a cell whose layout was lost would be.
 source, target = sys.argv[1:3]
-name = "scd_spare_cell"
+name = sys.argv[3] if len(sys.argv) > 3 else "scd_spare_cell"
 layout = db.Layout()
 layout.read(source)
 top = layout.top_cell()
