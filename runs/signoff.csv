@@ -16,6 +16,23 @@ scd,setup_slack_ns,0.036496
 scd,synth_cells,38156
 scd,timed_endpoints,47792
 scd,wire_length_um,324784
+scd_l128,bench_analysis_cycles,332004
+scd_l128,bench_candidates_per_cycle,0.98
+scd_l128,bench_pixels_per_cycle,1
+scd_l128,bench_search_blocks,135
+scd_l128,bench_search_cycles,330750
+scd_l128,cell_area_um2,10252.5
+scd_l128,core_area_um2,36637.3
+scd_l128,die_area_um2,38323.2
+scd_l128,excepted_endpoints,0
+scd_l128,exceptions,2
+scd_l128,hold_slack_ns,0.006939
+scd_l128,period_ns,0.8417
+scd_l128,power_mw,58.4194
+scd_l128,setup_slack_ns,0.024337
+scd_l128,synth_cells,49512
+scd_l128,timed_endpoints,61234
+scd_l128,wire_length_um,438616
 scd_meco,bench_analysis_cycles,296101
 scd_meco,bench_candidates_per_cycle,1
 scd_meco,bench_pixels_per_cycle,1
