@@ -129,12 +129,12 @@ $(L128_VIEW_CHECKS):
 	$(MAKE) --no-print-directory $(L128_VIEW_VARIABLES) $(subst -l128,,$@)
 
 # SIDE BY SIDE
-# scd and the derivative in one chip: no macro, Liberty cell, library or GDS cell name of the one in the other,
-# except the kit's standard cells and the memories. The derivative renamed scd must fail on its abstract and its
-# GDS top cell.
-SIDE_SCD_LEF ?= views/scd.lef
-SIDE_SCD_GDS ?= build/flow/views/scd.gds
-SIDE_SCD_LIBERTY ?= views/scd_slow.lib views/scd_fast.lib
+# Release 1.3 of scd and the derivative in one chip: no macro, Liberty cell, library or GDS cell name of the one in
+# the other, except the kit's standard cells and the memories. The derivative renamed scd, with its via cells named
+# as scd's, must fail on its abstract, its GDS top cell and those via cells.
+SIDE_SCD_LEF ?= views/release-1.3/scd.lef
+SIDE_SCD_GDS ?= $(MECO_BUILD)/views/scd.gds
+SIDE_SCD_LIBERTY ?= views/release-1.3/scd_slow.lib views/release-1.3/scd_fast.lib
 SIDE_L128_LEF ?= $(L128_BUILD)/views/$(L128_TOP).lef
 SIDE_L128_GDS ?= $(L128_BUILD)/views/$(L128_TOP).gds
 SIDE_L128_LIBERTY ?= $(L128_BUILD)/views/$(L128_TOP)_slow.lib $(L128_BUILD)/views/$(L128_TOP)_fast.lib
@@ -162,6 +162,7 @@ check-side-by-side-bad:
 	    $(SIDE_BUILD)/renamed.out
 	@grep -qx 'gds-top      FAIL  top cell scd in $(notdir $(SIDE_SCD_GDS)), top cell scd in renamed.gds, scd in both' \
 	    $(SIDE_BUILD)/renamed.out
+	@grep -Eq '^gds-cells    FAIL  .* names in both, [0-9]+ of them neither kit standard cells nor memories .*: VIA_VIA12,' $(SIDE_BUILD)/renamed.out
 	@grep -q '^libraries    pass ' $(SIDE_BUILD)/renamed.out
 	@grep -q '^liberty      pass ' $(SIDE_BUILD)/renamed.out
 	@! grep -q 'cannot run\|time-out\|exited\|no verdict' $(SIDE_BUILD)/renamed.out

@@ -14,7 +14,7 @@ L128_RTL ?= $(addprefix $(L128_SRC)/,$(sort $(RTL_FILES) $(L128_ADDED)))
 ifneq ($(FLOW_BUILD),$(L128_BUILD))
 
 .PHONY: l128-src l128-synth l128-outline l128-gpl l128-stitch l128-place l128-spares l128-cts l128-route l128-final
-.PHONY: l128-views l128-picture l128-placed-image l128-pin-table
+.PHONY: l128-views l128-picture l128-placed-image l128-pin-table l128-spare-table
 
 l128-src: $(L128_SRC)/applied.stamp
 l128-synth: $(L128_BUILD)/synth.v
@@ -145,6 +145,12 @@ L128_PIN_TABLE_RUN ?= D3
 l128-pin-table:
 	python3 checks/pin_table.py --lef $(L128_VIEWS)/$(L128_TOP).lef --top $(L128_TOP) --run $(L128_PIN_TABLE_RUN) \
 	    --target l128-pin-table --output doc/pin_table_l128.rst
+
+# SPARE GROUPS
+# The integration notes' table of the derivative's spare groups, from the spare stage's report.
+l128-spare-table:
+	python3 flow/spare_table.py --groups $(L128_BUILD)/reports/spare_groups.tsv --run $(L128_PIN_TABLE_RUN) \
+	    --target l128-spare-table --output doc/spare_groups_l128.rst
 
 # PICTURES
 # The final layout coloured by unit, for the README; it reads the final DEF as it stands and never starts the
