@@ -7,6 +7,9 @@ These notes are for the owner of the transcoder's top level, who places ``scd`` 
 supply pins on M9. Unless a figure names another run, it comes from the whole sign-off run S5 on the final layout
 (runs/README.rst).
 
+Release 2.0 adds the derivative ``scd_l128``, a separate hard macro with 128 SAD lanes and a search range of 24.
+The last chapter (Derivative scd_l128) gives what its top needs. A chip may hold both blocks.
+
 Release 1.3
 ===========
 
@@ -302,3 +305,150 @@ block would draw about 18.6 mW. The figure is therefore an estimate above the sp
 The static drop limit of 3% per rail is the whole chip's. The block's own drop, with ideal supplies at its M9
 pins, is 1.89% (11.9 mV) on VDD and 1.32% on VSS, at the histogram register files. The top must keep its own grid
 down to the block's pins within the remaining 1.1%.
+
+Derivative scd_l128
+===================
+
+``scd_l128`` is release 1.3's design with 128 SAD lanes and a search range of 24, hardened on an outline of its own
+(specification, Derivative scd_l128). Its ports, port budgets, modes, resets, memories and register map are those of
+``scd``, and it is handed over as a separate macro. Unless a figure names another run, it comes from the recorded
+sign-off DS2 on layout D3, or from the project's own checks on that layout and run (runs/d3_l128.rst).
+
+What differs from scd
+---------------------
+
+==========================  =================================  =================================
+item                        ``scd`` (release 1.3)              ``scd_l128``
+==========================  =================================  =================================
+ID (0x000)                  0x53434401                         0x53434402
+search range                16 pixels each way                 24 pixels each way
+candidates a cycle          1                                  2 (a pair of dx)
+CANDIDATES (0x050)          candidates evaluated               half the candidates, rounded down
+SEARCH_CYCLES a frame       294,030 at 120 x 68                330,750 at 120 x 68
+outline                     195.048 x 172.800 um, 33,704 um2   221.778 x 172.800 um, 38,323 um2
+placed cells                46,492                             60,538
+flip-flops (scan)           11,304 and 110 spares              14,582 and 134 spares
+spare groups                55 groups, 880 cells               67 groups, 1,072 cells
+power at SS, workload       55.0 mW                            58.4 mW
+==========================  =================================  =================================
+
+The interface specification gives ID and CANDIDATES for each size. Software tells the two blocks apart by ID
+bits 7:0 and must scale CANDIDATES by two on ``scd_l128``.
+
+Outline and pins
+----------------
+
+The die is 26.730 um wider than that of ``scd`` and as high. Every pin keeps the edge, layer and order it has on
+``scd``. The west and east pins keep their y positions, the north pins move east by 26.736 um and the south pins by
+13.344 um, in whole M5 tracks. The outline and pins were frozen at the derivative's RTL freeze.
+
+.. include:: pin_table_l128.rst
+
+The keep-out is that of ``scd``. The abstract obstructs M1 to M9 over the whole outline, so the top routes no
+signal across the block, and we ask for a placement halo of 5 um around it. The top's M9 supply straps may run
+over the block only on its own M9 straps.
+
+Clocks
+------
+
+clk_core and clk_cfg are as for ``scd``: clk_cfg is clk_core divided by two outside the block, with rising edges
+aligned at the block's pins. Insertion delay from the clock pin to the sinks (``make clock-report-l128`` on D3,
+each corner in a session of its own on the final database and the parasitics view):
+
+=========  =======================  ====================  ====================
+clock      sinks                    SS (ps)               FF (ps)
+=========  =======================  ====================  ====================
+clk_core   14,318 registers         305 to 331, mean 315  167 to 190, mean 183
+clk_core   memory clock pins        313 to 344            163 to 180
+clk_cfg    264 registers            334 to 335, mean 334  178 to 181, mean 180
+=========  =======================  ====================  ====================
+
+Sign-off counts the port budgets from the mean arrival at the registers, 315.1 ps (clk_core) and 334.5 ps
+(clk_cfg) at SS and 183.2 ps and 180.0 ps at FF (DS2). These are 6 to 24 ps more than on ``scd``, so a top that
+balances by insertion delay must balance its registers that talk to ``scd_l128`` against these means, not those of
+``scd``. The memories are clocked up to 29 ps after the register mean at SS, inside the block's own timing. The
+timing models fold all of this into their arcs.
+
+The block tolerates a skew between the two clocks at its pins of at most 33.0 ps with clk_cfg late and 30.2 ps
+with clk_cfg early, the hold slack of the worst crossing paths at FF after the 8 ps hold uncertainty (DS2, ``make
+margins-l128``). At SS the same paths allow 77.3 ps and 84.2 ps. We ask the top to keep the skew between clk_core
+and clk_cfg at the block's pins within 20 ps each way, as for ``scd``.
+
+Port timing and hold margins
+----------------------------
+
+The port budgets, drivers and loads are those of ``scd`` (Port timing above), and the same constraints apply. The
+worst hold slack of each interface at FF in func mode (DS2):
+
+=====================  ========  ============================================================
+interface              hold      worst path
+=====================  ========  ============================================================
+s_axis_pix_*           +17.7 ps  s_axis_pix_tdata[0] into the pixel input register
+m_axis_rec_*           +25.9 ps  m_axis_rec_tready into the record output register
+s_axil_*               +8.4 ps   s_axil_wstrb[2] into the write strobe register
+rst_core_n             +43.5 ps  into the GOP restructurer's memory enable
+rst_cfg_n              +80.4 ps  into the register file
+scan_in[*]             +16.6 ps  into the first flop of chain 5
+=====================  ========  ============================================================
+
+Inside the block the worst hold slack is +6.9 ps at FF, on a scan link that func mode still times; at SS it is
++24.8 ps and at TT +15.7 ps. Flat timing of a block inside a top has read hold 4 to 6 ps worse than the block
+alone, so the AXI4-Lite inputs keep only a few picoseconds. The top must leave at least 10 ps of hold margin on its
+paths into the block's inputs, as for ``scd``, and keep its clock skew to the block within the figures above.
+
+Resets and scan
+---------------
+
+The resets behave as on ``scd`` (Resets above). There are eight chains, stitched by location, with scan_in[i]
+feeding chain i and scan_out[i] ending it. scan_en is active high and reaches every scan flip-flop through its own
+buffer tree. In shift mode both clocks run at 100 MHz and scan_en is 1. The scan shift check on D3 (``make
+check-scan-shift-l128``) gave:
+
+=======  ========  =====  =============
+chain    clock     flops  polarity
+=======  ========  =====  =============
+0, 1     clk_core  2,045  inverting
+2        clk_core  2,046  not inverting
+3        clk_core  2,045  inverting
+4        clk_core  2,046  not inverting
+5        clk_core  2,045  inverting
+6        clk_core  2,046  not inverting
+7        clk_cfg   264    not inverting
+=======  ========  =====  =============
+
+The 134 spare flops are on no chain.
+
+Power
+-----
+
+The supply pins VDD and VSS are ten vertical M9 straps each, 1.6 um wide at a 21.6 um pitch (pin table above). At
+SS the block draws an estimated 58.4 mW on the bench's workload, 45.0 mW of it in the memories on the same two-part
+basis as ``scd`` (the kit's typical-only Liberty plus the specification's fixed figures). Counted at the
+specification's figures alone it would draw about 22.2 mW. Leakage at SS is 1.415 mW. The block's own static drop,
+with ideal supplies at its M9 pins, is 1.89% (11.9 mV) on VDD and 1.32% on VSS, at the histogram register files,
+so the top must keep its own grid down to the block's pins within the remaining 1.1% of the chip's 3%.
+
+Spare cells
+-----------
+
+Every group holds the cells of a ``scd`` group (Spare cells above), named spare_GROUP_ROLE and tied the same way.
+The groups lie on a lattice of control and data-path points, and every register of each unit lies within 16.8 um
+of a group (D3, ``make check-spare-reach``). A metal-only fix on ``scd_l128`` picks its group from this table:
+
+.. include:: spare_groups_l128.rst
+
+Views
+-----
+
+``make l128-views`` writes the hand-off set into build/l128/views, named after the block: scd_l128.gds (top cell
+``scd_l128``, standard cells merged from the kit's GDS, the memories black boxes as in scd.gds, via cells prefixed
+with the block's name), scd_l128.lef, scd_l128_slow.lib and scd_l128_fast.lib (each written in a session with its
+corner alone), scd_l128.v (the final netlist with scan), scd_l128_slow.spef and scd_l128_fast.spef, and
+scd_l128_func.sdc and scd_l128_shift.sdc. The abstract, models and constraints are committed in views/scd_l128, and
+each whole sign-off run holds them equal to a new build. The view checks of ``scd`` run on them (``make
+checks-l128``): the abstract against the final DEF, the GDS's top cell and labels, the models in a small top
+against DS2's slack, and the constraints against DS2's slack in each mode.
+
+``make check-side-by-side`` holds the views of ``scd`` release 1.3 and ``scd_l128`` together: no LEF macro, library,
+Liberty cell or GDS cell of one is named as one of the other, except the kit's standard cells and the four memory
+masters.
