@@ -12,7 +12,8 @@ L128_VIEW_CHECKS := check-abstract-l128 check-abstract-l128-bad check-gds-l128 c
     check-liberty-l128-bad check-sdc-l128 check-sdc-l128-bad
 L128_OWN_CHECKS := check-floorplan-l128 check-floorplan-l128-bad check-pin-order check-pin-order-bad check-spare-reach \
     check-spare-reach-bad check-spare-ties-l128 check-scan-shift-l128 margins-l128 margins-l128-bad clock-report-l128 \
-    clock-report-l128-bad $(L128_VIEW_CHECKS) check-side-by-side check-side-by-side-bad
+    clock-report-l128-bad $(L128_VIEW_CHECKS) check-side-by-side check-side-by-side-bad prove-l128-survivors \
+    prove-l128-survivors-bad
 
 .PHONY: checks-l128 check-floorplan-l128 check-floorplan-l128-bad check-pin-order check-pin-order-bad
 .PHONY: check-spare-reach check-spare-reach-bad check-spare-ties-l128 check-scan-shift-l128

@@ -1,7 +1,10 @@
 # SURVIVING MUTANTS OF THE DERIVATIVE
 # Survivors of sign-off's mutant check on scd_l128. Two are shown at the ports by cases of the derivative's bench,
 # and each case must fail on the RTL with that mutation, made by a sed script in tests/cases/. The extra reads of
-# histogram macro 1 are proved equal to the RTL on a miter by k-induction.
+# histogram macro 1 and the extra column sum writes of the downscaler are proved equal to the RTL on miters by
+# k-induction. What each miter takes as given is proved first: frame control's start of the difference, on frame
+# control and the histogram engine under the order of the pixel port's frame events, which is proved on the pixel
+# port, and the order of the downscaler's own stream, on the pixel port and the real downscaler.
 L128_SURVIVORS_BUILD := build/l128-survivors-proof
 L128_SURVIVORS_PROVE = python3 formal/prove.py --build $(L128_SURVIVORS_BUILD)
 L128_SURVIVORS_BENCH = $(L128_BUILD)/survivors-bench
@@ -13,16 +16,38 @@ $(L128_SURVIVORS_BUILD)/mutants/hist_engine_mutant.sv: $(L128_SRC)/applied.stamp
 	sed -f formal/hist_read_mutant.sed $(L128_SRC)/rtl/hist_engine.sv > $@
 	@test "$$(diff $(L128_SRC)/rtl/hist_engine.sv $@ | grep -c '^>')" -eq 2
 
-prove-l128-survivors: $(L128_SURVIVORS_BUILD)/mutants/hist_engine_mutant.sv
-	$(L128_SURVIVORS_PROVE) hist_read survivor
+$(L128_SURVIVORS_BUILD)/mutants/downscaler_mutant.sv: $(L128_SRC)/applied.stamp tests/cases/l128_head_port_first.sed
+	@mkdir -p $(dir $@) $(L128_SURVIVORS_BUILD)/logs
+	sed -e 's/^module downscaler (/module downscaler_mutant (/' -f tests/cases/l128_head_port_first.sed \
+	    $(L128_SRC)/rtl/downscaler.sv > $@
+	@test "$$(diff $(L128_SRC)/rtl/downscaler.sv $@ | grep -c '^>')" -eq 2
 
-# FAILING CASE
-# The mutant's extra reads given the address ahead of the count pipeline's reads must give a counterexample.
-prove-l128-survivors-bad: $(L128_SURVIVORS_BUILD)/mutants/hist_engine_mutant.sv
+prove-l128-survivors: $(L128_SURVIVORS_BUILD)/mutants/hist_engine_mutant.sv \
+    $(L128_SURVIVORS_BUILD)/mutants/downscaler_mutant.sv
+	$(L128_SURVIVORS_PROVE) hd_start events
+	$(L128_SURVIVORS_PROVE) hd_start frame
+	$(L128_SURVIVORS_PROVE) hist_read survivor
+	$(L128_SURVIVORS_PROVE) head_port stream
+	$(L128_SURVIVORS_PROVE) head_port survivor
+
+# FAILING CASES
+# Each must give a counterexample at the named assertion: the mutant's extra reads given the address ahead of
+# the count pipeline's reads, a downscaler that no longer writes the first line of a box row, a frame control
+# that also starts the difference when the search finishes, and a pixel port that closes a frame outside one.
+prove-l128-survivors-bad: $(L128_SURVIVORS_BUILD)/mutants/hist_engine_mutant.sv $(L128_SRC)/applied.stamp
 	@mkdir -p $(L128_SURVIVORS_BUILD)/cases
 	sed -f tests/cases/hist_read_address.sed $< > $(L128_SURVIVORS_BUILD)/cases/hist_engine_mutant.sv
 	@! cmp -s $< $(L128_SURVIVORS_BUILD)/cases/hist_engine_mutant.sv
 	$(L128_SURVIVORS_PROVE) hist_read bad --fails-at hist_read_miter.read_addresses
+	sed -f tests/cases/head_port_last.sed $(L128_SRC)/rtl/downscaler.sv > $(L128_SURVIVORS_BUILD)/cases/downscaler_mutant.sv
+	@test "$$(diff $(L128_SRC)/rtl/downscaler.sv $(L128_SURVIVORS_BUILD)/cases/downscaler_mutant.sv | grep -c '^>')" -eq 2
+	$(L128_SURVIVORS_PROVE) head_port bad --fails-at head_port_miter.column_writes
+	sed -f tests/cases/hd_start_search_done.sed $(L128_SRC)/rtl/frame_ctrl.sv > $(L128_SURVIVORS_BUILD)/cases/frame_ctrl.sv
+	@! cmp -s $(L128_SRC)/rtl/frame_ctrl.sv $(L128_SURVIVORS_BUILD)/cases/frame_ctrl.sv
+	$(L128_SURVIVORS_PROVE) hd_start frame_bad --fails-at hd_start_check.difference_start
+	sed -f tests/cases/frame_close_outside.sed $(L128_SRC)/rtl/pix_in.sv > $(L128_SURVIVORS_BUILD)/cases/pix_in.sv
+	@! cmp -s $(L128_SRC)/rtl/pix_in.sv $(L128_SURVIVORS_BUILD)/cases/pix_in.sv
+	$(L128_SURVIVORS_PROVE) hd_start events_bad --fails-at frame_events_check.events
 
 # CASES ON THE MUTATED RTL
 # Each mutation is applied to a copy of the derivative's sources, and the run that holds its case must fail at

@@ -140,7 +140,7 @@ module hist_read_miter (
   // DIFFERENCE START
   // Frame control raises hd_start one cycle after its launch, which needs a drained frame, so never while a
   // difference is under way or draining. Without this, a start that changes the indices under a running
-  // difference would add words read before the start.
+  // difference would add words read before the start. The proof of frame control's start (hd_start.sby) shows it.
   always_comb begin
     if (!first && (original.diff_run || original.e1_valid || original.e2_valid || original.e3_valid)) begin
       assume (!hd_start);
