@@ -4,10 +4,9 @@ import os
 import re
 import sys
 
-import klayout.db as db
-
 import verdicts
 from abstract_check import listed, read_lef
+from gds_check import read_gds
 from verdicts import CannotRun, verdict
 
 MEMORY_PATTERNS = ("fakeram*", "fakeregfile*")
@@ -90,14 +89,8 @@ def read_liberty(path):
 
 
 # GDS
-def read_gds(path):
-    if not os.path.isfile(path):
-        raise CannotRun(f"no GDS file {path}")
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as problem:
-        raise CannotRun(f"KLayout cannot read {path}: {problem}")
+def read_layout(path):
+    layout = read_gds(path)
     if not layout.cells():
         raise CannotRun(f"{path} holds no cell")
     return layout
@@ -138,7 +131,7 @@ def check_models(blocks, kit):
 
 
 def check_layouts(blocks, kit):
-    layouts = [read_gds(block.gds) for block in blocks]
+    layouts = [read_layout(block.gds) for block in blocks]
     tops = [{cell.name for cell in layout.top_cells()} for layout in layouts]
     same_top = tops[0] & tops[1]
     text = ", ".join(f"top cell {listed(names)} in {label(block.gds)}" for block, names in zip(blocks, tops))
