@@ -515,8 +515,8 @@ specification, and the rows marked "plan change" are changes to the plan or to a
      - minor
      - Plan change, made: each row gives its own stage's path and slack from S5, and a row for the multiply stage
        (factor to product, +45.8 ps at 64 lanes, S5) is added with its figure from L1.
-     - placed timing of the derivative at SS with the margins by path class (still to be run for ``scd_l128``,
-       see row 48)
+     - the margins by path class on the derivative's sign-off (make margins-l128 on DS2: SAD lanes +24.3 ps,
+       weight unit +26.4 ps, window loader +44.2 ps at SS)
    * - 48
      - The top holds ``scd`` as ``u_scd``, so every register name of the derivative begins with ``u_scd.``
        (synthesis of a wrapper of two levels names its flip-flops u_scd.u_search.q[0] and so on). A check that sorts
@@ -524,7 +524,7 @@ specification, and the rows marked "plan change" are changes to the plan or to a
        "other", and fail on six empty classes (SAD lanes, weight unit, histogram, running minimum, window loader and
        window strips). The floorplan's regions and the derivative's spare reach check already take the prefix.
      - minor
-     - Wording, done: the prefix is stated (Derivative scd_l128, first paragraph). Plan change: the classes of the
-       margins check, and every other query by unit, take the level's prefix.
-     - make check-spare-reach (reports per unit with the prefix); the margins check on the derivative's sign-off
-       (still to be written)
+     - Wording, done: the prefix is stated (Derivative scd_l128, first paragraph). Plan change, made: the classes
+       of the margins check, and the clock report's memory pins, take the level's prefix.
+     - make check-spare-reach (reports per unit with the prefix); make margins-l128 and make clock-report-l128 on
+       DS2 and D3, each with its failing case

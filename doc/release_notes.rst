@@ -2,6 +2,106 @@
 Release notes
 =============
 
+Release 2.0
+===========
+
+Release 2.0 adds ``scd_l128`` 1.0 beside ``scd`` release 1.3. ``scd_l128`` is the scene-cut and fade detector of
+release 1.3 with 128 SAD lanes, two candidates a cycle and a search range of 24 thumbnail pixels each way, for
+ladders whose content pans faster than ``scd`` can follow. It is built from release 1.3's sources with the
+derivative's own patches (l128/rtl.patch, l128/bench.patch) and hardened as a separate flat block of
+221.778 x 172.800 um. Its ports, clocks, modes, memories, register map and records are those of ``scd``. ID reads
+0x53434402, CANDIDATES counts half the candidates evaluated, and SEARCH_CYCLES is 330,750 a 120 x 68 frame
+(specification, Derivative scd_l128; interface specification, Registers).
+
+Run DS2 signed off the layout of run D3 with ``--record`` (SIGNOFF PASS, 29 checks passed) and wrote the
+derivative's row of runs/signoff.csv.
+
+Releases 1.0 to 1.3 are unchanged.
+
+What changed
+------------
+
+- RTL: the derivative's patch no longer clamps the loader's upper row at the thumbnail's bottom edge. Only a
+  prefill hands on upper rows, and its rows lie at least 17 rows above the last row, so the clamp served no output
+  (286 synthesized cells). The 64-lane build still synthesizes to release 1.3's netlist byte for byte.
+- Layout: D3 on the outline and pins frozen at the derivative's RTL freeze; the GDS merge names the derivative's
+  via cells after it, so that a chip can hold both blocks.
+- Checks: the margins by path class, the clock report, the four view checks and a new side-by-side check run on
+  the derivative (``make checks-l128``, with their failing cases). The two mutants that survive sign-off's check
+  on the derivative are proved equal to the RTL by k-induction (``make prove-l128-survivors``): the downscaler's
+  head_port mutant only adds column-sum writes that are overwritten before any read, and the histogram engine's
+  extra read rests on frame control's start of the difference, now proved on frame control itself. Each proof
+  has a failing case.
+- ``make signoff`` signs off five levels side by side, and ``make l128-views`` writes the derivative's hand-off
+  set.
+
+Hand-off set of scd_l128
+------------------------
+
+All views come from the final layout of D3 by ``make l128-views``. The committed ones are compared with each
+rebuild by the sign-off command.
+
+===================  ====================================  ==================================================
+view                 where it comes from                   where it is
+===================  ====================================  ==================================================
+scd_l128.gds         KLayout merge of the final DEF with   build/l128/views, 112 MB
+                     the kit's cell layouts
+scd_l128.lef         abstract of the final database        views/scd_l128 and build/l128/views
+scd_l128_slow.lib    timing model at SS, one corner a      views/scd_l128 and build/l128/views
+                     session
+scd_l128_fast.lib    timing model at FF, one corner a      views/scd_l128 and build/l128/views
+                     session
+scd_l128_func.sdc    functional constraints, written flat  views/scd_l128 and build/l128/views
+scd_l128_shift.sdc   scan-shift constraints, written flat  views/scd_l128 and build/l128/views
+scd_l128.v           final netlist with scan               build/l128/views, 8.3 MB
+scd_l128_slow.spef,  extraction of the final DEF with the  build/l128/views, 106 MB each
+scd_l128_fast.spef   kit's rules
+===================  ====================================  ==================================================
+
+The integration notes (Derivative scd_l128) describe how the top uses each view.
+
+Figures of scd_l128 1.0
+-----------------------
+
+==============================  ============================================  ======
+figure                          value                                         run
+==============================  ============================================  ======
+setup slack, clk_core at SS     +24.3 ps, into the SAD tree's pair sums       DS2
+hold slack at FF                +6.9 ps (+24.8 ps at SS, +15.7 ps at TT)      DS2
+AXI4-Lite hold at FF            +8.4 ps                                       DS2
+die                             221.778 x 172.800 um, 38,323 um2              DS2
+utilization, aspect ratio       56.4%, 1.29                                   DS2
+placed cells                    60,538 (49,512 synthesized)                   DS2
+SLVT share                      5.79% routed, 5.00% synthesized (own check)   D3
+static IR drop                  1.89% (11.9 mV), estimate                     DS2
+power at SS on the workload     58.4 mW, estimate; leakage 1.415 mW           DS2
+analysis cycles                 332,004 (at most 396,000)                     DS2
+candidates per cycle            0.980 (at least 0.95)                         DS2
+coverage                        99.87% lines, 99.69% branches                 DS2
+mutants                         30 of 30, 18 of 20 in control logic           DS2
+tolerated clock skew at pins    clk_cfg 33.0 ps late or 30.2 ps early at FF   DS2
+==============================  ============================================  ======
+
+Known limitations of scd_l128 1.0
+---------------------------------
+
+Those of release 1.0 that concern the kit and the sign-off command hold: power and drop are estimates on the
+memories' typical-only Liberty plus the specification's fixed figures (about 22.2 mW at those figures alone), the
+memories are black boxes in the GDS, the timing models carry no on-chip variation on their clock-to-output arcs,
+and DRC runs on a sample of windows. And:
+
+- The layout has 60,538 placed cells against an estimate of about 58,600. The clock tree reaches the memories up
+  to 29 ps after the register mean at SS, and hold repair at their data inputs added 1,718 more buffers than in
+  D2.
+- Hold at FF is +6.9 ps inside the block and +8.4 ps at the AXI4-Lite inputs, so the top must leave 10 ps of hold
+  margin on its paths into the block.
+- The two mutants that survive sign-off's check are settled by the project's proofs, not by the bench, and
+  sign-off still counts them as survivors within its bars.
+- The side-by-side check needs release 1.3's GDS in build/meco/views, which only ``make signoff`` or ``make
+  meco-views`` builds.
+- LANES = 32 elaborates and passes its short bench runs but has no layout.
+- The scan-enable tree has 1,093 buffers, sized by the flow's script that ``scd`` shares.
+
 Release 1.3
 ===========
 

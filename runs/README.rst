@@ -344,6 +344,24 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - final DEFs and GDS unchanged
+   * - D3
+     - scd_l128 without the loader's idle bottom clamp, on the frozen outline and pins
+     - GDS and views
+     - +20.0 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 60,538 placed cells, 56.4%, die 38,323 um2
+   * - DS2
+     - whole sign-off of D3, both modes, SS, TT and FF, recorded (--record)
+     - SIGNOFF PASS, 29 passed; 55 minutes at 8 jobs
+     - +24.3 ps (sign-off)
+     - 0
+     - +6.9 ps (sign-off)
+     - 0
+     - 0
+     - 60,538 placed cells, 56.4%
 
 Records:
 
@@ -374,11 +392,12 @@ Records:
   98 minutes (S22).
 - s17_release.rst: the four releases from a clean checkout, cut off (S17) and whole (S19), and the release bars
   of release 1.3 on S17's build (S18) and on a second clean checkout (S20).
+- d3_l128.rst: the derivative without the idle clamp (D3) and its recorded sign-off (DS2).
 
-runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares) and S16 (scd_meco), written
-by the sign-off command.
+runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco) and DS2
+(scd_l128), written by the sign-off command.
 
-scd_l128_layout.png shows the derivative's placement of D2 by unit (``make l128-picture``), with the memories
+scd_l128_layout.png shows the derivative's final layout of D3 by unit (``make l128-picture``), with the memories
 named and the widened search channel.
 
 The picture scd_layout.png shows the floorplan of F1 by unit, with the memories named; scd_routed.png shows R2

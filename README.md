@@ -19,19 +19,19 @@ restructurer, frame control and register file in the east. Registers take their 
 from its neighbours in the netlist. Pixels enter on the west edge, records leave on the east edge, AXI4-Lite is on
 the north edge, and clocks, resets and scan are on the south edge.
 
-Release 1.3 is the current hand-off. It is release 1.2 with the first metal-only fix: the core reset leaves the
-start match of frame control, which carried the worst setup path of releases 1.1 and 1.2, and two of the 1.2
-spares take over its job (`runs/scd_meco.png`). Every cell and filler of release 1.2 stays where it was, and the
-GDS differs from 1.2's on V1, M2, V2, M3, V3 and M4 only (run E3). Run S16 signed it off (`scd_meco`, SIGNOFF
-PASS). It was built from commit 56fa149: run S19 signed off all four releases from a clean checkout of it
-with `make signoff`, and run S20 passed sign-off's release bars for 1.3 on a second clean checkout. Run S22
-signed off all four again from a clean checkout of 0f8c91b, with the same final layouts. Releases 1.2 (commit d6eec14, runs S13 and S14), 1.1 (commit 6cf7823, runs S9 and S10) and
-1.0 (commit ef61bde, runs S6 and S7) still build from this checkout and are signed off again by every `make
-signoff`. The release notes (`doc/release_notes.rst`) list the hand-off set and the known limitations of each
-release.
+Release 2.0 is the current hand-off. It holds `scd` release 1.3 and, beside it, the derivative `scd_l128` 1.0: the
+same design with 128 SAD lanes, two candidates a cycle and a search range of ±24, hardened as a separate block
+(see Derivative scd_l128). Run DS2 signed off `scd_l128` on layout D3 and recorded its figures.
 
-The derivative `scd_l128`, with 128 SAD lanes and a search range of ±24, is built from the same sources and has
-had its first full pass and RTL freeze; it is not yet signed off (see Derivative scd_l128).
+Release 1.3 is the first metal-only fix of `scd`: the core reset leaves the start match of frame control, which
+carried the worst setup path of releases 1.1 and 1.2, and two of the 1.2 spares take over its job
+(`runs/scd_meco.png`). Every cell and filler of release 1.2 stays where it was, and the GDS differs from 1.2's on
+V1, M2, V2, M3, V3 and M4 only (run E3). Run S16 signed it off (`scd_meco`, SIGNOFF PASS). It was built from
+commit 56fa149: run S19 signed off all four releases from a clean checkout of it with `make signoff`, and run S20
+passed sign-off's release bars for 1.3 on a second clean checkout. Releases 1.2 (commit d6eec14, runs S13 and
+S14), 1.1 (commit 6cf7823, runs S9 and S10) and 1.0 (commit ef61bde, runs S6 and S7) still build from this
+checkout and are signed off again by every `make signoff`. The release notes (`doc/release_notes.rst`) list the
+hand-off set and the known limitations of each release.
 
 ## Targets and results
 
@@ -75,39 +75,74 @@ ports, clocks, modes, memories, register map and records are those of release 1.
 CANDIDATES counts candidates x 64 / 128. The specification (Derivative scd_l128) gives the search, the loader, edge
 replication, the counters, the timing of the hardest units and the floorplan. Its sources are release 1.3's with
 the derivative's own patches (`l128/rtl.patch`, `l128/bench.patch`) applied after them (`make l128-src`). The placement
-of run D2 is drawn in `runs/scd_l128_layout.png`.
+of run D3 is drawn in `runs/scd_l128_layout.png`.
 
-RTL freeze of the derivative: commit 0ea05d4, the last change of `l128/rtl.patch`. Die area of its outline:
-38,323 um2 (221.778 x 172.800 um; core 217.458 x 168.480 um, aspect 1.29), recorded by `make l128-outline` from
-the synthesis of that RTL (run D2). The outline and the pin places are frozen from here on as those of `scd` are;
-the die-area goal is not yet in the locked limits, which state none for the derivative.
+RTL freeze of the derivative: commit 0ea05d4, the last change of `l128/rtl.patch` before the idle clamp came out
+(commit d9e168a, which changes no output). Die area of its outline: 38,323 um2 (221.778 x 172.800 um; core
+217.458 x 168.480 um, aspect 1.29), recorded by `make l128-outline` from the synthesis of that RTL (run D2) and
+held by the locked goal of at most 38,330 um2. The outline and the pin places are frozen as those of `scd` are.
 
-First full pass (run D2, flow to GDS and views) and its sign-off in both modes at SS, TT and FF (run DS1):
+Figures of `scd_l128` 1.0, from the recorded sign-off DS2 on layout D3 in both modes at SS, TT and FF, where a row
+names no other run (`runs/d3_l128.rst`):
 
-| target | specification | scd_l128, first pass |
+| target | specification | scd_l128 1.0 |
 |---|---|---|
-| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | +24.9 ps (DS1), u_scd.u_search.u_strips.block[384] -> u_scd.u_search.u_sad.pair_sum[223] |
-| hold at FF and SS | 8 ps uncertainty | +5.9 ps at FF, +28.1 ps at SS (DS1) |
-| shift mode | 10 ns | setup +6.65 ns at SS, hold as func (DS1) |
-| placed timing before routing | within 5% of the period | +25.1 ps after detailed placement, ideal clocks (D2) |
-| cells | about 58,600 placed (estimate) | 49,798 synthesized; 58,921 placed, +0.5% (D2) |
-| die area | the outline at 56% utilization | 38,323 um2 |
-| utilization | 56% | 56.1% (DS1) |
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | +24.3 ps, u_scd.u_search.u_strips.block[104] -> u_scd.u_search.u_sad.pair_sum[62] |
+| hold at FF and SS | 8 ps uncertainty | +6.9 ps at FF, +24.8 ps at SS, +15.7 ps at TT |
+| shift mode | 10 ns | setup +6.58 ns at SS, hold as func |
+| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; record port setup +96.1 ps, AXI4-Lite hold +8.4 ps (margins on DS2) |
+| clk_cfg skew at the pins | stated for the top | 33.0 ps late or 30.2 ps early at FF, 77.3 and 84.2 ps at SS (margins on DS2) |
+| cells | about 58,600 placed (estimate) | 49,512 synthesized; 60,538 placed, +3.3% (hold buffers, see `runs/d3_l128.rst`) |
+| die area | at most 38,330 um2 | 38,323 um2 |
+| utilization | 56% | 56.4% |
 | aspect ratio | at most 1.5 | 1.29 |
-| pins | the edges and order of scd | equal (make check-pin-order, D2) |
-| spares | about 2% of placed cells, within 20 um of every register | 66 groups, 1,056 cells (1.79% of 58,921 routed, 1.94% at the spare stage); farthest register 16.8 um (D2) |
-| SLVT share | at most 28% of cells | 7.29% routed, 5.29% synthesized (own check, D2) |
-| routing | signals M1 to M7 | M2 to M7, 0 router violations, 423,893 um (DS1) |
-| DRC and LVS | no class of error beyond a stock block's | pass; 83 of 414 windows (DS1) |
-| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate (DS1) |
-| power at SS | no target | 58.4 mW on the workload, estimate; leakage 1.457 mW (DS1) |
-| analysis cycles | at most 396,000 | 332,004 (bench workload, DS1) |
-| pixels per cycle | 1 | 1.000 (DS1) |
-| candidates per cycle | at least 0.95 | 0.980 (DS1) |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.87%, 98.91%; 29 of 30 and 17 of 20 (DS1); 25 of 25 own mutants of the pair logic and row pairs |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on record alone: runs/signoff.csv has no row for scd_l128 yet; 28 checks pass (DS1) |
+| pins | the edges and order of scd | equal (make check-pin-order on D3) |
+| spares | about 2% of placed cells, within 20 um of every register | 67 groups, 1,072 cells (1.98% at the spare stage); farthest register 16.8 um (D3) |
+| SLVT share | at most 28% of cells | 5.79% routed, 5.00% synthesized (own check, D3) |
+| routing | signals M1 to M7 | M2 to M7, 0 router violations, 438,616 um |
+| DRC and LVS | no class of error beyond a stock block's | pass |
+| static IR drop | 3% per rail | 1.89% (11.9 mV), estimate |
+| power at SS | no target | 58.4 mW on the workload, estimate; leakage 1.415 mW |
+| analysis cycles | at most 396,000 | 332,004 (bench workload) |
+| pixels per cycle | 1 | 1.000 |
+| candidates per cycle | at least 0.95 | 0.980 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.87%, 99.69%; 30 of 30 and 18 of 20, the other two settled by proofs; 25 of 25 own mutants of the pair logic and row pairs |
+| own checks | each with its failing case | 23 of 23 (`make checks-l128` on D3 and DS2) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (DS2) |
 
 ## Closed and open
+
+Closed in release 2.0 (`scd_l128` 1.0):
+
+- The loader's bottom clamp of a prefill's upper row is out of the derivative's patch: a prefill's rows lie at least
+  17 rows above the thumbnail's last row, so it served no output. It held 286 synthesized cells; the 64-lane
+  netlist still equals release 1.3's, and the new netlist fits the frozen outline (D3).
+- Recorded sign-off DS2 on D3: SIGNOFF PASS, 29 checks, the die-area goal met, and the derivative's row in
+  runs/signoff.csv.
+- Survivors: sign-off's two survivors on the derivative (the downscaler's head_port mutant and the histogram
+  engine's extra read) are settled by proofs that `make prove-l128-survivors` runs, each with a failing case in
+  `make prove-l128-survivors-bad`. The head_port mutant only adds column-sum writes on box rows of one line, which
+  are overwritten before any read or never read; its proof runs on the pixel port and two downscalers with every
+  block input free, after a proof of the downscaler's stream order. The assumption under the extra-read proof,
+  frame control's start of the histogram difference, is now proved on frame control and the histogram engine,
+  under the pixel port's frame-event order, which is proved on the pixel port. The new cases of the derivative's bench ran in DS2's bench, coverage and mutant checks, and
+  catch the two mutants that DS1 left (queue_col and group_count).
+- Checks by unit name (review row 48): the margins by path class and the clock report run on the derivative under
+  its prefix u_scd., each with its failing case (`make margins-l128`, `make clock-report-l128`). The tolerated
+  clk_cfg skew at the pins is 33.0 ps late or 30.2 ps early at FF (DS2). The clock report now also fails on a
+  parasitics view without clock nets, for `scd` as well.
+- Hold stays positive at every corner: +6.9 ps at FF, +15.7 ps at TT, +24.8 ps at SS (DS2); the AXI4-Lite inputs
+  have +8.4 ps at FF, against +5.9 ps in DS1. The integration notes give the hold margin of each interface and the
+  10 ps that the top must leave.
+- Hand-off set: `make l128-views` builds GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs into
+  build/l128/views; the LEF, models and constraints are committed in views/scd_l128 and named under `[[rebuilt]]`,
+  which DS2 passed. The view checks of `scd` (abstract, GDS, models in a small top, constraints) pass on them
+  against DS2 and fail on their bad inputs. A new side-by-side check holds release 1.3 of `scd` and `scd_l128`
+  together: no macro, library, Liberty cell or GDS cell name in both but the kit's and the memories'. It found the
+  GDS merge's via cells in both, so the derivative's GDS now names them after itself.
+- Integration notes: a chapter for the derivative's top, with the pin table and spare-group table written by
+  script (`make l128-pin-table`, `make l128-spare-table`). Release notes for release 2.0.
+- `make signoff` signs off the five levels side by side.
 
 Closed for the derivative `scd_l128` (first full pass and RTL freeze):
 
@@ -208,21 +243,15 @@ Open:
 - The kit has no layout for the memories, so the GDS holds them as black boxes that the top must fill.
 - Sign-off's DRC runs on a seeded sample of windows (72 of 360), and its equivalence check leaves 52 of 35,222
   compare points, the window loader's weight products, to random simulation (run S6).
-- The derivative is not signed off: DS1 failed on the record check alone, since runs/signoff.csv has no row for
-  `scd_l128` until a run with `--record`. Its die-area goal (38,323 um2) is not in the locked limits yet.
-- Four mutants of sign-off's draw on `scd_l128` survived within its bars (DS1), none in the search engine. Two
-  now fail new bench cases (lanes_narrow_column, lanes_store_group; `make l128-survivors-bench-bad`), and the
-  histogram engine's extra read is proved equal by k-induction (`make prove-l128-survivors`), under an assumption
-  on frame control's start of the histogram difference that is argued, not proved. The downscaler's head_port
-  mutant (downscaler.sv:194) has neither a test nor a proof; we believe it only adds column-sum writes that are
-  overwritten before any read. The new cases have not yet been through a sign-off run.
-- Hold at FF on `scd_l128` is +5.9 ps (DS1), 1.4 ps below release 1.3's, on the AXI4-Lite write data.
-- LANES = 32 elaborates, lints and passes its short bench runs; it has no layout and no timing.
-- The project's own checks that sort paths or cells by unit name (margins by path class, clock report) are not yet
-  written for `scd_l128`, whose unit names begin with `u_scd.` (review row 48); the floorplan, pin-order,
-  spare-reach, spare-tie, scan-shift and SLVT checks run on it (`make checks-l128`).
-- The loader's bottom clamp of a prefill's upper row acts only on rows that no chain takes, so its cells serve no
-  output; it stays in the frozen RTL and is listed here.
+- `scd_l128`: power and drop are estimates on the same basis as `scd` (about 22.2 mW at the specification's
+  figures alone, DS2). Hold at FF is +6.9 ps inside the block and +8.4 ps at the AXI4-Lite inputs (DS2), so the
+  top must leave 10 ps. The layout has 60,538 placed cells against an estimate of about 58,600: the tree clocks
+  the memories up to 29 ps after the register mean, and hold repair at their data inputs took 1,718 more buffers
+  than in D2 (runs/d3_l128.rst). The scan-enable tree has 1,093 buffers, sized by the tree script that `scd`
+  shares. LANES = 32 elaborates, lints and passes its short bench runs; it has no layout and no timing.
+- Sign-off's mutant check still counts the derivative's two proved survivors as survivors, within its bars (DS2).
+- The side-by-side check reads release 1.3's GDS from build/meco/views, which `make signoff` builds before the
+  derivative's checks; `make signoff-l128` alone fails that check until `make meco-views` has run.
 - The bench's candidates_per_cycle at 128 lanes is 0.980 by the specification's definition (2,401 candidates in
   2,450 lane-pair slots a pass); CANDIDATES rounds the count down at 128 lanes, which shows only after an
   aborted analysis.
@@ -245,8 +274,10 @@ alone), release 1.2 into `build/spares/views`, release 1.1 into `build/splice/vi
 `build/flow/views`. Each holds GDS, abstract (LEF), Liberty at SS and FF, the final netlist, SPEF and the
 constraints of both modes. The abstracts, models and constraints are committed, in `views/release-1.3`,
 `views/release-1.2`, `views/release-1.1` and `views/`, and each sign-off compares them with a rebuild.
-`doc/integration.rst` gives the top level's owner the pin table, clocks, budgets, keep-out, power, scan, the spare
-cells and what each release changed for the top.
+`make l128-views` writes the same set of `scd_l128` into `build/l128/views`, named after it, and its abstract,
+models and constraints are committed in `views/scd_l128`. `doc/integration.rst` gives the top level's owner the pin
+table, clocks, budgets, keep-out, power, scan, the spare cells and what each release changed for the top, and a
+chapter of the same for `scd_l128`.
 
 ## Building
 
@@ -260,8 +291,10 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `make bench` | the twelve bench runs on the RTL |
 | `make place`, `make route`, `make final` | the flow through detailed placement, routing, and GDS |
 | `make views` | hand-off views of the four releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the four releases from a clean checkout: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout; for release 1.3 also its bench on both RTLs and its mutants. The levels' sign-offs run side by side (`SIGNOFF_LEVELS`, jobs by level in `SIGNOFF_JOBS_SCD` and the like), each starting in turn once 16 GB are free (`SIGNOFF_FREE_GB`) |
-| `make signoff-l128` | the derivative alone: its flow to GDS and views, its sign-off and its own checks (`make checks-l128`) |
+| `make signoff` | the four releases and the derivative from a clean checkout, side by side: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout; for release 1.3 also its bench on both RTLs and its mutants. The levels' sign-offs run side by side (`SIGNOFF_LEVELS`, jobs by level in `SIGNOFF_JOBS_SCD` and the like), each starting in turn once 16 GB are free (`SIGNOFF_FREE_GB`) |
+| `make signoff-l128` | the derivative alone: its flow to GDS and views, its sign-off and its own checks (`make checks-l128`: floorplan, pins, spares, scan, margins, clock report, view checks, side by side with release 1.3, survivor proofs, SLVT) |
+| `make prove-l128-survivors`, `make prove-l128-survivors-bad` | the proofs of the derivative's two surviving mutants and of what they assume, and their failing cases |
+| `make l128-pin-table`, `make l128-spare-table` | the derivative's pin table and spare-group table for the integration notes, from its abstract and its spare report |
 | `make l128-src`, `make l128-lint`, `make l128-equal-64` | the derivative's sources, lint at 32, 64 and 128 lanes, and the 64-lane build proved equal to release 1.3's |
 | `make l128-bench`, `make l128-bench-short`, `make l128-bench-64`, `make l128-mutants` | the derivative's bench at 128 lanes, short runs at 32, release 1.3's runs at 64, and the mutants of the pair logic |
 | `make l128-synth`, `make l128-outline`, `make l128-place`, `make l128-route`, `make l128-final`, `make l128-views`, `make l128-picture` | the derivative's synthesis, outline and pin table from it, layout stages, GDS, views and picture |
@@ -289,7 +322,7 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `tb/` | the reference model and the self-checking bench |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules; the derivative's settings, recorded outline, pin table and spare stage (`flow/l128_*`) |
-| `views/` | the committed abstract, timing models and constraints of release 1.0, and of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3` |
+| `views/` | the committed abstract, timing models and constraints of release 1.0, of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3`, and of `scd_l128` in `views/scd_l128` |
 | `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed; release 1.3 in `eco/meco`: the fix's patches of RTL and bench, its design description and the bench's expected verdicts |
 | `l128/` | the derivative `scd_l128`: its patches of RTL and bench, its design description, the bench's expected verdicts and its make rules |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
