@@ -10,37 +10,37 @@ Ports
 
 Every input is registered at the boundary and every output comes from a register.
 
-=========================  =====  ====  ==========  =====================================================
-port                       dir    bits  clock       function
-=========================  =====  ====  ==========  =====================================================
-clk_core                   in     1                 core clock, 841.7 ps
-clk_cfg                    in     1                 register clock, clk_core / 2, rising edges aligned
-rst_core_n                 in     1     clk_core    core reset, active low, synchronous
-rst_cfg_n                  in     1     clk_cfg     register reset, active low, synchronous
-s_axis_pix_tdata           in     16    clk_core    luma in bits 9:0; bits 15:10 are ignored
-s_axis_pix_tvalid          in     1     clk_core    a sample this cycle
-s_axis_pix_tuser           in     1     clk_core    first sample of a frame
-s_axis_pix_tlast           in     1     clk_core    last sample of a line
-m_axis_rec_tdata           out    128   clk_core    frame record
-m_axis_rec_tvalid          out    1     clk_core    record valid
-m_axis_rec_tlast           out    1     clk_core    last record of a mini-GOP
-m_axis_rec_tready          in     1     clk_core    encoders take the record
-s_axil_awaddr              in     12    clk_cfg     AXI4-Lite write address (byte address)
-s_axil_awvalid/awready     in/out 1     clk_cfg
-s_axil_wdata               in     32    clk_cfg
-s_axil_wstrb               in     4     clk_cfg     byte enables
-s_axil_wvalid/wready       in/out 1     clk_cfg
-s_axil_bresp               out    2     clk_cfg     always OKAY (0)
-s_axil_bvalid/bready       out/in 1     clk_cfg
-s_axil_araddr              in     12    clk_cfg
-s_axil_arvalid/arready     in/out 1     clk_cfg
-s_axil_rdata               out    32    clk_cfg
-s_axil_rresp               out    2     clk_cfg     always OKAY (0)
-s_axil_rvalid/rready       out/in 1     clk_cfg
-scan_en                    in     1                 scan shift enable; 0 in functional mode
-scan_in                    in     8                 scan chain inputs
-scan_out                   out    8                 scan chain outputs; 0 in the RTL, driven after stitching
-=========================  =====  ====  ==========  =====================================================
+=========================  ======  ====  ==========  =====================================================
+port                       dir     bits  clock       function
+=========================  ======  ====  ==========  =====================================================
+clk_core                   in      1                 core clock, 841.7 ps
+clk_cfg                    in      1                 register clock, clk_core / 2, rising edges aligned
+rst_core_n                 in      1     clk_core    core reset, active low, synchronous
+rst_cfg_n                  in      1     clk_cfg     register reset, active low, synchronous
+s_axis_pix_tdata           in      16    clk_core    luma in bits 9:0; bits 15:10 are ignored
+s_axis_pix_tvalid          in      1     clk_core    a sample this cycle
+s_axis_pix_tuser           in      1     clk_core    first sample of a frame
+s_axis_pix_tlast           in      1     clk_core    last sample of a line
+m_axis_rec_tdata           out     128   clk_core    frame record
+m_axis_rec_tvalid          out     1     clk_core    record valid
+m_axis_rec_tlast           out     1     clk_core    last record of a mini-GOP
+m_axis_rec_tready          in      1     clk_core    encoders take the record
+s_axil_awaddr              in      12    clk_cfg     AXI4-Lite write address (byte address)
+s_axil_awvalid/awready     in/out  1     clk_cfg
+s_axil_wdata               in      32    clk_cfg
+s_axil_wstrb               in      4     clk_cfg     byte enables
+s_axil_wvalid/wready       in/out  1     clk_cfg
+s_axil_bresp               out     2     clk_cfg     always OKAY (0)
+s_axil_bvalid/bready       out/in  1     clk_cfg
+s_axil_araddr              in      12    clk_cfg
+s_axil_arvalid/arready     in/out  1     clk_cfg
+s_axil_rdata               out     32    clk_cfg
+s_axil_rresp               out     2     clk_cfg     always OKAY (0)
+s_axil_rvalid/rready       out/in  1     clk_cfg
+scan_en                    in      1                 scan shift enable; 0 in functional mode
+scan_in                    in      8                 scan chain inputs
+scan_out                   out     8                 scan chain outputs; 0 in the RTL, driven after stitching
+=========================  ======  ====  ==========  =====================================================
 
 Pixel stream
 ------------
@@ -150,7 +150,7 @@ bits       field         meaning
 65:40      HD            histogram difference
 87:66      SAD1          sum of block minima against weighted n-1
 109:88     SAD2          sum of block minima against n-2
-122:110    MOTION        sum of |dx| + |dy| of the best candidates against n-1
+122:110    MOTION        sum of \|dx\| + \|dy\| of the best candidates against n-1
 127:123    reserved      0
 =========  ============  ===============================================================
 

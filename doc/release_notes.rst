@@ -14,9 +14,16 @@ derivative's own patches (l128/rtl.patch, l128/bench.patch) and hardened as a se
 (specification, Derivative scd_l128; interface specification, Registers).
 
 Run DS2 signed off the layout of run D3 with ``--record`` (SIGNOFF PASS, 29 checks passed) and wrote the
-derivative's row of runs/signoff.csv.
+derivative's row of runs/signoff.csv. Run S23 built all five levels from a clean checkout of commit dc06d5e with
+``make signoff`` in 2 h 30 min: scd, scd_splice, scd_spares, scd_meco and scd_l128 all ended in SIGNOFF PASS, and
+the project's own checks passed on all five layouts. Run S24, on a clean checkout of b04acd0, which holds the same
+build inputs and the survivor proofs, ran ``signoff run signoff/scd_l128.toml --release`` and ended in SIGNOFF
+PASS, release true, with 30 checks passed and nothing pending. Release 2.0 is commit b04acd0; the commits after it
+add only the records of these runs.
 
-Releases 1.0 to 1.3 are unchanged.
+Releases 1.0 to 1.3 are unchanged. Their final DEF and GDS and every view (44 files, the SPEFs without their date
+line) built in S23 equal those of S22 byte for byte, and the derivative's patches leave release 1.3's 64-lane
+netlist as it was (``make l128-equal-64``).
 
 What changed
 ------------

@@ -362,6 +362,24 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - 60,538 placed cells, 56.4%
+   * - S23
+     - all five levels: make signoff side by side, clean checkout of dc06d5e
+     - SIGNOFF PASS on all five, own checks pass; 2 h 30 min
+     - +24.3 ps (scd_l128), +36.5 ps (1.3, 1.0), +11.7 ps (1.2), +12.3 ps (1.1)
+     - 0
+     - +6.9 ps (scd_l128), +8.1 ps (1.3, 1.2, 1.1), +7.3 ps (1.0)
+     - 0
+     - 0
+     - the releases' final DEFs, GDS and views equal S22's
+   * - S24
+     - release bars (--release) of scd_l128, clean checkout of b04acd0
+     - SIGNOFF PASS, release true, 30 passed; 56 minutes at 8 jobs
+     - +24.3 ps (sign-off)
+     - 0
+     - +6.9 ps (sign-off)
+     - 0
+     - 0
+     - layout byte for byte S23's
 
 Records:
 
@@ -393,6 +411,7 @@ Records:
 - s17_release.rst: the four releases from a clean checkout, cut off (S17) and whole (S19), and the release bars
   of release 1.3 on S17's build (S18) and on a second clean checkout (S20).
 - d3_l128.rst: the derivative without the idle clamp (D3) and its recorded sign-off (DS2).
+- s23_release_2_0.rst: the five levels from a clean checkout (S23) and the release bars of scd_l128 (S24).
 
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco) and DS2
 (scd_l128), written by the sign-off command.

@@ -22,6 +22,11 @@ the north edge, and clocks, resets and scan are on the south edge.
 Release 2.0 is the current hand-off. It holds `scd` release 1.3 and, beside it, the derivative `scd_l128` 1.0: the
 same design with 128 SAD lanes, two candidates a cycle and a search range of ±24, hardened as a separate block
 (see Derivative scd_l128). Run DS2 signed off `scd_l128` on layout D3 and recorded its figures.
+Run S23 signed off all five levels (`scd`, `scd_splice`, `scd_spares`, `scd_meco` and `scd_l128`) from a clean
+checkout of commit dc06d5e with `make signoff` in 2 h 30 min, and run S24 passed sign-off's release bars for
+`scd_l128` on a clean checkout of b04acd0, whose build inputs are those of dc06d5e (`runs/s23_release_2_0.rst`).
+Release 2.0 is commit b04acd0. The final DEF, GDS and views of releases 1.0 to 1.3 in S23 are byte for byte those
+of S22.
 
 Release 1.3 is the first metal-only fix of `scd`: the core reset leaves the start match of frame control, which
 carried the worst setup path of releases 1.1 and 1.2, and two of the 1.2 spares take over its job
@@ -108,7 +113,7 @@ names no other run (`runs/d3_l128.rst`):
 | candidates per cycle | at least 0.95 | 0.980 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.87%, 99.69%; 30 of 30 and 18 of 20, the other two settled by proofs; 25 of 25 own mutants of the pair logic and row pairs |
 | own checks | each with its failing case | 23 of 23 (`make checks-l128` on D3 and DS2) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (DS2) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (DS2); again from a clean checkout (S23); release bars passed, release true, 30 passed (S24) |
 
 ## Closed and open
 
@@ -124,9 +129,10 @@ Closed in release 2.0 (`scd_l128` 1.0):
   `make prove-l128-survivors-bad`. The head_port mutant only adds column-sum writes on box rows of one line, which
   are overwritten before any read or never read; its proof runs on the pixel port and two downscalers with every
   block input free, after a proof of the downscaler's stream order. The assumption under the extra-read proof,
-  frame control's start of the histogram difference, is now proved on frame control and the histogram engine,
-  under the pixel port's frame-event order, which is proved on the pixel port. The new cases of the derivative's bench ran in DS2's bench, coverage and mutant checks, and
-  catch the two mutants that DS1 left (queue_col and group_count).
+  frame control's start of the histogram difference, is now proved on frame control and the histogram engine, under
+  the pixel port's frame-event order, which is proved on the pixel port. The new cases of the derivative's bench
+  ran in DS2's bench, coverage and mutant checks, and catch the two mutants that DS1 left (queue_col and
+  group_count).
 - Checks by unit name (review row 48): the margins by path class and the clock report run on the derivative under
   its prefix u_scd., each with its failing case (`make margins-l128`, `make clock-report-l128`). The tolerated
   clk_cfg skew at the pins is 33.0 ps late or 30.2 ps early at FF (DS2). The clock report now also fails on a
@@ -142,7 +148,9 @@ Closed in release 2.0 (`scd_l128` 1.0):
   GDS merge's via cells in both, so the derivative's GDS now names them after itself.
 - Integration notes: a chapter for the derivative's top, with the pin table and spare-group table written by
   script (`make l128-pin-table`, `make l128-spare-table`). Release notes for release 2.0.
-- `make signoff` signs off the five levels side by side.
+- `make signoff` signs off the five levels side by side. From a clean checkout of dc06d5e it ended in 2 h 30 min
+  with SIGNOFF PASS and the own checks passing on all five (run S23); the releases' final DEF, GDS and views are
+  those of S22 byte for byte.
 
 Closed for the derivative `scd_l128` (first full pass and RTL freeze):
 
@@ -250,6 +258,9 @@ Open:
   than in D2 (runs/d3_l128.rst). The scan-enable tree has 1,093 buffers, sized by the tree script that `scd`
   shares. LANES = 32 elaborates, lints and passes its short bench runs; it has no layout and no timing.
 - Sign-off's mutant check still counts the derivative's two proved survivors as survivors, within its bars (DS2).
+- `make signoff` of five levels fits the machine's memory with no room to spare: S23 held 47.1 GB of 48.3 GB four
+  minutes after its last sign-off started, and no process was stopped. Its clone lay outside the folder that holds
+  the locked files, so its lock checks were not applicable; the lock was compared on its own for the same commit.
 - The side-by-side check reads release 1.3's GDS from build/meco/views, which `make signoff` builds before the
   derivative's checks; `make signoff-l128` alone fails that check until `make meco-views` has run.
 - The bench's candidates_per_cycle at 128 lanes is 0.980 by the specification's definition (2,401 candidates in
