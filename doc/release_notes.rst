@@ -19,7 +19,7 @@ derivative's row of runs/signoff.csv. Run S23 built all five levels from a clean
 the project's own checks passed on all five layouts. Run S24, on a clean checkout of b04acd0, which holds the same
 build inputs and the survivor proofs, ran ``signoff run signoff/scd_l128.toml --release`` and ended in SIGNOFF
 PASS, release true, with 30 checks passed and nothing pending. Release 2.0 is commit b04acd0; the commits after it
-add only the records of these runs.
+add only the records of these runs and fixes to the documents.
 
 Releases 1.0 to 1.3 are unchanged. Their final DEF and GDS and every view (44 files, the SPEFs without their date
 line) built in S23 equal those of S22 byte for byte, and the derivative's patches leave release 1.3's 64-lane
