@@ -9,6 +9,8 @@ include flow/meco.mk
 include flow/l128.mk
 include l128/l128_rtl.mk
 include l128/l128_bench.mk
+include lp/lp_src.mk
+-include $(filter-out lp/lp_src.mk,$(sort $(wildcard lp/lp_*.mk flow/lp*.mk)))
 include tools/equivalence.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -24,8 +26,8 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci ci-releases signoff signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-scd \
-    signoff-splice signoff-spares signoff-meco clean-bench splice-bench
+.PHONY: all lint bench sim ci ci-releases signoff signoff-all signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-scd \
+    signoff-splice signoff-spares signoff-meco signoff-lp clean-bench splice-bench
 
 all: place
 
@@ -124,55 +126,72 @@ ci-releases: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) check-floorplan-bad CHECK_STAGE=scan_stitch
 	$(MAKE) check-outline-bad
 
-# THE FIVE LEVELS
-# make signoff rebuilds the four releases and the derivative and signs them off side by side. The releases' layouts
-# chain, since each ECO stage starts from the final database of the release before, while the derivative's layout
-# stands alone. Each level's sign-off starts as soon as its own layout and views exist, and its own checks follow
-# its sign-off. The patched sources, which several levels and their checks read, are made first and alone. Every
-# part runs to its end, and the target fails if any part failed.
+# SIGN-OFF OF THE LEVELS
+# make signoff rebuilds the current hand-off, release 1.3 (scd_meco), the derivative scd_l128 and the respin
+# scd_lp, and signs the three off side by side; make signoff-all does the same for all six levels, releases 1.0 to
+# 1.2 included. The releases' layouts chain, since each ECO stage starts from the final database of the release
+# before, while the derivative and the respin are laid out from synthesis. Each level's sign-off starts as soon as
+# its own layout and views exist, and its own checks follow its sign-off. The patched sources, which several levels
+# and their checks read, are made first and alone. Every part runs to its end, and the target fails if any part
+# failed.
 #
 # SIGNOFF_LEVELS steps run at once, a step being a layout or view step or one level's sign-off with its checks.
-# A sign-off's time falls with its jobs (S6: 70 minutes at 4 jobs, 37 at 8) while its memory grows with them. The
-# derivative's sign-off is the longest (DS1: 2 h 3 min at 4 jobs beside the four releases), so it gets the most
-# jobs. The 15 jobs take every core, since most of a sign-off's time is spent in single-threaded tools that wait
-# on each other. A level signed off alone takes the same jobs.
-SIGNOFF_LEVELS ?= 5
+# A sign-off's time falls with its jobs (S6: 70 minutes at 4 jobs, 37 at 8) while its memory grows with them. Five
+# levels side by side held 47.1 of 48.3 GB in S23, and a sixth can start only once 16 GB are free, so the six
+# levels do not fit within four hours side by side and make signoff takes the three of the hand-off. Their jobs
+# take every core, since most of a sign-off's time is spent in single-threaded tools that wait on each other. A
+# level signed off alone takes the same jobs.
+SIGNOFF_LEVELS ?= 3
+SIGNOFF_ALL_LEVELS ?= 6
+SIGNOFF_HANDOFF := signoff-meco signoff-l128 signoff-lp
+SIGNOFF_ALL := signoff-l128 signoff-lp signoff-scd signoff-splice signoff-spares signoff-meco
 SIGNOFF_JOBS_SCD ?= 3
 SIGNOFF_JOBS_SPLICE ?= 2
 SIGNOFF_JOBS_SPARES ?= 2
-SIGNOFF_JOBS_MECO ?= 3
+SIGNOFF_JOBS_MECO ?= 4
 SIGNOFF_JOBS_L128 ?= 5
+SIGNOFF_JOBS_LP ?= 6
 
 # Memory, not cores, limits how many sign-offs can start together, since their first minutes are the heaviest. In
 # S21 the four levels' sign-offs started within minutes beside a fifth one, and the kernel stopped release 1.2's when
 # the five held 47 GB, 9.1 GB of it in that one's main process. The levels therefore take turns at a lock: each
 # waits there until SIGNOFF_FREE_GB is available, starts its sign-off and keeps the lock for SIGNOFF_SETTLE_S seconds
-# or until the sign-off ends.
+# or until the sign-off ends. Each sign-off's peak resident memory, summed over its processes, goes into
+# build/signoff-peak/CONFIG.gb.
 SIGNOFF_FREE_GB ?= 16
 SIGNOFF_SETTLE_S ?= 300
 
-# $(call run_signoff,CONFIG,JOBS[,OPTIONS]) sets start to the time the sign-off started and status to 1 if it failed.
+# $(call run_signoff,CONFIG,JOBS[,OPTIONS]) sets start to the time the sign-off started, peak to its peak memory in
+# GB and status to 1 if it failed.
 define run_signoff
-mkdir -p build; exec 9> build/signoff-start.lock; flock 9; \
+mkdir -p build/signoff-peak; exec 9> build/signoff-start.lock; flock 9; \
 while (( $$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo) < $(SIGNOFF_FREE_GB) )); do sleep 30; done; \
 start=$$(date -u +%T); \
 signoff run $(1) -j $(2) $(3) 9>&- & pid=$$!; \
+python3 flow/peak_memory.py $$pid build/signoff-peak/$(notdir $(1)).gb 9>&- & sampler=$$!; \
 for second in $$(seq $(SIGNOFF_SETTLE_S)); do kill -0 $$pid 2> /dev/null || break; sleep 1; done; \
 flock -u 9; exec 9>&-; \
-wait $$pid || status=1
+wait $$pid || status=1; \
+wait $$sampler; peak=$$(cat build/signoff-peak/$(notdir $(1)).gb)
 endef
 
-# Each level's part is one step, so its output is held together and printed when the step ends. The derivative is
-# named first, so that its layout, the longest way to a sign-off, starts at once.
+# Each level's part is one step, so its output is held together and printed when the step ends. The longest way
+# to a sign-off is named first, so that its layout starts at once.
 signoff:
-	status=0; \
-	$(MAKE) splice-src meco-src l128-src || status=1; \
-	$(MAKE) --keep-going --jobs=$(SIGNOFF_LEVELS) --output-sync=recurse signoff-l128 signoff-scd signoff-splice \
-	    signoff-spares signoff-meco || status=1; \
+	status=0; rm -f $(MECO_SIGNED); \
+	$(MAKE) splice-src meco-src l128-src lp-src || status=1; \
+	$(MAKE) --keep-going --jobs=$(SIGNOFF_LEVELS) --output-sync=recurse LP_WAIT_MECO=1 $(SIGNOFF_HANDOFF) || status=1; \
+	exit $$status
+
+signoff-all:
+	status=0; rm -f $(MECO_SIGNED); \
+	$(MAKE) splice-src meco-src l128-src lp-src || status=1; \
+	$(MAKE) --keep-going --jobs=$(SIGNOFF_ALL_LEVELS) --output-sync=recurse LP_WAIT_MECO=1 SIGNOFF_JOBS_MECO=3 SIGNOFF_JOBS_L128=3 \
+	    SIGNOFF_JOBS_LP=2 $(SIGNOFF_ALL) || status=1; \
 	exit $$status
 
 # Each level ends with a line of its times, for the run record: layout and views ready, sign-off, own checks.
-level_times = echo "$(1): ready $$ready, sign-off $$start to $$signed, own checks to $$(date -u +%T) UTC, status $$status"
+level_times = echo "$(1): ready $$ready, sign-off $$start to $$signed, peak $$peak GB, own checks to $$(date -u +%T) UTC, status $$status"
 
 # Release 1.0: the flow to GDS and its views, the sign-off command, then the project's own checks and the
 # floorplan check on the final layout with their failing cases.
@@ -213,11 +232,29 @@ signoff-spares: spares spares-views
 signoff-meco: meco meco-views meco-synth
 	status=0; ready=$$(date -u +%T); \
 	$(call run_signoff,signoff/scd_meco.toml,$(SIGNOFF_JOBS_MECO)); \
-	signed=$$(date -u +%T); \
+	signed=$$(date -u +%T); touch $(MECO_SIGNED); \
 	$(MAKE) meco-bench || status=1; \
 	$(MAKE) meco-bench-bad || status=1; \
 	$(MAKE) check-meco-mutants || status=1; \
 	$(MAKE) check-meco-mutants-bad || status=1; \
 	$(MAKE) checks-meco || status=1; \
 	$(call level_times,scd_meco); \
+	exit $$status
+
+# Respin scd_lp: its flow from synthesis to GDS and its views, the sign-off command, the bench of release 1.3 on
+# the respin's RTL with the gates' assertions, their proofs and mutants, and the project's own checks on its layout.
+# Those checks read release 1.3's sign-off beside the respin's, so where both run in one make, the respin's checks
+# wait until release 1.3's sign-off has ended (LP_WAIT_MECO).
+LP_SIGNOFF_OPTIONS ?=
+LP_OWN_TARGETS ?= lp-bench lp-bench-bad lp-prove lp-prove-bad lp-mutants lp-reset-x checks-lp
+LP_WAIT_MECO ?=
+MECO_SIGNED := build/signoff-peak/scd_meco.signed
+
+signoff-lp: lp-final lp-views
+	status=0; ready=$$(date -u +%T); \
+	$(call run_signoff,signoff/scd_lp.toml,$(SIGNOFF_JOBS_LP),$(LP_SIGNOFF_OPTIONS)); \
+	signed=$$(date -u +%T); \
+	$(if $(LP_WAIT_MECO),for minute in $$(seq 480); do test -f $(MECO_SIGNED) && break; sleep 60; done;) \
+	for target in $(LP_OWN_TARGETS); do $(MAKE) $$target || status=1; done; \
+	$(call level_times,scd_lp); \
 	exit $$status

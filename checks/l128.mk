@@ -147,11 +147,11 @@ side_by_side = $(CHECK_RUN) --name "SIDE BY SIDE" --item side-by-side --log $(3)
     --block $(SIDE_SCD_LEF) $(SIDE_SCD_GDS) $(SIDE_SCD_LIBERTY) --block $(1) $(2) $(SIDE_L128_LIBERTY) \
     --kit-lefs $(SIDE_KIT_LEFS)
 
-check-side-by-side:
+check-side-by-side: $(SIDE_SCD_GDS)
 	@mkdir -p $(SIDE_BUILD)
 	$(call side_by_side,$(SIDE_L128_LEF),$(SIDE_L128_GDS),$(SIDE_BUILD)/side_by_side.log)
 
-check-side-by-side-bad:
+check-side-by-side-bad: $(SIDE_SCD_GDS)
 	@mkdir -p $(SIDE_BUILD)/cases
 	$(VIEWS_PYTHON) tests/cases/side_by_side_renamed.py $(SIDE_L128_LEF) $(SIDE_L128_GDS) $(L128_TOP) scd \
 	    $(SIDE_BUILD)/cases/renamed.lef $(SIDE_BUILD)/cases/renamed.gds

@@ -54,14 +54,21 @@ proc remove_driver {input} {
 # MEMORY CLOCK PINS
 # The memories leave their clock net while the trees are built, or the tree builder gives them a branch of
 # their own, timed apart from the registers that talk to them. Each joins the register tree afterwards.
+# A level whose memories are clocked through clock gates of their own names a script for them
+# (memory_gate_script): the gates' clock pins leave the net instead, and that script builds their branches.
 set memory_clock_pins {}
-foreach inst [macro_instances] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set ports [[$iterm getNet] getBTerms]
-        if {[llength $ports] != 1} { error "[$inst getName] is clocked by [[$iterm getNet] getName], not by a port" }
-        lappend memory_clock_pins [list $iterm [[lindex $ports 0] getName]]
-        $iterm disconnect
+if {[info exists memory_gate_script]} {
+    source $memory_gate_script
+    set memory_gates [detach_memory_gates]
+} else {
+    foreach inst [macro_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set ports [[$iterm getNet] getBTerms]
+            if {[llength $ports] != 1} { error "[$inst getName] is clocked by [[$iterm getNet] getName], not by a port" }
+            lappend memory_clock_pins [list $iterm [[lindex $ports 0] getName]]
+            $iterm disconnect
+        }
     }
 }
 
@@ -139,6 +146,8 @@ dict for {key pins} $memories {
     puts [format "%s: %s and %d delay buffers from %s, %+.1f ps from the registers' mean" [$memory getName] \
               $master $delays [$net getName] $offset]
 }
+
+if {[info exists memory_gate_script]} { attach_memory_gates $memory_gates }
 
 # CLK_CFG BALANCE
 # The crossings between the two clocks are timed as synchronous paths, so clk_cfg must reach its registers
@@ -230,6 +239,9 @@ while {1} {
     incr level
 }
 puts "scan enable tree: $sink_count sinks, [expr {$level + 1}] levels"
+
+# The memories' clock gates are kept from repair once the scan enable tree has reached them.
+if {[info exists memory_gate_script]} { keep_memory_gates $memory_gates }
 
 # LEGALIZATION
 global_connect

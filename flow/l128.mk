@@ -173,7 +173,7 @@ L128_SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff-l128 ci-l128
 
-signoff-l128: l128-final l128-views
+signoff-l128: l128-final l128-views $(MECO_BUILD)/views/scd.gds
 	status=0; ready=$$(date -u +%T); \
 	$(call run_signoff,signoff/scd_l128.toml,$(SIGNOFF_JOBS_L128),$(L128_SIGNOFF_OPTIONS)); \
 	signed=$$(date -u +%T); \
