@@ -528,3 +528,105 @@ specification, and the rows marked "plan change" are changes to the plan or to a
        of the margins check, and the clock report's memory pins, take the level's prefix.
      - make check-spare-reach (reports per unit with the prefix); make margins-l128 and make clock-report-l128 on
        DS2 and D3, each with its failing case
+
+Review of the power respin plan
+===============================
+
+Release 3.0 lays ``scd`` out anew with each memory's clock behind a gate of its own (specification, Power). The
+plan of the job was read against the requirements and release 1.3's figures before it was set, and rows 49 to 53
+are the findings of that reading. Rows 54 to 57 come from a second reading of the plan as written in the
+specification, by a reviewer with no part in it, once the first RTL and layout of the respin existed; that reader
+used the respin's RTL only to confirm rows 54 and 57.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 49
+     - The respin does not fit the frozen outline. Release 1.3's RTL synthesizes to 39,067 cells against release
+       1.0's 38,156, and the frozen-outline check was recorded from 1.0's netlist (32,131 of 32,134 um2 of core),
+       so the floorplan stops once clock gates, enable registers and a spare reserve are added. Release 1.3 reached
+       56.7% only because its extra logic came by ECO after that check.
+     - serious
+     - Plan change, made: a trial synthesis sets the area budget (Power, Area), and the respin's floorplan takes a
+       fit rule of its own, at most 57.5% of the frozen core with its allowances, die and pins unmoved.
+     - trial synthesis T1; make check-outline-lp (56.6%) and make check-outline-lp-bad (stops at 57.8%); layout G2
+       at 56.3%
+   * - 50
+     - Gated memory clocks arrive late, and hold repair has no room. One clock-gate stage in each memory branch
+       moves the memory pins to or past the register mean (the case of layout D3, 1,718 more hold buffers), and the
+       tree script's memory branches can only add delay and align at SS only.
+     - serious
+     - Plan change, made: each memory's gate heads its branch beside the root, the tree stage aims every memory
+       clock pin at or before its release 1.3 arrival at SS and FF, the gating check is timed from the root, and
+       hold buffers are capped at 4,550.
+     - make lp-memory-arrivals (release 1.3's table); make check-arrivals-lp and its failing case; make
+       tree-cells-lp (2,488 hold buffers against 4,133, G2); make check-gates-lp and its failing case
+   * - 51
+     - "At reset no memory is written" contradicts equivalence with release 1.3. In the first cycle of a core reset
+       mid-frame (bench run resets) the histogram engine, the downscaler's write-back and the record store still
+       write the access that entered before it, so release 1.3 writes on the edge that ends that cycle.
+     - moderate
+     - Plan change, made: the gated design makes exactly release 1.3's accesses at and after a core reset, and each
+       enable resets as the valid bits it follows.
+     - gate assertions in every bench run (make lp-bench, the resets runs and the splice reset cases); make
+       lp-prove from reset; make lp-reset-x
+   * - 52
+     - Nothing checks that a gate closes. A gate enable stuck at 1 changes no output, satisfies "every access falls
+       on an open gate", and sign-off's mutant check judges it equal; a register file left ungated (+6.4 mW) would
+       still meet a loose goal.
+     - serious
+     - Plan change, made: the converse is asserted and proved too (a gate opens only on a cycle with an access),
+       each property with its failing cases, and each memory's power stands in the run record beside the figure its
+       access duty gives.
+     - make lp-bench-bad (late and stuck-open gates fail at the assertions); make lp-prove-bad; make lp-mutants
+       (every mutant of the enables caught); run GS1's power by memory
+   * - 53
+     - Six levels of make signoff in 3 h 30 min is not supported. S23 held 47.1 of 48.3 GB with five sign-offs of
+       about 9 GB each, and a sixth can start only when 16 GB are free, which in S23 came 84 to 119 minutes in.
+     - moderate
+     - Plan change, made: make signoff signs the current hand-off (scd_meco, scd_l128, scd_lp), make signoff-all
+       all six, and each sign-off's peak memory is recorded.
+     - the run record of make signoff from a clean checkout (S25)
+   * - 54
+     - The arrival rule is absolute and one-sided. The respin's register tree is 21 ps earlier than release 1.3's
+       at SS (mean 283.9 against 305.0 ps) and 19 ps at FF, so every memory pin passes while three of them sit
+       later against the registers than in release 1.3 at FF (u_records -17.8 against -24.7 ps, u_thumb_1 -14.4
+       against -18.4, u_hist_1 -18.3 against -21.8). Nothing bounds how early a pin may come, and SS ends up to
+       46 ps earlier than needed, at the cost of memory input setup.
+     - moderate
+     - Wording, done: the rule stays as the job states it (Power, Plan); the arrival check prints each pin's
+       offset from the registers' mean beside release 1.3's, and the memories' setup and hold are judged in
+       sign-off's timing at SS, TT and FF rather than by the rule.
+     - make check-arrivals-lp (offsets as notes); sign-off's slack check on GS1 at every corner
+   * - 55
+     - No unit sees both the access and the enable of a thumbnail. Its access is formed at the top of ``scd`` from
+       the downscaler's tile port, frame control's rotating index and the search engine's two read ports, and the
+       two failing cases (late, stuck open) never test the index, so a gate that opens on the right cycle for the
+       wrong memory is not shown to fail.
+     - minor
+     - Wording, done: the thumbnail properties are proved at the top of ``scd`` with the data-path units free.
+     - make lp-prove (scd task) and its late and stuck-open cases; the bench assertions, which compare every
+       memory's own access with its own gate; the mutants of frame control's next index in make lp-mutants
+   * - 56
+     - The plan's reset terms leave out the aborts. The loader's read valids clear on the search abort and the
+       histogram clear stops on its own abort, so an enable cleared on the frame start alone would miss the read
+       that release 1.3 still makes a cycle after an overrun start, and one that ignores the abort would open for a
+       read that was cancelled.
+     - minor
+     - Wording, done: the terms of each enable are listed (Power, Plan). The RTL already followed them.
+     - make lp-prove from reset with free inputs; bench run overrun with the gate assertions
+   * - 57
+     - Figures of the power basis are wrong though the totals stand: frame 3's n-1 and n-2 roles are swapped in the
+       duty table, per-frame events weigh about 250 times more in the weighted pixel window and not 62, the
+       blanking window misses the analysis's first 40 cycles, and a register file's gate opens on the union of its
+       reads and writes, 0.0193 against the pins' mean of 0.0188 for u_hist_0.
+     - minor
+     - Wording, done: roles, weights and the window edge corrected; duty is defined per gate as the share of cycles
+       with a read or a write.
+     - make power-breakdown and make power-point on W1 and W2

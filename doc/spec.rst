@@ -412,7 +412,8 @@ Each macro type sits behind one wrapper (sram_128x64, sram_256x256, regfile_128x
 has a read latency of one cycle: read data is valid in the cycle after the read was presented. A wrapper's read
 data is only defined in that cycle. A read of the single-port macros in a write cycle, and a read of the register
 file address that is written at the same edge, return an unknown word in the project's models. The RTL never uses
-either. All macro clocks are clk_core, ungated.
+either. All macro clocks are clk_core, ungated in releases 1.0 to 1.3 and in ``scd_l128``; the respin ``scd_lp``
+gates each (Power, Plan).
 
 Floorplan
 =========
@@ -941,3 +942,157 @@ Placed timing meets the period before routing: after detailed placement the wors
 with ideal clocks, scan flip-flops, clock gates, 5% OCV and 25 ps of uncertainty, from a weight factor of the
 loader to its product (D2; -123.9 ps before repair). Sign-off of the routed layout gives +24.9 ps of setup at SS,
 from the block register to a pair sum, and +5.9 ps of hold at FF, on an AXI4-Lite data input (run DS1).
+
+Power
+=====
+
+Release 1.3 draws 55.0 mW at SS on the sign-off workload (run S16), and most of it does not depend on what the
+design does. The memories' Liberty charges 1.345 pJ on every edge at every clock pin, accessed or not, so a clock
+pin that runs every cycle draws 3.2 mW. The respin ``scd_lp`` (release 3.0, ``scd`` 2.0) keeps the function, die,
+pins and memory places of release 1.3 and cuts the power at that cause. Every figure here is an estimate, because
+the memories have a typical-only view and the specification's fixed macro figures come on top of it.
+
+Power basis
+-----------
+
+The breakdown of release 1.3 comes from the sign-off command's instance report on its final layout
+(make power-breakdown), over the whole workload and over the two windows of one frame that the operating point
+uses. Register clock pins are the flip-flops' internal power at their clock pins, from the energy per clock toggle
+of each flip-flop master in the same report (run W1).
+
+=============================  ========  ===========  ========
+class (mW at SS)               workload  pixel phase  analysis
+=============================  ========  ===========  ========
+memories, Liberty                 36.21        36.22     36.24
+memories, fixed figures            8.80         8.80      8.80
+clock tree, register branches      2.66         2.07      4.04
+clock tree, memory branches        0.32         0.32      0.32
+clock gates (four)                 0.01         0.03      0.01
+register clock pins                5.46         3.87      8.62
+registers, data and outputs        0.64         0.20      1.12
+hold buffers (4,133)               0.06         0.20      0.07
+scan-enable tree (547)             0.00         0.00      0.00
+repair, port and spare cells       0.11         0.11      0.18
+other logic                        0.73         0.52      1.30
+whole block                       55.01        52.34     60.71
+of which leakage                   1.33         1.40      1.33
+=============================  ========  ===========  ========
+
+By unit, the search engine's 7,146 gated registers draw 2.8 mW at their clock pins on the workload and frame
+control's 1,101 free-running registers 1.2 mW; no other unit reaches 0.4 mW. The memories are seldom used. Access
+duty is the share of clocked cycles with a read or a write (ce_in of a single-port memory; for a register file,
+whose two clock pins share one gate in the respin, cycles with ren_in or wen_in):
+
+==============  ==============  ========  ===========  ========
+memory          role, frame 3   workload  pixel phase  blanking
+==============  ==============  ========  ===========  ========
+u_colsum        column sums       0.0368       0.4286         0
+u_hist_0        histogram n       0.0188       0.8575    0.0001
+u_hist_1        histogram n-2     0.0372       0.0005    0.0001
+u_hist_2        histogram n-1     0.0188       0.0003    0.0001
+u_records       record store     0.00005            0   0.00001
+u_thumb_0       thumbnail n       0.0175       0.0469    0.0027
+u_thumb_1       thumbnail n-2     0.0186            0    0.0682
+u_thumb_2       thumbnail n-1     0.0323            0    0.0682
+==============  ==============  ========  ===========  ========
+
+The four existing gates are open 7.6% (box sums), 7.7% (histogram), 34.6% (search datapath) and 0.01% (record
+store) of the workload's cycles.
+
+Operating point
+---------------
+
+A 4Kp120 frame holds 2,160 lines of 4,400 cycles with pixels (9,504,000 cycles) and then 396,000 cycles of blanking,
+in which the analysis runs. The power of each part is the sign-off command's power check over a window of the same
+workload run, in configurations of their own with power.from_ns and power.to_ns, and the frame's power is the mean
+weighted by those cycle counts (make power-point). The windows belong to the third frame, the first with an
+analysis. The pixel window holds its 136 line periods of 280 cycles from the edge that takes its first pixel
+(730,769.2006 to 762,821.1366 ns, 38,080 cycles). The blanking window holds the 396,000 cycles after it, to
+1,096,134.3366 ns. The analysis (296,085 cycles) starts in the gap after the last line, so its first 40 cycles fall in
+the pixel window and are weighted as pixel phase. A probe bound into the bench finds these bounds,
+and make power-windows holds the configurations to them. Release 1.3 draws 52.34 mW in the pixel window and
+60.71 mW in the blanking window, 52.68 mW at the operating point (run W1).
+
+The workload runs at scale 2 (240 x 136 pixels), the product at scale 32 (3,840 x 2,160 pixels), with the same
+120 x 68 thumbnail. The analysis is the same at any scale, and in the pixel phase each pixel reads and writes
+histogram n once at any scale with nearly the same share of pixel cycles (240 of 280 against 3,840 of 4,400). The
+pixel port, frame control, the histogram engine and the clock tree therefore stand for scale 32. The column sums do
+not: each box column takes a write on its box row's first line, a read and a write on each line between and a read
+on its last, a duty of 42.9% of the pixel phase at scale 2 against 5.3% at scale 32. Thumbnail n is written once a
+box row at any scale, 4.7% of the short frame against 0.02% of the product's, and every per-frame event weighs
+about 250 times more in the weighted short pixel window (9,504,000 / 38,080). For release 1.3 this moves only the
+downscaler's standard cells, because its memories draw the same power accessed or not. For the respin the scale-2
+windows are pessimistic by about 1.2 mW in the pixel phase.
+
+Plan
+----
+
+The plan takes one change, gated memory clocks, since the breakdown puts 36.2 of the 55.0 mW in the memories'
+clock pins and nothing else comes near it. Its expected saving meets both goals with margin, and the other
+candidates are kept for a second step:
+
+===============================  ======================  ==========================================
+change                           expected saving         decision
+===============================  ======================  ==========================================
+a gate for each memory's clock   34.6 mW on the          taken
+                                 workload, 28.7 mW at
+                                 the operating point
+gated free-running banks         about 1.5 mW            second step, if a goal is missed
+scan-enable tree for 10 ns       none (scan_en is 0 in   not taken, it would return about 36 um2
+                                 func mode)
+SLVT to LVT where slack allows   at most 0.13 mW         not taken
+===============================  ======================  ==========================================
+
+The free-running banks are frame control's settings copies, the classifier's record fields and the counters,
+which load once a frame.
+
+Each memory gets a clock gate of its own (``clock_gate``, the library's ICG cell, which the tree stage sizes up to
+ICGx5 to drive the branch to its memory), open only on the cycles in which
+release 1.3 reads or writes it. The enable is a register on the free-running clock that holds, in each cycle,
+whether the memory is accessed in that cycle: it is loaded with the next cycle's access, formed from the next state
+of the valid bits and pipeline registers that the access follows, so nothing lies between a register and the
+gate's enable pin. The column-sum enable sits in the downscaler, the three register files' in the histogram engine
+(one gate for both clock pins, open on a read or a write), the record store's in the GOP restructurer and the
+thumbnails' at the top of ``scd``, where the tile port's writes and the search engine's reads meet. A memory that is
+not clocked holds its contents and its read data, as one that is clocked without an access does, so no output can
+change.
+
+- Expected power: each memory draws its pins' duty times 3.2 mW plus its leakage of 0.129 mW, 1.85 mW for all eight
+  on the workload and 7.8 mW at the operating point (6.6 mW at scale 32, histogram n alone 5.5 mW). With the gate
+  at the head of each branch the branch's buffers stop too (0.31 mW). The block comes to about 20.4 mW on the
+  workload and 24.0 mW at the operating point, 54% below release 1.3.
+- Cells: eight gates and eight enable registers with their next-state logic. The trial synthesis (run T1) gives
+  38,718 cells and 6,170.4 um2 against 38,960 cells and 6,193.6 um2 for release 1.3's RTL.
+- Setup: the gate's clock pin is behind the root buffer, about 225 ps before the registers' mean at SS, and the
+  gating check is timed from there. The enable is one register to one gate, so the check keeps most of the period.
+- Hold: release 1.3 clocks its memories -27.2 to +7.6 ps from the registers' mean at SS and -30.4 to -17.1 ps at FF
+  (make lp-memory-arrivals on release 1.3's sign-off), which keeps the hold of about 1,380 memory data inputs cheap.
+  The gate takes the place of the head buffer of each memory's branch, and the tree stage adds delay buffers only
+  up to each pin's release 1.3 arrival at SS and at FF, less 5 ps for the estimate from global routes. Every memory
+  clock pin then arrives at or before its release 1.3 time at both corners. The rule is absolute, and the register
+  tree of a new layout need not keep release 1.3's mean, so the check also prints each pin's offset from the
+  registers' mean beside release 1.3's, and the memories' setup and hold stand in sign-off's timing at SS, TT and
+  FF. Hold buffers are capped at 4,550, release 1.3's 4,133 and 10%.
+- Clock gating check: at SS, TT and FF, from the root, on every gate.
+- Scan shift: scan_en is the test enable of every gate, so every memory is clocked on every shift cycle.
+- Reset: each enable resets with the valid bits it follows and on the same terms: the core reset and the frame
+  start for the downscaler's enables, the core reset, the frame start and the histogram's abort for its clear, the
+  core reset and the search abort for the loader's reads, the core reset alone for the count pipeline and the
+  record store. On the edge that ends the first cycle of a core reset the enable still holds
+  the access that entered before it, so the respin makes release 1.3's write on that edge and none after it.
+- No output changes: both directions are asserted in every bench run and proved on each unit by k-induction. Every
+  access falls on a cycle with its gate open, and a gate opens only on a cycle with an access of its memory. Each
+  fails on its bad case, a gate that opens a cycle late and one stuck open. Release 1.3's twelve bench runs and the
+  1.1 and 1.3 cases give the same logs, records and register reads on the respin's RTL.
+
+Area
+----
+
+Release 1.3's RTL no longer fits the frozen core at 56%, since its extra logic came by ECO after the outline check.
+Counted as the floorplan stage counts them, with 2% of the cells reserved for the spare groups that the flow now
+lays, release 1.0's netlist needs 56.30% of the frozen core, release 1.3's RTL 56.57% and the respin's 56.49% (run
+T1). The die and the pins are the contract with the top and never move, so the respin's floorplan takes a fit rule
+of its own: the netlist with its allowances must fit the frozen core at no more than 57.5%, 1.5 points above the
+target, and the stage stops otherwise (make check-outline-lp-bad stops it at 57.8%). The eight memories keep their
+places in release 1.3's layout (flow/lp_macro_places.tsv), since the region sizes that the floorplan derives from
+the respin's netlist would move the west column by 0.9 um.
