@@ -26,7 +26,7 @@ VERILATOR_JOBS ?= 4
 -include checks/checks.mk
 -include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: all lint bench sim ci ci-releases signoff signoff-all signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-scd \
+.PHONY: all lint bench sim ci ci-releases ci-lp signoff signoff-all signoff-early signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco signoff-scd \
     signoff-splice signoff-spares signoff-meco signoff-lp clean-bench splice-bench
 
 all: place
@@ -114,9 +114,21 @@ signoff-ci-spares: $(SPLICE_SRC)/applied.stamp
 signoff-ci-meco: $(MECO_SRC)/applied.stamp
 	signoff run signoff/scd_meco.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/ci-meco
 
-# The derivative's part (ci-l128) runs beside the releases' part, so that CI stays within its time.
+# The derivative's part (ci-l128) and the respin's (ci-lp) run beside the releases' part, so that CI stays within
+# its time.
 ci:
-	$(MAKE) --keep-going --jobs=2 --output-sync=recurse ci-releases ci-l128
+	$(MAKE) --keep-going --jobs=3 --output-sync=recurse ci-releases ci-l128 ci-lp
+
+# The respin in CI: the lock, the design description and the bench with the gates' assertions, the flow through
+# scan stitching, the floorplan and pin checks on the stitched design with their failing cases, the fit rule's
+# failing case and the early sign-off on its DEF.
+ci-lp: $(LP_SRC)/applied.stamp
+	signoff run signoff/scd_lp.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-lp
+	$(MAKE) lp-stitch
+	$(MAKE) check-floorplan-lp check-pin-order-lp LP_CHECK_STAGE=scan_stitch
+	$(MAKE) check-floorplan-lp-bad check-pin-order-lp-bad LP_CHECK_STAGE=scan_stitch
+	$(MAKE) check-outline-lp-bad
+	signoff run signoff/scd_lp.toml -j $(SIGNOFF_JOBS) --early $(LP_BUILD)/scan_stitch.def --out build/signoff/ci-lp-early
 
 ci-releases: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) gpl
@@ -246,7 +258,8 @@ signoff-meco: meco meco-views meco-synth
 # Those checks read release 1.3's sign-off beside the respin's, so where both run in one make, the respin's checks
 # wait until release 1.3's sign-off has ended (LP_WAIT_MECO).
 LP_SIGNOFF_OPTIONS ?=
-LP_OWN_TARGETS ?= lp-bench lp-bench-bad lp-prove lp-prove-bad lp-mutants lp-reset-x checks-lp
+LP_OWN_TARGETS ?= lp-lint lp-bench lp-bench-bad lp-prove lp-prove-bad lp-mutants lp-mutants-bad lp-reset-x \
+    lp-reset-x-bad checks-lp
 LP_WAIT_MECO ?=
 MECO_SIGNED := build/signoff-peak/scd_meco.signed
 
