@@ -20,7 +20,7 @@ UNIT_NAMES = {
     "u_ctrl": "frame control",
     "u_cfg": "register file",
     "memories": "memories and their ties",
-    "top": "logic no unit reaches",
+    "top": "the top level of scd",
 }
 CLASSES = [
     ("memory_liberty", "memories, Liberty"),
@@ -236,6 +236,8 @@ def classify(rows, memories):
             match = UNIT_NAME.match(name)
             if match and match.group(1) in UNITS:
                 row["unit"] = match.group(1)
+            elif row["class"] in ("register", "clock_gate"):
+                row["unit"] = "top"
 
 
 # Logic without a unit name takes the unit most of its neighbours belong to, one ring of cells a pass.
@@ -473,19 +475,23 @@ def main():
             fail(f"{memory} is never clocked")
         energy = row["internal"] / toggles
         expected = row["leakage"]
+        # A gated pin's clock runs slower than clk_core, so its duty and its figure clocked every cycle are counted
+        # against clk_core's edges.
+        core_rate = activity["clk_core"][0]
         for clock_pin, enable_pin, rate, duty in rates:
             cycles = rate / 2 * seconds
-            full = energy * rate
+            full = energy * core_rate
             expected += duty * full
             memory_lines.append([memory, row["cell"], clock_pin, enable_pin, f"{cycles:,.0f}", f"{duty:.5f}",
-                                 f"{duty * cycles:,.0f}", f"{1e12 * energy:.3f}", mw(full), mw(duty * full)])
+                                 f"{duty * core_rate / 2 * seconds:,.0f}", f"{1e12 * energy:.3f}", mw(energy * rate),
+                                 mw(duty * full)])
         # A gate at the head of the branch also stops the branch's buffers, at the busier pin's duty.
         busiest = max(duty for _, _, _, duty in rates)
         memory_figures[memory] = {"cell": row["cell"], "liberty_mw": 1e3 * (row["internal"] + row["switching"] + row["leakage"]),
                                   "leakage_mw": 1e3 * row["leakage"], "fixed_mw": 1e3 * fixed_w[memory],
                                   "gated_mw": 1e3 * expected, "branch_mw": 1e3 * branch_w[memory],
                                   "branch_cells": branch_cells[memory], "branch_gated_mw": 1e3 * busiest * branch_w[memory],
-                                  "pins": {f"{clock}/{enable}": {"duty": duty, "full_mw": 1e3 * energy * rate}
+                                  "pins": {f"{clock}/{enable}": {"duty": duty, "full_mw": 1e3 * energy * core_rate}
                                            for clock, enable, rate, duty in rates}}
 
     # CLOCK GATES
@@ -545,7 +551,7 @@ def main():
         total = internal + switching + leakage
         label = f"{unit} ({UNIT_NAMES[unit]})" if unit in UNIT_NAMES else f"no unit: {CLASS_NAMES[unit]}"
         if unit == "top":
-            label = "no unit: logic the vote does not reach"
+            label = "top level: its registers and gates, and logic the vote does not reach"
         unit_lines.append([label, f"{count:,}", mw(unit_class[(unit, 'register_clock')]),
                            mw(unit_class[(unit, 'register_rest')]), mw(unit_class[(unit, 'clock_gate')]),
                            mw(unit_class[(unit, 'logic')] + unit_class[(unit, 'memory_liberty')]
