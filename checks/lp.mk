@@ -244,11 +244,11 @@ check-arrivals-lp-bad:
 # CLOCK-TREE CELLS
 # Hold buffers and the cells of the clock trees by class, in the respin's final layout against release 1.3's, with
 # the path of each memory clock pin from its port. Each memory clock gate must be in the layout, clock its memory's
-# pins and stand within one cell of the clock port. LP_HOLD_BUFFER_CAP, when given, caps the hold buffers added to
-# release 1.3's. Release 1.3's layout must fail on the gates, a buffer in front of thumbnail 2's gate on that gate
+# pins and stand within one cell of the clock port. LP_HOLD_BUFFER_CAP caps the hold buffers added to release 1.3's:
+# the plan's 4,550 in all is release 1.3's 4,133 and 417 more (specification, Power, Plan). Release 1.3's layout must fail on the gates, a buffer in front of thumbnail 2's gate on that gate
 # alone, and a cap one below the count on the cap alone.
 LP_MECO_DEF ?= $(MECO_BUILD)/final.def
-LP_HOLD_BUFFER_CAP ?=
+LP_HOLD_BUFFER_CAP ?= 417
 LP_TREE_CELLS = python3 checks/lp_tree_cells.py --release $(LP_MECO_DEF) --gates $(LP_MEMORY_GATES)
 
 tree-cells-lp:

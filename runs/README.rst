@@ -381,6 +381,70 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - layout byte for byte S23's
 
+   * - T1
+     - trial synthesis of release 1.3's RTL and of the respin's, counted against the frozen core
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,718 cells, 56.49% with 2% spares (release 1.3's RTL 56.57%)
+   * - W1
+     - power of release 1.3 broken down, and over the two windows of a frame (sign-off's power check)
+     - power, three runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 55.01 mW workload, 52.68 mW at 4Kp120
+   * - G1
+     - the respin's flow on a first patch with same-cycle enables
+     - GDS and views; arrival rule failed on u_thumb_1
+     - +25.2 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0 router violations
+     - 45,657 placed cells, 56.4%
+   * - G2
+     - register-driven enables, tree aimed at release 1.3's final memory arrivals less 5 ps
+     - GDS and views
+     - +38.1 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0 router violations
+     - 45,067 placed cells, 56.3%
+   * - GS1
+     - whole sign-off of scd_lp on G2, recorded
+     - SIGNOFF PASS, 29 passed; 41 minutes at 8 jobs
+     - +43.3 ps (sign-off)
+     - 0
+     - +7.8 ps (sign-off)
+     - 0
+     - 0
+     - 20.36 mW, drop 0.62%
+   * - W2
+     - the respin's power over the two windows of W1
+     - power, two runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23.93 mW at 4Kp120, 54.6% below W1
+   * - C2
+     - CI from a clean clone of 06a1bee with an empty HOME, the respin's part added
+     - scan stitching, all three parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - .ci/run exit 0 in 438 s
+
 Records:
 
 - p1_first_placement.rst: cell count by unit and the choice of LANES.
@@ -412,9 +476,13 @@ Records:
   of release 1.3 on S17's build (S18) and on a second clean checkout (S20).
 - d3_l128.rst: the derivative without the idle clamp (D3) and its recorded sign-off (DS2).
 - s23_release_2_0.rst: the five levels from a clean checkout (S23) and the release bars of scd_l128 (S24).
+- w1_power_basis.rst: the trial synthesis (T1), release 1.3's power basis and operating point (W1) and the respin's (W2).
+- g2_scd_lp.rst: the respin's layouts (G1, G2) and its recorded sign-off (GS1).
 
-runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco) and DS2
-(scd_l128), written by the sign-off command.
+runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco), DS2
+(scd_l128) and GS1 (scd_lp), written by the sign-off command.
+
+scd_lp_layout.png shows the respin's final layout of G2 by unit (``make lp-picture``), with the memories named.
 
 scd_l128_layout.png shows the derivative's final layout of D3 by unit (``make l128-picture``), with the memories
 named and the widened search channel.
