@@ -10,10 +10,64 @@ supply pins on M9. Unless a figure names another run, it comes from the whole si
 Release 2.0 adds the derivative ``scd_l128``, a separate hard macro with 128 SAD lanes and a search range of 24.
 The last chapter (Derivative scd_l128) gives what its top needs. A chip may hold both blocks.
 
+Release 3.0 replaces ``scd`` release 1.3 with ``scd`` 2.0, the power respin, which drops into the same place in the
+top. The next chapter gives what changes for the top and what does not.
+
+Release 3.0
+===========
+
+``scd`` 2.0 has release 1.3's function at the ports, its die, pins, pin places, supply pins and memory places, and
+its register map. Each memory's clock now runs behind a clock gate of its own that opens only on the cycles in
+which the memory is read or written, and the block is laid out anew from synthesis (specification, Power). The
+figures are those of the recorded sign-off GS1 and of the project's own checks on it (runs/g2_scd_lp.rst).
+
+What does not change for the top:
+
+- The abstract: views/release-3.0/scd.lef equals release 1.3's but for its first comment line (make
+  check-abstract-release-lp). The outline, the pins and their layers and places, the supply pins and the keep-out
+  are release 1.3's.
+- The port budgets, the clocks and their periods, the modes and the constraints. The SDC of each mode is written
+  from the same constraints as release 1.3's.
+- The function at the ports. Release 1.3's bench runs give the same records and register reads on the respin's
+  RTL (make lp-bench).
+
+What changes:
+
+- Timing models (views/release-3.0): every arc is new, since the layout is. The worst setup path inside the block
+  has +43.3 ps at SS (release 1.3: +36.5 ps) and the worst hold +7.8 ps at FF (+8.1 ps). The record port has
+  +76.8 ps of setup at SS and the AXI4-Lite inputs +10.6 ps of hold at FF (margins on GS1).
+- Clock insertion: the register tree is about 21 ps earlier than release 1.3's, and the memory clock pins arrive
+  before release 1.3's at both corners (make clock-report-lp on GS1):
+
+  =========  ===================  ====================  ====================
+  clock      sinks                SS (ps)               FF (ps)
+  =========  ===================  ====================  ====================
+  clk_core   11,048 registers     276 to 301, mean 284  148 to 175, mean 159
+  clk_core   memory clock pins    234 to 270            127 to 144
+  clk_cfg    264 registers        281 to 283, mean 282  152 to 155, mean 153
+  =========  ===================  ====================  ====================
+
+  The timing models fold these delays into their arcs. A top that balances by insertion delay must use the means
+  above in place of release 1.3's (305 and 311 ps at SS, 178 and 171 ps at FF).
+- The skew between clk_core and clk_cfg at the pins that the block tolerates, from the hold slack of the worst
+  crossing paths at FF, is 32.1 ps with clk_cfg late and 30.4 ps with clk_cfg early (85.4 and 66.4 ps at SS). The
+  20 ps each way that we ask of the top still holds.
+- Power: an estimated 20.36 mW on the sign-off workload at SS against 55.0 mW, and 23.93 mW at the 4Kp120
+  operating point against 52.68 mW (runs W1 and W2). The memories' Liberty part falls from 36.2 mW to 1.9 mW; the
+  specification's fixed figures (8.8 mW) stay, and the basis is that of release 1.3 (Power below). The block's own
+  static drop is 0.62% (3.9 mV) on VDD and 0.54% on VSS, against 1.89%, so the top's grid may take up to 2.38% down
+  to the block's pins.
+- Scan: the eight chains are stitched anew by location. Seven clk_core chains of 1,578 or 1,579 flip-flops and one
+  clk_cfg chain of 264 hold the respin's 11,312 flip-flops, so the tester's patterns must be generated again from
+  the respin's netlist. Scan ports and the shift mode are unchanged, and every memory gate is open in shift.
+- Spares: the flow lays 57 groups of release 1.2's mix (912 cells), and every register lies within 17.1 um of a
+  spare. Release 1.3's used-spare table does not apply, since the layout is new and none is used.
+- GDS: all masks are new; the memories stay black boxes for the top to fill, as before.
+
 Release 1.3
 ===========
 
-Release 1.3 is the current hand-off. It is release 1.2 with the first metal-only fix: the core reset leaves the
+Release 1.3 was the hand-off until release 3.0. It is release 1.2 with the first metal-only fix: the core reset leaves the
 start match of frame control, and two spares of group c09 gate the self-clear, the key count capture and
 open_forced with it instead (specification, Floorplan, First metal-only change). No output can see the fix, so the
 function at the ports is that of release 1.1. For the top:

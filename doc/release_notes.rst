@@ -2,6 +2,104 @@
 Release notes
 =============
 
+Release 3.0
+===========
+
+Release 3.0 holds ``scd`` 2.0, the power respin of ``scd`` signed off as the level ``scd_lp``, and beside it
+``scd_l128`` 1.0 of release 2.0. ``scd`` 2.0 has the function of release 1.3 on release 1.3's die, pins and memory
+places, so it drops into the top in place of release 1.3, and each of its eight memories is clocked only on the
+cycles in which it is read or written. It draws an estimated 20.36 mW on the sign-off workload at SS against
+release 1.3's 55.0 mW, and 23.93 mW at the 4Kp120 operating point against 52.68 mW, 54.6% lower.
+
+Run GS1 signed off the layout of run G2 with ``--record`` (SIGNOFF PASS, 29 checks passed) and wrote the respin's
+row of runs/signoff.csv. Run S25 built the hand-off, ``scd_meco``, ``scd_l128`` and ``scd_lp``, from a clean
+checkout of commit 06a1bee with ``make signoff`` and ran the respin's sign-off there with ``--release``
+(runs/s25_release_3_0.rst). Release 3.0 is commit 06a1bee; the commits after it add the records of these runs,
+fixes to the documents, the power breakdown's columns for gated memories and the hold-buffer cap of the
+clock-tree check.
+
+Release 1.3 (``scd`` 1.3) and ``scd_l128`` 1.0 stay as released: the tree script's change for the respin is taken
+only where a level names a gate script, and the final files of releases 1.0 to 1.3 and of ``scd_l128`` rebuilt with
+it equal the earlier ones byte for byte.
+
+What changed
+------------
+
+- RTL: the respin's patch after release 1.3's (lp/rtl.patch) puts a clock gate in front of each memory. Its enable
+  is a register loaded with the memory's access of the next cycle, in the unit that makes the access (the
+  downscaler for the column sums, the histogram engine for the register files, the GOP restructurer for the record
+  store) or at the top for the thumbnails, and it resets as the valid bits it follows.
+- Verification: release 1.3's twelve bench runs and the 1.1 and 1.3 cases give the same logs on the respin's RTL,
+  with checkers bound into it that assert both directions of every gate in every run; the same properties are
+  proved on each unit; 47 mutants of the enables are caught; each check has its failing cases.
+- Layout: new from synthesis on the frozen die, with a fit rule of its own (at most 57.5% of the frozen core), spare
+  groups within 20 um of every register, and each memory's gate at the head of its branch beside the clock root.
+- ``make signoff`` signs the hand-off, and ``make signoff-all`` all six levels.
+
+Hand-off set of scd 2.0
+-----------------------
+
+All views come from the final layout of G2 by ``make lp-views`` and are named ``scd``, as release 1.3's are. The
+committed ones are compared with each rebuild by the sign-off command.
+
+===================  ====================================  ==================================================
+view                 where it comes from                   where it is
+===================  ====================================  ==================================================
+scd.gds              KLayout merge of the final DEF with   build/lp/views
+                     the kit's cell layouts
+scd.lef              abstract of the final database        views/release-3.0 and build/lp/views
+scd_slow.lib         timing model at SS, one corner a      views/release-3.0 and build/lp/views
+                     session
+scd_fast.lib         timing model at FF, one corner a      views/release-3.0 and build/lp/views
+                     session
+scd_func.sdc         functional constraints, written flat  views/release-3.0 and build/lp/views
+scd_shift.sdc        scan-shift constraints, written flat  views/release-3.0 and build/lp/views
+scd.v                final netlist with scan               build/lp/views
+scd_slow.spef,       extraction of the final DEF with the  build/lp/views
+scd_fast.spef        kit's rules
+===================  ====================================  ==================================================
+
+The integration notes (Release 3.0) say what changes for the top.
+
+Figures of scd 2.0
+------------------
+
+==============================  ============================================  ======
+figure                          value                                         run
+==============================  ============================================  ======
+power at SS on the workload     20.36 mW, estimate (release 1.3: 55.0 mW)     GS1
+power at the 4Kp120 point       23.93 mW, 54.6% below release 1.3             W2, W1
+setup slack, clk_core at SS     +43.3 ps, into the SAD tree's pair sums       GS1
+hold slack at FF                +7.8 ps (+14.0 ps at TT, +21.4 ps at SS)      GS1
+AXI4-Lite hold at FF            +10.6 ps                                      GS1
+die                             195.048 x 172.800 um, 33,704 um2              GS1
+utilization                     56.3%                                         GS1
+placed cells                    45,067 (38,718 synthesized)                   GS1
+hold buffers                    2,488 (release 1.3: 4,133)                    G2
+SLVT share                      5.68% routed, 4.57% synthesized (own check)   G2
+static IR drop                  0.62% (3.9 mV), estimate                      GS1
+coverage                        99.87% lines, 98.58% branches                 GS1
+mutants                         30 of 30, 17 of 20 in control logic           GS1
+tolerated clock skew at pins    clk_cfg 32.1 ps late or 30.4 ps early at FF   GS1
+==============================  ============================================  ======
+
+Known limitations of scd 2.0
+----------------------------
+
+Those of release 1.3 that concern the kit and the sign-off command hold: power and drop are estimates on the
+memories' typical-only Liberty plus the specification's fixed figures, the memories are black boxes in the GDS, the
+timing models carry no on-chip variation on their clock-to-output arcs, and DRC runs on a sample of windows. And:
+
+- The scan chains are new, so the tester's patterns must be generated again from the respin's netlist.
+- Sign-off's bench cannot reach inside the design, so the gate assertions run in the project's own bench build of
+  the same runs, and sign-off's mutant check sees the gates only through the outputs. One control mutant in the
+  column-sum gate's next state survives both; by reading it changes no enable, but that is not proved.
+- The operating point rests on windows of the scale-2 workload, which overstate the pixel phase at scale 32.
+- The respin's own case of rejected starts (lp_reject_tb) shows that a rejected start beat within about 12 cycles
+  of a frame's last pixel advances the open thumbnail index, so the frame's last tile accesses go to another
+  thumbnail. Release 1.3 does the same and the respin repeats it exactly. It was not weighed against the
+  specification, and nothing is changed here.
+
 Release 2.0
 ===========
 

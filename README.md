@@ -19,14 +19,27 @@ restructurer, frame control and register file in the east. Registers take their 
 from its neighbours in the netlist. Pixels enter on the west edge, records leave on the east edge, AXI4-Lite is on
 the north edge, and clocks, resets and scan are on the south edge.
 
-Release 2.0 is the current hand-off. It holds `scd` release 1.3 and, beside it, the derivative `scd_l128` 1.0: the
-same design with 128 SAD lanes, two candidates a cycle and a search range of ±24, hardened as a separate block
-(see Derivative scd_l128). Run DS2 signed off `scd_l128` on layout D3 and recorded its figures.
-Run S23 signed off all five levels (`scd`, `scd_splice`, `scd_spares`, `scd_meco` and `scd_l128`) from a clean
-checkout of commit dc06d5e with `make signoff` in 2 h 30 min, and run S24 passed sign-off's release bars for
-`scd_l128` on a clean checkout of b04acd0, whose build inputs are those of dc06d5e (`runs/s23_release_2_0.rst`).
-Release 2.0 is commit b04acd0. The final DEF, GDS and views of releases 1.0 to 1.3 in S23 are byte for byte those
-of S22.
+Release 3.0 is the current hand-off. It holds `scd` 2.0, the power respin `scd_lp`, and beside it the derivative
+`scd_l128` 1.0 of release 2.0, which stays byte for byte as released. `scd` 2.0 has the function, die, pins, pin
+places and memory places of release 1.3 and drops into the top in its place, but every memory's clock runs behind a
+clock gate of its own that opens only on the cycles in which the memory is read or written (specification, Power).
+It is laid out anew from synthesis and signed off as the level `scd_lp`: run GS1 gave SIGNOFF PASS with 20.36 mW
+on the sign-off workload at SS, against release 1.3's 55.0 mW, and the 4Kp120 operating point fell from 52.68 mW
+(run W1) to 23.93 mW (run W2), 54.6% lower (`runs/g2_scd_lp.rst`, `runs/w1_power_basis.rst`). Run S25 signed off
+the hand-off, `scd_meco`, `scd_l128` and `scd_lp`, from a clean checkout of commit 06a1bee with `make signoff`, and
+passed sign-off's release bars for `scd_lp` in the same run (`runs/s25_release_3_0.rst`). Release 3.0 is commit
+06a1bee.
+
+![Final layout of the respin](runs/scd_lp_layout.png)
+
+The respin's final layout (run G2, `make lp-picture`) keeps release 1.3's floorplan. Its eight memory clock gates
+stand beside the clock root on the south edge, each heading its memory's own branch.
+
+Release 2.0 added the derivative `scd_l128` 1.0: the same design with 128 SAD lanes, two candidates a cycle and a
+search range of ±24, hardened as a separate block (see Derivative scd_l128). Run DS2 signed it off on layout D3. Run
+S23 signed off the five levels of then (`scd`, `scd_splice`, `scd_spares`, `scd_meco` and `scd_l128`) from a clean
+checkout of commit dc06d5e in 2 h 30 min, and run S24 passed sign-off's release bars for `scd_l128`
+(`runs/s23_release_2_0.rst`). Release 2.0 is commit b04acd0.
 
 Release 1.3 is the first metal-only fix of `scd`: the core reset leaves the start match of frame control, which
 carried the worst setup path of releases 1.1 and 1.2, and two of the 1.2 spares take over its job
@@ -35,7 +48,8 @@ V1, M2, V2, M3, V3 and M4 only (run E3). Run S16 signed it off (`scd_meco`, SIGN
 commit 56fa149: run S19 signed off all four releases from a clean checkout of it with `make signoff`, and run S20
 passed sign-off's release bars for 1.3 on a second clean checkout. Releases 1.2 (commit d6eec14, runs S13 and
 S14), 1.1 (commit 6cf7823, runs S9 and S10) and 1.0 (commit ef61bde, runs S6 and S7) still build from this
-checkout and are signed off again by every `make signoff`. The release notes (`doc/release_notes.rst`) list the
+checkout, and `make signoff-all` signs them off again with the hand-off; `make signoff` now signs the hand-off
+alone (see Building). The release notes (`doc/release_notes.rst`) list the
 hand-off set and the known limitations of each release.
 
 ## Targets and results
@@ -71,6 +85,45 @@ release 1.0 from run S6 (commit ef61bde).
 
 Power and drop rest on the memories' typical-only Liberty plus the specification's fixed macro figures, which the
 sign-off command adds together, so they are estimates above the specification's basis (see Open).
+
+## Respin scd_lp (scd 2.0)
+
+`scd_lp` is release 1.3's RTL with the respin's own patch applied after it (`lp/rtl.patch`, `make lp-src`): a clock
+gate in front of each of the eight memories, whose enable is a register loaded with the memory's access of the next
+cycle, so the gate is open on exactly the cycles of release 1.3's reads and writes. Release 1.3's twelve bench runs
+and the 1.1 and 1.3 cases give the same logs on both RTLs, and two checkers bound into the respin's RTL assert both
+directions in every run (`make lp-bench`, 44 of 44). The layout is new, from synthesis, on release 1.3's frozen die,
+pins and memory places; its abstract equals release 1.3's LEF but for its comment line.
+
+Figures of `scd` 2.0, from the recorded sign-off GS1 on layout G2 in both modes at SS, TT and FF, where a row names
+no other run:
+
+| target | specification | scd 2.0 (scd_lp) | release 1.3 |
+|---|---|---|---|
+| power on the workload at SS, func | at most 25.0 mW (55% below release 1.3) | 20.36 mW, estimate | 55.0 mW |
+| power at the 4Kp120 operating point | at least 45% below release 1.3 | 23.93 mW, 54.6% below (W2 against W1) | 52.68 mW (W1) |
+| each memory's power | the figure its access duty gives | within 0.01 mW of it for all eight (runs/g2_scd_lp.rst) | 3.2 mW a clock pin |
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | +43.3 ps, u_search.u_strips.block[9] to u_sad.pair_sum[7] | +36.5 ps |
+| hold | 8 ps uncertainty | +7.8 ps at FF, +14.0 ps at TT, +21.4 ps at SS | +8.1, +15.2, +24.5 ps |
+| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; port skew 13.6 ps at SS | met |
+| shift mode | 10 ns | setup +6.67 ns at SS | +6.50 ns |
+| memory clock pins | at or before release 1.3's arrival at SS and FF | 28.7 to 66.9 ps earlier at SS, 12.0 to 27.5 ps at FF (make check-arrivals-lp) | - |
+| clock gating check | timed from the root | 8 gates, setup at least +316.6 ps at SS, hold at least +175.6 ps at FF | - |
+| hold buffers | at most 4,550 (plan) | 2,488 | 4,133 |
+| die area | at most 33,710 um2 | 33,704 um2, die and pins unmoved | 33,704 um2 |
+| utilization | within 1.5 points of 56% | 56.3% (fit rule 56.6% at the floorplan) | 56.7% |
+| SLVT share | at most 28% of cells | 5.68% routed, 4.57% synthesized (own check) | 5.87% |
+| cells | about 50,000 placed (estimate) | 45,067 placed, 38,718 synthesized | 46,492 |
+| spares | within 20 um of every register | 57 groups, 912 cells; farthest register 17.1 um | 20 to 40 um for some |
+| routing layers | signals M1 to M7 | M2 to M7, 0 router violations, 329,548 um | the same |
+| DRC and LVS | no class of error beyond a stock block's | pass | pass |
+| static IR drop | 3% per rail | 0.62% (3.9 mV), estimate | 1.89% |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.87%, 98.58%; 30 of 30 and 17 of 20; 47 of 47 own mutants of the enables | 30 of 30, 18 of 20 |
+| own checks | each with its failing case | 37 of 37 (`make checks-lp` on G2 and GS1) | - |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (GS1); again from a clean checkout with the release bars (S25) | - |
+
+Power and drop are estimates on the same basis as release 1.3's: the memories' typical-only Liberty plus the
+specification's fixed figures (8.8 mW of the 20.36 mW).
 
 ## Derivative scd_l128
 
@@ -116,6 +169,35 @@ names no other run (`runs/d3_l128.rst`):
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (DS2); again from a clean checkout (S23); release bars passed, release true, 30 passed (S24) |
 
 ## Closed and open
+
+Closed in release 3.0 (`scd` 2.0, the respin `scd_lp`):
+
+- Power basis: release 1.3's power by class, unit and memory from the sign-off command's instance report, each
+  memory's access duty and each clock gate's open share (`make power-breakdown`), and the operating point from two
+  windows of the same workload run in configurations of their own (`make power-point`, 52.68 mW, W1). The
+  specification (Power) gives where the scale-2 windows stand for scale 32 and where they do not.
+- Area budget from a trial synthesis (`make power-trial`, T1), and a fit rule of the respin's own at 57.5% of the
+  frozen core (`make check-outline-lp-bad` stops the floorplan at 57.8%).
+- The plan in the specification (Power), broken by a review before it was set and by a second reading of the plan as
+  written (rows 49 to 57 of the design review, each with what covers it).
+- RTL as a patch after release 1.3's; releases 1.0 to 1.3 and `scd_l128` rebuild byte for byte (their 65 final
+  files and scd_l128's from the tree stage on compared equal after the tree script's change).
+- Both directions of every gate: asserted in every run of the respin's bench, proved on each unit by k-induction from
+  reset (`make lp-prove`, 4 of 4), each with a gate a cycle late and one stuck open that fail (`make lp-bench-bad`,
+  `make lp-prove-bad`), and 47 of 47 mutants of the enables caught (`make lp-mutants`). Reset: the enables reset as
+  the valid bits they follow, and the in-flight write at a core reset keeps its open gate; the four-state reset check
+  passes on the respin's RTL and laid-out netlist. In scan shift every gate is open (scan_en on the test enable).
+- Layout G2 with each memory's gate at the head of its branch beside the root, every memory clock pin before its
+  release 1.3 arrival at SS and FF, 2,488 hold buffers against release 1.3's 4,133, spare groups laid by the flow
+  within 17.1 um of every register, and the last stage a scripted ECO that had nothing to repair.
+- Sign-off GS1: SIGNOFF PASS, recorded; power goal 20.36 mW against at most 25.0, and 54.6% below release 1.3 at the
+  operating point (W2). The project's own checks on the layout, 37 of 37 with their failing cases.
+- Views in `views/release-3.0` under `[[rebuilt]]`; integration notes and release notes for release 3.0.
+- `make signoff` signs the hand-off (scd_meco, scd_l128, scd_lp) with each level's time, verdict and peak memory,
+  and `make signoff-all` signs all six levels. `make signoff-l128` alone now builds the release 1.3 views that its
+  side-by-side check reads.
+- CI gains the respin's lock, design, bench, flow through scan stitching, its floorplan and pin checks with their
+  failing cases, the fit rule's failing case and the early sign-off (C2: 438 s for all three parts).
 
 Closed in release 2.0 (`scd_l128` 1.0):
 
@@ -245,6 +327,27 @@ Closed in release 1.0:
 
 Open:
 
+- The respin's power and drop are estimates on the basis of release 1.3's, and the operating point rests on scale-2
+  windows, which overstate the respin's pixel phase at scale 32 by about 1.2 mW by arithmetic (W2).
+- Sign-off's bench cannot hold the gate assertions, since its bench may not reach inside the design; they run in
+  the respin's own bench build of the same runs (`make lp-bench`). Sign-off's mutant check therefore sees the gates
+  only through the outputs.
+- One control mutant of the respin survives sign-off's bench and the gate assertions: the downscaler's issue inverted
+  in the column-sum gate's next head (`head_load`). By reading, the queue's entries of one frame share their one-line
+  flag, so the select changes no enable; a proof on the downscaler with free geometry finds a counterexample, and the
+  argument is not proved (GS1, 17 of 20 within the bar of 14).
+- The stale-index mutant of the window loader's block read (ta_idx for idx_block) is left out of the respin's own
+  mutants, by reading; its proof did not close.
+- The respin's own case of rejected starts (lp_reject_tb) shows that a rejected start beat within about 12 cycles
+  of a frame's last pixel advances the open thumbnail index, so the frame's last tile reads and writes go into
+  another thumbnail. Release 1.3 does the same and the respin repeats it exactly. It was not weighed against the
+  specification, and nothing is changed here.
+- The respin's register tree arrives about 21 ps earlier than release 1.3's, and its memory pins 29 to 67 ps earlier at
+  SS, which the top's timing models carry. The arrival rule is absolute: four memory pins at FF sit later against the
+  register mean than in release 1.3 (up to 6.9 ps, u_records), which sign-off's hold at FF (+7.8 ps) takes in.
+- `make signoff-all` (six levels) has not been run from a clean checkout; the six levels are not expected to fit
+  within four hours side by side (design review, row 53).
+
 - Power and static drop count the memories twice over: their typical Liberty at the workload's activity (36.2 mW)
   and the specification's fixed figures (8.8 mW). At the specification's figures alone the block would draw about
   18.6 mW. The figures are estimates (runs S2, S5).
@@ -258,11 +361,9 @@ Open:
   than in D2 (runs/d3_l128.rst). The scan-enable tree has 1,093 buffers, sized by the tree script that `scd`
   shares. LANES = 32 elaborates, lints and passes its short bench runs; it has no layout and no timing.
 - Sign-off's mutant check still counts the derivative's two proved survivors as survivors, within its bars (DS2).
-- `make signoff` of five levels fits the machine's memory with no room to spare: S23 held 47.1 GB of 48.3 GB four
-  minutes after its last sign-off started, and no process was stopped. Its clone lay outside the folder that holds
-  the locked files, so its lock checks were not applicable; the lock was compared on its own for the same commit.
-- The side-by-side check reads release 1.3's GDS from build/meco/views, which `make signoff` builds before the
-  derivative's checks; `make signoff-l128` alone fails that check until `make meco-views` has run.
+- Five levels side by side fitted the machine's memory with no room to spare (S23: 47.1 of 48.3 GB, its lock checks
+  not applicable because of the clone's place), which is why `make signoff` now takes the three levels of the
+  hand-off.
 - The bench's candidates_per_cycle at 128 lanes is 0.980 by the specification's definition (2,401 candidates in
   2,450 lane-pair slots a pass); CANDIDATES rounds the count down at 128 lanes, which shows only after an
   aborted analysis.
@@ -286,9 +387,11 @@ alone), release 1.2 into `build/spares/views`, release 1.1 into `build/splice/vi
 constraints of both modes. The abstracts, models and constraints are committed, in `views/release-1.3`,
 `views/release-1.2`, `views/release-1.1` and `views/`, and each sign-off compares them with a rebuild.
 `make l128-views` writes the same set of `scd_l128` into `build/l128/views`, named after it, and its abstract,
-models and constraints are committed in `views/scd_l128`. `doc/integration.rst` gives the top level's owner the pin
-table, clocks, budgets, keep-out, power, scan, the spare cells and what each release changed for the top, and a
-chapter of the same for `scd_l128`.
+models and constraints are committed in `views/scd_l128`. `make lp-views` writes the set of release 3.0 (`scd` 2.0)
+into `build/lp/views`, named `scd` as release 1.3's, and its abstract, models and constraints are committed in
+`views/release-3.0`. `doc/integration.rst` gives the top level's owner the pin
+table, clocks, budgets, keep-out, power, scan, the spare cells and what each release changed for the top, a chapter
+for release 3.0 and a chapter for `scd_l128`.
 
 ## Building
 
@@ -298,11 +401,19 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two parts side by side. Releases: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of releases 1.2 and 1.3, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case. Derivative (`make ci-l128`): the lock and design of `scd_l128`, its bench at 128 lanes and short runs at 32, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, and the early sign-off |
+| `make ci` | the test command, in three parts side by side. Releases: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of releases 1.2 and 1.3, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case. Derivative (`make ci-l128`): the lock and design of `scd_l128`, its bench at 128 lanes and short runs at 32, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, and the early sign-off. Respin (`make ci-lp`): the lock, design and bench of `scd_lp`, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, the fit rule's failing case and the early sign-off |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place`, `make route`, `make final` | the flow through detailed placement, routing, and GDS |
 | `make views` | hand-off views of the four releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the four releases and the derivative from a clean checkout, side by side: for each the flow or the ECO stage, the views, the sign-off command, and the project's own checks and floorplan check on its final layout; for release 1.3 also its bench on both RTLs and its mutants. The levels' sign-offs run side by side (`SIGNOFF_LEVELS`, jobs by level in `SIGNOFF_JOBS_SCD` and the like), each starting in turn once 16 GB are free (`SIGNOFF_FREE_GB`) |
+| `make signoff` | the hand-off from a clean checkout, side by side: release 1.3 (`scd_meco`), `scd_l128` and `scd_lp`, for each the flow or the ECO stages, the views, the sign-off command and the project's own checks on its final layout; for release 1.3 also its bench on both RTLs and its mutants, for the respin its bench with the gate assertions, proofs, mutants and reset check. Each sign-off starts in turn once 16 GB are free (`SIGNOFF_FREE_GB`), jobs by level in `SIGNOFF_JOBS_MECO` and the like, and each level prints its times, verdict and peak memory. `LP_SIGNOFF_OPTIONS=--release` runs the respin's sign-off with the release bars |
+| `make signoff-all` | the same for all six levels, releases 1.0 to 1.2 included, at fewer jobs a level |
+| `make signoff-lp` | the respin alone: its flow to GDS and views, its sign-off and its own checks (`make checks-lp`) |
+| `make lp-src`, `make lp-synth`, `make lp-place`, `make lp-cts`, `make lp-route`, `make lp-final`, `make lp-views`, `make lp-picture` | the respin's sources, synthesis, layout stages, GDS, views and picture |
+| `make lp-bench`, `make lp-bench-bad`, `make lp-gate-counts` | release 1.3's runs and the 1.1 and 1.3 cases on both RTLs with the gate assertions, their failing cases, and each memory's access and open cycles on the workload |
+| `make lp-prove`, `make lp-prove-bad`, `make lp-mutants`, `make lp-mutants-bad`, `make lp-reset-x` | the gate proofs, the mutants of the enables and the four-state reset on the respin's RTL, each with its failing case |
+| `make checks-lp` | the project's own checks on the respin's layout and sign-off: floorplan, fit rule, pins, spares, abstract against release 1.3's, SLVT, reset, scan, views, margins, clock report, memory clock arrivals against release 1.3's, clock-tree cells and hold buffers, gate timing |
+| `make lp-memory-arrivals`, `make lp-macro-places` | release 1.3's memory clock arrivals and memory places, the tables that the respin's flow takes |
+| `make power-breakdown`, `make power-windows`, `make power-point-runs`, `make power-point`, `make power-trial` | power by class, unit and memory from a sign-off run (`POWER_RUN`), the windows of a frame, the windowed power checks and the 4Kp120 operating point (`POWER_LEVEL=meco` or `lp`), and the trial synthesis against the frozen core |
 | `make signoff-l128` | the derivative alone: its flow to GDS and views, its sign-off and its own checks (`make checks-l128`: floorplan, pins, spares, scan, margins, clock report, view checks, side by side with release 1.3, survivor proofs, SLVT) |
 | `make prove-l128-survivors`, `make prove-l128-survivors-bad` | the proofs of the derivative's two surviving mutants and of what they assume, and their failing cases |
 | `make l128-pin-table`, `make l128-spare-table` | the derivative's pin table and spare-group table for the integration notes, from its abstract and its spare report |
@@ -332,9 +443,10 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `models/` | simulation models of the memories and the clock-gate cell |
 | `tb/` | the reference model and the self-checking bench |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules; the derivative's settings, recorded outline, pin table and spare stage (`flow/l128_*`) |
-| `views/` | the committed abstract, timing models and constraints of release 1.0, of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3`, and of `scd_l128` in `views/scd_l128` |
+| `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules; the derivative's settings, recorded outline, pin table and spare stage (`flow/l128_*`); the respin's settings, memory places, release 1.3's memory arrivals and the memory gates' branches (`flow/lp_*`) |
+| `views/` | the committed abstract, timing models and constraints of release 1.0, of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3`, of release 3.0 in `views/release-3.0`, and of `scd_l128` in `views/scd_l128` |
 | `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed; release 1.3 in `eco/meco`: the fix's patches of RTL and bench, its design description and the bench's expected verdicts |
+| `lp/` | the respin `scd_lp`: its RTL patch, its own bench files (the gate checkers and a case of rejected starts), its design description and its make rules for bench, proofs, mutants and reset |
 | `l128/` | the derivative `scd_l128`: its patches of RTL and bench, its design description, the bench's expected verdicts and its make rules |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail on |
