@@ -79,6 +79,20 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp $(or $(input_$(1)),$(FLOW_BUILD
 
 $(FLOW_BUILD)/$(1).def: $(FLOW_BUILD)/$(1).odb ;
 endef
+
+# A separate level's stage: $(call level_stage,PREFIX,BUILD,SETTINGS,ENV,STAGE,PREVIOUS), where PREFIX_script_STAGE,
+# PREFIX_inputs_STAGE and PREFIX_env_STAGE name a stage's own script, its further inputs and its environment.
+define level_stage
+$(2)/$(5).stamp: $(2)/$(6).stamp FORCE
+	$$(call stamp,$(or $($(1)_script_$(5)),flow/$(5).tcl) $(FLOW_COMMON) $(3) $(CONSTRAINTS) tools/flow.mk \
+	    $($(1)_inputs_$(5)) $$<)
+
+$(2)/$(5).odb: $(2)/$(5).stamp $(if $(filter synth,$(6)),$(2)/synth.v,$(2)/$(6).odb)
+	@mkdir -p $(2)/logs
+	$$($(4)) $($(1)_env_$(5)) $$(call run_layout,$(or $($(1)_script_$(5)),flow/$(5).tcl),$(2)/logs/$(5).log)
+
+$(2)/$(5).def: $(2)/$(5).odb ;
+endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # PICTURES

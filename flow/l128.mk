@@ -71,18 +71,7 @@ l128_script_spares := flow/l128_spares.tcl
 l128_inputs_spares := flow/spares_common.tcl flow/spare_group.tsv
 l128_env_cts := FLOW_STAGE_INPUT=spares
 
-define l128_stage
-$(L128_BUILD)/$(1).stamp: $(L128_BUILD)/$(2).stamp FORCE
-	$$(call stamp,$(or $(l128_script_$(1)),flow/$(1).tcl) $(FLOW_COMMON) $(L128_SETTINGS) $(CONSTRAINTS) tools/flow.mk \
-	    $(l128_inputs_$(1)) $$<)
-
-$(L128_BUILD)/$(1).odb: $(L128_BUILD)/$(1).stamp $(if $(filter synth,$(2)),$(L128_BUILD)/synth.v,$(L128_BUILD)/$(2).odb)
-	@mkdir -p $(L128_BUILD)/logs
-	$$(L128_ENV) $(l128_env_$(1)) $$(call run_layout,$(or $(l128_script_$(1)),flow/$(1).tcl),$(L128_BUILD)/logs/$(1).log)
-
-$(L128_BUILD)/$(1).def: $(L128_BUILD)/$(1).odb ;
-endef
-$(foreach index,$(shell seq $(words $(L128_STAGES))),$(eval $(call l128_stage,$(word $(index),$(L128_STAGES)),$(word $(index),synth $(L128_STAGES)))))
+$(foreach index,$(shell seq $(words $(L128_STAGES))),$(eval $(call level_stage,l128,$(L128_BUILD),$(L128_SETTINGS),L128_ENV,$(word $(index),$(L128_STAGES)),$(word $(index),synth $(L128_STAGES)))))
 
 $(L128_BUILD)/final.v: $(L128_BUILD)/final.odb ;
 

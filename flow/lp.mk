@@ -51,18 +51,7 @@ lp_inputs_spares := flow/spares_common.tcl flow/spare_group.tsv
 lp_inputs_cts := flow/lp_memory_gates.tcl $(LP_ARRIVAL_TABLE)
 lp_env_cts := FLOW_STAGE_INPUT=spares
 
-define lp_stage
-$(LP_BUILD)/$(1).stamp: $(LP_BUILD)/$(2).stamp FORCE
-	$$(call stamp,$(or $(lp_script_$(1)),flow/$(1).tcl) $(FLOW_COMMON) $(LP_SETTINGS) $(CONSTRAINTS) tools/flow.mk \
-	    $(lp_inputs_$(1)) $$<)
-
-$(LP_BUILD)/$(1).odb: $(LP_BUILD)/$(1).stamp $(if $(filter synth,$(2)),$(LP_BUILD)/synth.v,$(LP_BUILD)/$(2).odb)
-	@mkdir -p $(LP_BUILD)/logs
-	$$(LP_ENV) $(lp_env_$(1)) $$(call run_layout,$(or $(lp_script_$(1)),flow/$(1).tcl),$(LP_BUILD)/logs/$(1).log)
-
-$(LP_BUILD)/$(1).def: $(LP_BUILD)/$(1).odb ;
-endef
-$(foreach index,$(shell seq $(words $(LP_STAGES))),$(eval $(call lp_stage,$(word $(index),$(LP_STAGES)),$(word $(index),synth $(LP_STAGES)))))
+$(foreach index,$(shell seq $(words $(LP_STAGES))),$(eval $(call level_stage,lp,$(LP_BUILD),$(LP_SETTINGS),LP_ENV,$(word $(index),$(LP_STAGES)),$(word $(index),synth $(LP_STAGES)))))
 
 $(LP_BUILD)/final.v: $(LP_BUILD)/final.odb ;
 
