@@ -93,7 +93,8 @@ timing models carry no on-chip variation on their clock-to-output arcs, and DRC 
 - The scan chains are new, so the tester's patterns must be generated again from the respin's netlist.
 - Sign-off's bench cannot reach inside the design, so the gate assertions run in the project's own bench build of
   the same runs, and sign-off's mutant check sees the gates only through the outputs. One control mutant in the
-  column-sum gate's next state survives both; by reading it changes no enable, but that is not proved.
+  column-sum gate's next state survives both; by reading it changes no enable, but that is not proved (README,
+  Open).
 - The operating point rests on windows of the scale-2 workload, which overstate the pixel phase at scale 32.
 - The respin's own case of rejected starts (lp_reject_tb) shows that a rejected start beat within about 12 cycles
   of a frame's last pixel advances the open thumbnail index, so the frame's last tile accesses go to another

@@ -122,9 +122,12 @@ each memory's accesses.
 
 Sign-off's three surviving control mutants are the two of release 1.0, settled by proofs (run M2), and one new one in
 the column-sum gate's next state: the downscaler's issue inverted in ``head_load = issue | ~queue_valid[0]``. It
-survives the respin's gate assertions as well. By reading, every entry of the downscaler's queue in one frame has the
-same one-line flag, since a box row of one line exists only at scale 1, so the select changes no predicted access.
-A proof on the downscaler alone with free geometry gives a counterexample at step 9, so the argument rests on the
-pixel port's frame-wise geometry and is not proved.
+survives the respin's gate assertions as well. By reading it changes no predicted access: a blocked queue head needs
+a write-back, which only the middle lines of a box row make, and the line before a one-line bottom box row is the
+last line of a full box row, which only reads; at scale 0 every box row has one line. A proof on the downscaler
+alone with free geometry gives a counterexample at step 9, and a proof behind the pixel port passes its base case
+at depth 8 but does not close by induction, so the argument is not proved. Frames with a one-pixel right box
+column and a one-line bottom box row, lines back to back, were added to the respin's own case after GS1; the
+column queue never held two entries in them, and they pass the gate assertions without reaching the mutant.
 
 The project's own checks on G2 and GS1 (``make checks-lp``): 37 of 37 targets, each check with its failing case.

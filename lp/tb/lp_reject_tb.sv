@@ -1,4 +1,5 @@
-// Rejected starts of frame while the downscaler still writes the last tiles of a frame, with the gate checks bound.
+// Rejected starts of frame while the downscaler still writes the last tiles of a frame, then frames whose bottom box
+// row has one line, with the gate checks bound.
 module lp_reject_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -6,6 +7,8 @@ module lp_reject_tb;
   localparam real CORE_PERIOD_NS = 0.8417;
   localparam int  SIDE = 64;                 // frame width and height, scale 3
   localparam int  REJECTS = 24;              // start beats in a row after the frame
+  localparam int  EDGE_WIDTH = 33;           // scale 2, right box column and bottom box row of one pixel
+  localparam int  EDGE_HEIGHT = 33;
 
   logic         clk_core = 1'b0;
   logic         clk_cfg = 1'b0;
@@ -122,6 +125,27 @@ module lp_reject_tb;
       s_axis_pix_tvalid <= 1'b1;
       s_axis_pix_tuser <= 1'b1;
       s_axis_pix_tlast <= 1'b0;
+    end
+    @(negedge clk_core);
+    s_axis_pix_tvalid <= 1'b0;
+    s_axis_pix_tuser <= 1'b0;
+    repeat (2000) @(negedge clk_core);
+
+    // A box row of one line at the bottom edge, lines back to back, so that the column queue holds the last
+    // operation of one line and the first of the next.
+    write_register(12'h008, {16'(EDGE_HEIGHT), 16'(EDGE_WIDTH)});
+    write_register(12'h00C, 32'd2);
+    repeat (20) @(negedge clk_core);
+    repeat (3) begin
+      for (int y = 0; y < EDGE_HEIGHT; y++) begin
+        for (int x = 0; x < EDGE_WIDTH; x++) begin
+          @(negedge clk_core);
+          s_axis_pix_tvalid <= 1'b1;
+          s_axis_pix_tuser <= (x == 0 && y == 0);
+          s_axis_pix_tlast <= (x == EDGE_WIDTH - 1);
+          s_axis_pix_tdata <= 16'((x * 5 + y * 11) % 1024);
+        end
+      end
     end
     @(negedge clk_core);
     s_axis_pix_tvalid <= 1'b0;

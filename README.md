@@ -333,9 +333,13 @@ Open:
   the respin's own bench build of the same runs (`make lp-bench`). Sign-off's mutant check therefore sees the gates
   only through the outputs.
 - One control mutant of the respin survives sign-off's bench and the gate assertions: the downscaler's issue inverted
-  in the column-sum gate's next head (`head_load`). By reading, the queue's entries of one frame share their one-line
-  flag, so the select changes no enable; a proof on the downscaler with free geometry finds a counterexample, and the
-  argument is not proved (GS1, 17 of 20 within the bar of 14).
+  in the column-sum gate's next head (`head_load`, GS1, 17 of 20 within the bar of 14). By reading it changes no
+  enable. A blocked queue head needs a write-back, which only the middle lines of a box row make, and the line before
+  a one-line bottom box row is the last line of a full box row, which only reads; at scale 0 every box row has one
+  line. A proof on the downscaler with free geometry finds a counterexample at step 9, and one behind the pixel port
+  does not close by induction, so the argument is not proved. The respin's own case now also runs frames with a
+  one-pixel right box column and a one-line bottom box row, lines back to back, which pass the gate assertions but
+  do not reach the mutant either.
 - The stale-index mutant of the window loader's block read (ta_idx for idx_block) is left out of the respin's own
   mutants, by reading; its proof did not close.
 - The respin's own case of rejected starts (lp_reject_tb) shows that a rejected start beat within about 12 cycles
