@@ -240,8 +240,9 @@ signoff-spares: spares spares-views
 	exit $$status
 
 # Release 1.3: the metal-only change on the layout of release 1.2, its views, the sign-off command, the fix's
-# bench on both RTLs with its mutants, and the project's own checks on the changed layout.
-signoff-meco: meco meco-views meco-synth
+# bench on both RTLs with its mutants, and the project's own checks on the changed layout. The layer comparison
+# reads release 1.2's GDS, which only signoff-spares makes otherwise.
+signoff-meco: meco meco-views meco-synth $(SPARES_BUILD)/final.gds
 	status=0; ready=$$(date -u +%T); \
 	$(call run_signoff,signoff/scd_meco.toml,$(SIGNOFF_JOBS_MECO)); \
 	signed=$$(date -u +%T); touch $(MECO_SIGNED); \
