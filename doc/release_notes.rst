@@ -13,10 +13,13 @@ release 1.3's 55.0 mW, and 23.93 mW at the 4Kp120 operating point against 52.68 
 
 Run GS1 signed off the layout of run G2 with ``--record`` (SIGNOFF PASS, 29 checks passed) and wrote the respin's
 row of runs/signoff.csv. Run S25 built the hand-off, ``scd_meco``, ``scd_l128`` and ``scd_lp``, from a clean
-checkout of commit 06a1bee with ``make signoff`` and ran the respin's sign-off there with ``--release``
-(runs/s25_release_3_0.rst). Release 3.0 is commit 06a1bee; the commits after it add the records of these runs,
-fixes to the documents, the power breakdown's columns for gated memories and the hold-buffer cap of the
-clock-tree check.
+checkout of commit 06a1bee with ``make signoff`` and ran the respin's sign-off there with ``--release``: all three
+ended in SIGNOFF PASS, the respin's with release true. One own check of release 1.3, the layer comparison, could not
+run there for want of release 1.2's GDS, which the hand-off's target no longer built; it passed once that was built,
+and the Makefile was fixed after the run (runs/s25_release_3_0.rst). Release 3.0 is commit 06a1bee; the commits after it add the records of these runs,
+fixes to the documents, the power breakdown's columns for gated memories, the hold-buffer cap of the clock-tree
+check, frames with one-pixel edge boxes in the respin's own case, one stage rule for the two separate levels' flows
+and that Makefile fix.
 
 Release 1.3 (``scd`` 1.3) and ``scd_l128`` 1.0 stay as released: the tree script's change for the respin is taken
 only where a level names a gate script, and the final files of releases 1.0 to 1.3 and of ``scd_l128`` rebuilt with

@@ -445,6 +445,25 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 
      - .ci/run exit 0 in 438 s
 
+   * - S25
+     - make signoff of the hand-off (scd_meco, scd_l128, scd_lp) from a clean checkout of 06a1bee, the respin with --release
+     - SIGNOFF PASS on all three, release true for scd_lp; make failed on one own check of release 1.3 that could not run
+     - +43.3 ps (scd_lp, sign-off)
+     - 0
+     - +7.8 ps (scd_lp, sign-off)
+     - 0
+     - 0
+     - final DEF and GDS of all three equal G2's and S23's
+   * - C3
+     - CI from a clean clone of 433976e with an empty HOME
+     - scan stitching, all three parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see runs/s25_release_3_0.rst
+
 Records:
 
 - p1_first_placement.rst: cell count by unit and the choice of LANES.
@@ -478,6 +497,7 @@ Records:
 - s23_release_2_0.rst: the five levels from a clean checkout (S23) and the release bars of scd_l128 (S24).
 - w1_power_basis.rst: the trial synthesis (T1), release 1.3's power basis and operating point (W1) and the respin's (W2).
 - g2_scd_lp.rst: the respin's layouts (G1, G2) and its recorded sign-off (GS1).
+- s25_release_3_0.rst: the hand-off from a clean checkout (S25) and CI on the last commit (C3).
 
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco), DS2
 (scd_l128) and GS1 (scd_lp), written by the sign-off command.

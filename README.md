@@ -25,10 +25,13 @@ places and memory places of release 1.3 and drops into the top in its place, but
 clock gate of its own that opens only on the cycles in which the memory is read or written (specification, Power).
 It is laid out anew from synthesis and signed off as the level `scd_lp`: run GS1 gave SIGNOFF PASS with 20.36 mW
 on the sign-off workload at SS, against release 1.3's 55.0 mW, and the 4Kp120 operating point fell from 52.68 mW
-(run W1) to 23.93 mW (run W2), 54.6% lower (`runs/g2_scd_lp.rst`, `runs/w1_power_basis.rst`). Run S25 signed off
-the hand-off, `scd_meco`, `scd_l128` and `scd_lp`, from a clean checkout of commit 06a1bee with `make signoff`, and
-passed sign-off's release bars for `scd_lp` in the same run (`runs/s25_release_3_0.rst`). Release 3.0 is commit
-06a1bee.
+(run W1) to 23.93 mW (run W2), 54.6% lower (`runs/g2_scd_lp.rst`, `runs/w1_power_basis.rst`). Run S25 built the
+hand-off, `scd_meco`, `scd_l128` and `scd_lp`, from a clean checkout of commit 06a1bee with `make signoff` in 2 h 6
+min: all three ended in SIGNOFF PASS, the respin's with sign-off's release bars passed, and the own checks of the
+respin and the derivative passed. The make ended with an error, because release 1.3's layer comparison found no
+release 1.2 GDS, which the hand-off's target no longer built; the Makefile was fixed (commit 433976e) and the check
+passed in the same folder, but `make signoff` has not been run again from a clean checkout
+(`runs/s25_release_3_0.rst`). Release 3.0 is commit 06a1bee.
 
 ![Final layout of the respin](runs/scd_lp_layout.png)
 
@@ -120,7 +123,7 @@ no other run:
 | static IR drop | 3% per rail | 0.62% (3.9 mV), estimate | 1.89% |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.87%, 98.58%; 30 of 30 and 17 of 20; 47 of 47 own mutants of the enables | 30 of 30, 18 of 20 |
 | own checks | each with its failing case | 37 of 37 (`make checks-lp` on G2 and GS1) | - |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (GS1); again from a clean checkout with the release bars (S25) | - |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (GS1); again from a clean checkout with the release bars, release true, 30 passed (S25) | - |
 
 Power and drop are estimates on the same basis as release 1.3's: the memories' typical-only Liberty plus the
 specification's fixed figures (8.8 mW of the 20.36 mW).
@@ -349,8 +352,12 @@ Open:
 - The respin's register tree arrives about 21 ps earlier than release 1.3's, and its memory pins 29 to 67 ps earlier at
   SS, which the top's timing models carry. The arrival rule is absolute: four memory pins at FF sit later against the
   register mean than in release 1.3 (up to 6.9 ps, u_records), which sign-off's hold at FF (+7.8 ps) takes in.
+- `make signoff` of the hand-off ended with an error in S25: release 1.3's layer comparison could not run without
+  release 1.2's GDS. The fix (commit 433976e) has not been run from a clean checkout; the check itself passed in
+  S25's folder once the GDS was built.
 - `make signoff-all` (six levels) has not been run from a clean checkout; the six levels are not expected to fit
-  within four hours side by side (design review, row 53).
+  within four hours side by side (design review, row 53). No separate timed trial was run: the order, the jobs and
+  the start rule of `make signoff` come from S23's times, and S25 recorded the three levels' times and peaks.
 
 - Power and static drop count the memories twice over: their typical Liberty at the workload's activity (36.2 mW)
   and the specification's fixed figures (8.8 mW). At the specification's figures alone the block would draw about
