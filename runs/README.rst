@@ -462,7 +462,7 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 
      - 
      - 
-     - see runs/s25_release_3_0.rst
+     - .ci/run exit 0 in 378 s
 
 Records:
 

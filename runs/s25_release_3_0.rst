@@ -56,4 +56,5 @@ from a clean checkout.
 C3
 ==
 
-CI on a clean clone of 433976e, the last commit, with an empty HOME: see below.
+CI on a clean clone of 433976e with an empty HOME and an empty build folder: ``.ci/run`` exit 0 in 378 s, all three
+parts (releases, derivative, respin), including the respin's flow through scan stitching on the shared stage rule.
