@@ -18,6 +18,24 @@ PASS_LINES = [
 ]
 
 
+def descendants(root):
+    children = {}
+    for entry in os.listdir("/proc"):
+        if entry.isdigit():
+            try:
+                with open(f"/proc/{entry}/stat") as handle:
+                    parent = int(handle.read().rsplit(")", 1)[1].split()[1])
+            except (OSError, IndexError, ValueError):
+                continue
+            children.setdefault(parent, []).append(int(entry))
+    found, pending = [], [root]
+    while pending:
+        for child in children.get(pending.pop(), []):
+            found.append(child)
+            pending.append(child)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("job", help="name of formal/JOB.sby")
@@ -49,7 +67,12 @@ def main():
         try:
             returncode = process.wait(timeout=options.timeout)
         except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
+            # sby starts its solvers in sessions of their own, so each process under it is stopped too.
+            for pid in [process.pid] + descendants(process.pid):
+                try:
+                    os.killpg(os.getpgid(pid), signal.SIGKILL)
+                except OSError:
+                    pass
             process.wait()
             return verdict("FAIL", f"time-out after {options.timeout:.0f} s, log {log_path}")
     seconds = time.monotonic() - start

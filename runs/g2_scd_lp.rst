@@ -128,6 +128,7 @@ last line of a full box row, which only reads; at scale 0 every box row has one 
 alone with free geometry gives a counterexample at step 9, and a proof behind the pixel port passes its base case
 at depth 8 but does not close by induction, so the argument is not proved. Frames with a one-pixel right box
 column and a one-line bottom box row, lines back to back, were added to the respin's own case after GS1; the
-column queue never held two entries in them, and they pass the gate assertions without reaching the mutant.
+column queue never held two entries in them, and they pass the gate assertions without reaching the mutant. Run M3 later proved the mutant's enable equal to the access behind
+the pixel port (runs/m3_lp_survivor.rst).
 
 The project's own checks on G2 and GS1 (``make checks-lp``): 37 of 37 targets, each check with its failing case.
