@@ -12,14 +12,16 @@ cycles in which it is read or written. It draws an estimated 20.36 mW on the sig
 release 1.3's 55.0 mW, and 23.93 mW at the 4Kp120 operating point against 52.68 mW, 54.6% lower.
 
 Run GS1 signed off the layout of run G2 with ``--record`` (SIGNOFF PASS, 29 checks passed) and wrote the respin's
-row of runs/signoff.csv. Run S25 built the hand-off, ``scd_meco``, ``scd_l128`` and ``scd_lp``, from a clean
-checkout of commit 06a1bee with ``make signoff`` and ran the respin's sign-off there with ``--release``: all three
-ended in SIGNOFF PASS, the respin's with release true. One own check of release 1.3, the layer comparison, could not
-run there for want of release 1.2's GDS, which the hand-off's target no longer built; it passed once that was built,
-and the Makefile was fixed after the run (runs/s25_release_3_0.rst). Release 3.0 is commit 06a1bee; the commits after it add the records of these runs,
-fixes to the documents, the power breakdown's columns for gated memories, the hold-buffer cap of the clock-tree
-check, frames with one-pixel edge boxes in the respin's own case, one stage rule for the two separate levels' flows
-and that Makefile fix.
+row of runs/signoff.csv. Run S26 built the hand-off, ``scd_meco``, ``scd_l128`` and ``scd_lp``, from a clean
+checkout of commit dcbde3e with ``make signoff`` in 1 h 57 min, exit 0, and ran the respin's sign-off there with
+``--release``: all three ended in SIGNOFF PASS, the respin's with release true, and the project's own checks passed on
+all three (runs/s26_handoff_signoff.rst). An earlier run of the same target on commit 06a1bee (S25) signed the three
+off too but ended with an error in release 1.3's layer comparison, which found no release 1.2 GDS; the Makefile was
+fixed in commit 433976e (runs/s25_release_3_0.rst). Release 3.0 is commit dcbde3e. Its final layouts and views,
+built in S26, equal those that S25 built from 06a1bee byte for byte; the commits from 06a1bee to dcbde3e add the
+records of runs, fixes to the documents, the power breakdown's columns for gated memories, the hold-buffer cap of the
+clock-tree check, frames with one-pixel edge boxes in the respin's own case, one stage rule for the two separate
+levels' flows and that Makefile fix.
 
 Release 1.3 (``scd`` 1.3) and ``scd_l128`` 1.0 stay as released: the tree script's change for the respin is taken
 only where a level names a gate script, and the final files of releases 1.0 to 1.3 and of ``scd_l128`` rebuilt with
@@ -96,13 +98,15 @@ timing models carry no on-chip variation on their clock-to-output arcs, and DRC 
 - The scan chains are new, so the tester's patterns must be generated again from the respin's netlist.
 - Sign-off's bench cannot reach inside the design, so the gate assertions run in the project's own bench build of
   the same runs, and sign-off's mutant check sees the gates only through the outputs. One control mutant in the
-  column-sum gate's next state survives both; by reading it changes no enable, but that is not proved (README,
-  Open).
+  column-sum gate's next state survives both; a proof behind the pixel port shows that it keeps the enable equal
+  to the memory's access, so no bench can kill it (run M3), but sign-off's count still holds it.
 - The operating point rests on windows of the scale-2 workload, which overstate the pixel phase at scale 32.
 - The respin's own case of rejected starts (lp_reject_tb) shows that a rejected start beat within about 12 cycles
-  of a frame's last pixel advances the open thumbnail index, so the frame's last tile accesses go to another
-  thumbnail. Release 1.3 does the same and the respin repeats it exactly. It was not weighed against the
-  specification, and nothing is changed here.
+  of a frame's last pixel advances the open thumbnail index, so the frame's last tile accesses go to the
+  thumbnail of the rejected frame's index. Release 1.3 does the same and the respin repeats it exactly. By reading
+  the specification against release 1.3's frame control, no record or register read can show it: the rejected
+  start overruns the frame's analysis or leaves a record with h < 2 as it is, and the next frame has h = 0, so
+  neither thumbnail is read before it is written afresh. No bench case checks it (README, Open).
 
 Release 2.0
 ===========

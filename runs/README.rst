@@ -463,6 +463,24 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 
      - 
      - .ci/run exit 0 in 378 s
+   * - M3
+     - proof of sign-off's surviving mutant of the respin (head_load) behind the pixel port
+     - proof by k-induction, two failing cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - proved in 753 s; counterexamples at steps 13 and 137
+   * - S26
+     - make signoff of the hand-off (scd_meco, scd_l128, scd_lp) from a clean checkout of dcbde3e, the respin with --release
+     - SIGNOFF PASS on all three, release true for scd_lp; every own check passed; make exit 0 in 1 h 57 min
+     - +43.3 ps (scd_lp, sign-off)
+     - 0
+     - +7.8 ps (scd_lp, sign-off)
+     - 0
+     - 0
+     - final DEF, GDS and views of all three equal S25's
 
 Records:
 
@@ -498,6 +516,8 @@ Records:
 - w1_power_basis.rst: the trial synthesis (T1), release 1.3's power basis and operating point (W1) and the respin's (W2).
 - g2_scd_lp.rst: the respin's layouts (G1, G2) and its recorded sign-off (GS1).
 - s25_release_3_0.rst: the hand-off from a clean checkout (S25) and CI on the last commit (C3).
+- m3_lp_survivor.rst: the proof that settles the respin's surviving mutant of the column-sum gate (M3).
+- s26_handoff_signoff.rst: the hand-off from a clean checkout with the Makefile fix (S26) and all six levels (S27).
 
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco), DS2
 (scd_l128) and GS1 (scd_lp), written by the sign-off command.

@@ -25,13 +25,12 @@ places and memory places of release 1.3 and drops into the top in its place, but
 clock gate of its own that opens only on the cycles in which the memory is read or written (specification, Power).
 It is laid out anew from synthesis and signed off as the level `scd_lp`: run GS1 gave SIGNOFF PASS with 20.36 mW
 on the sign-off workload at SS, against release 1.3's 55.0 mW, and the 4Kp120 operating point fell from 52.68 mW
-(run W1) to 23.93 mW (run W2), 54.6% lower (`runs/g2_scd_lp.rst`, `runs/w1_power_basis.rst`). Run S25 built the
-hand-off, `scd_meco`, `scd_l128` and `scd_lp`, from a clean checkout of commit 06a1bee with `make signoff` in 2 h 6
-min: all three ended in SIGNOFF PASS, the respin's with sign-off's release bars passed, and the own checks of the
-respin and the derivative passed. The make ended with an error, because release 1.3's layer comparison found no
-release 1.2 GDS, which the hand-off's target no longer built; the Makefile was fixed (commit 433976e) and the check
-passed in the same folder, but `make signoff` has not been run again from a clean checkout
-(`runs/s25_release_3_0.rst`). Release 3.0 is commit 06a1bee.
+(run W1) to 23.93 mW (run W2), 54.6% lower (`runs/g2_scd_lp.rst`, `runs/w1_power_basis.rst`). Run S26 built the
+hand-off, `scd_meco`, `scd_l128` and `scd_lp`, from a clean checkout of commit dcbde3e with `make signoff` in 1 h 57
+min, exit 0: all three ended in SIGNOFF PASS, the respin's with sign-off's release bars passed, and the own checks of
+all three passed (`runs/s26_handoff_signoff.rst`). Run S25, on commit 06a1bee, had ended with an error in one own
+check of release 1.3, fixed in commit 433976e (`runs/s25_release_3_0.rst`). Release 3.0 is commit dcbde3e; the
+final layouts and views that S26 built from it equal those that S25 built from 06a1bee, byte for byte.
 
 ![Final layout of the respin](runs/scd_lp_layout.png)
 
@@ -123,7 +122,7 @@ no other run:
 | static IR drop | 3% per rail | 0.62% (3.9 mV), estimate | 1.89% |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.87%, 98.58%; 30 of 30 and 17 of 20; 47 of 47 own mutants of the enables | 30 of 30, 18 of 20 |
 | own checks | each with its failing case | 37 of 37 (`make checks-lp` on G2 and GS1) | - |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (GS1); again from a clean checkout with the release bars, release true, 30 passed (S25) | - |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (GS1); again from clean checkouts with the release bars, release true, 30 passed (S25; S26 with `make signoff` passing) | - |
 
 Power and drop are estimates on the same basis as release 1.3's: the memories' typical-only Liberty plus the
 specification's fixed figures (8.8 mW of the 20.36 mW).
@@ -190,6 +189,11 @@ Closed in release 3.0 (`scd` 2.0, the respin `scd_lp`):
   `make lp-prove-bad`), and 47 of 47 mutants of the enables caught (`make lp-mutants`). Reset: the enables reset as
   the valid bits they follow, and the in-flight write at a core reset keeps its open gate; the four-state reset check
   passes on the respin's RTL and laid-out netlist. In scan shift every gate is open (scan_en on the test enable).
+- Sign-off's one new surviving control mutant on the respin (survivor 99, the downscaler's issue inverted in the
+  column-sum gate's next head, `head_load`) is proved to keep the gate's enable equal to the memory's access behind
+  the pixel port, over every legal geometry, by k-induction from reset (`make lp-prove-survivor`, run M3, 753 s),
+  with two failing cases that give counterexamples (`make lp-prove-survivor-bad`). Sign-off's mutant check still
+  counts it (17 of 20, within the bar of 14); the proof is not part of `make signoff` or CI (`runs/m3_lp_survivor.rst`).
 - Layout G2 with each memory's gate at the head of its branch beside the root, every memory clock pin before its
   release 1.3 arrival at SS and FF, 2,488 hold buffers against release 1.3's 4,133, spare groups laid by the flow
   within 17.1 um of every register, and the last stage a scripted ECO that had nothing to repair.
@@ -335,26 +339,21 @@ Open:
 - Sign-off's bench cannot hold the gate assertions, since its bench may not reach inside the design; they run in
   the respin's own bench build of the same runs (`make lp-bench`). Sign-off's mutant check therefore sees the gates
   only through the outputs.
-- One control mutant of the respin survives sign-off's bench and the gate assertions: the downscaler's issue inverted
-  in the column-sum gate's next head (`head_load`, GS1, 17 of 20 within the bar of 14). By reading it changes no
-  enable. A blocked queue head needs a write-back, which only the middle lines of a box row make, and the line before
-  a one-line bottom box row is the last line of a full box row, which only reads; at scale 0 every box row has one
-  line. A proof on the downscaler with free geometry finds a counterexample at step 9, and one behind the pixel port
-  does not close by induction, so the argument is not proved. The respin's own case now also runs frames with a
-  one-pixel right box column and a one-line bottom box row, lines back to back, which pass the gate assertions but
-  do not reach the mutant either.
 - The stale-index mutant of the window loader's block read (ta_idx for idx_block) is left out of the respin's own
   mutants, by reading; its proof did not close.
 - The respin's own case of rejected starts (lp_reject_tb) shows that a rejected start beat within about 12 cycles
   of a frame's last pixel advances the open thumbnail index, so the frame's last tile reads and writes go into
-  another thumbnail. Release 1.3 does the same and the respin repeats it exactly. It was not weighed against the
-  specification, and nothing is changed here.
+  the thumbnail of the rejected frame's index. Release 1.3 does the same and the respin repeats it exactly. Weighed
+  by reading the specification (Frame boundaries, Memory rotation, Frame control and counters) against release
+  1.3's frame control: the specification has frame n use the memories of its own index, which those last accesses
+  break, but no record or register read can show it. The rejected start either overruns frame n's analysis
+  (flagged record) or leaves the record of a frame with h < 2 as it is, and its own flagged record gives the next
+  frame h = 0, so neither thumbnail is read again before a frame of that index has written every tile afresh (tile
+  row 0 is written with the other rows zero). No bench case checks the records of such a sequence, since the
+  bench's model keeps every start clear of a frame's drain, so this rests on reading alone.
 - The respin's register tree arrives about 21 ps earlier than release 1.3's, and its memory pins 29 to 67 ps earlier at
   SS, which the top's timing models carry. The arrival rule is absolute: four memory pins at FF sit later against the
   register mean than in release 1.3 (up to 6.9 ps, u_records), which sign-off's hold at FF (+7.8 ps) takes in.
-- `make signoff` of the hand-off ended with an error in S25: release 1.3's layer comparison could not run without
-  release 1.2's GDS. The fix (commit 433976e) has not been run from a clean checkout; the check itself passed in
-  S25's folder once the GDS was built.
 - `make signoff-all` (six levels) has not been run from a clean checkout; the six levels are not expected to fit
   within four hours side by side (design review, row 53). No separate timed trial was run: the order, the jobs and
   the start rule of `make signoff` come from S23's times, and S25 recorded the three levels' times and peaks.
@@ -422,6 +421,7 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `make lp-src`, `make lp-synth`, `make lp-place`, `make lp-cts`, `make lp-route`, `make lp-final`, `make lp-views`, `make lp-picture` | the respin's sources, synthesis, layout stages, GDS, views and picture |
 | `make lp-bench`, `make lp-bench-bad`, `make lp-gate-counts` | release 1.3's runs and the 1.1 and 1.3 cases on both RTLs with the gate assertions, their failing cases, and each memory's access and open cycles on the workload |
 | `make lp-prove`, `make lp-prove-bad`, `make lp-mutants`, `make lp-mutants-bad`, `make lp-reset-x` | the gate proofs, the mutants of the enables and the four-state reset on the respin's RTL, each with its failing case |
+| `make lp-prove-survivor`, `make lp-prove-survivor-bad` | the proof that sign-off's surviving mutant of the column-sum gate keeps the enable equal to the access, behind the pixel port, and its two failing cases (about 17 minutes on one thread) |
 | `make checks-lp` | the project's own checks on the respin's layout and sign-off: floorplan, fit rule, pins, spares, abstract against release 1.3's, SLVT, reset, scan, views, margins, clock report, memory clock arrivals against release 1.3's, clock-tree cells and hold buffers, gate timing |
 | `make lp-memory-arrivals`, `make lp-macro-places` | release 1.3's memory clock arrivals and memory places, the tables that the respin's flow takes |
 | `make power-breakdown`, `make power-windows`, `make power-point-runs`, `make power-point`, `make power-trial` | power by class, unit and memory from a sign-off run (`POWER_RUN`), the windows of a frame, the windowed power checks and the 4Kp120 operating point (`POWER_LEVEL=meco` or `lp`), and the trial synthesis against the frozen core |
