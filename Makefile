@@ -149,10 +149,11 @@ ci-releases: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 #
 # SIGNOFF_LEVELS steps run at once, a step being a layout or view step or one level's sign-off with its checks.
 # A sign-off's time falls with its jobs (S6: 70 minutes at 4 jobs, 37 at 8) while its memory grows with them. Five
-# levels side by side held 47.1 of 48.3 GB in S23, and a sixth can start only once 16 GB are free, so the six
-# levels do not fit within four hours side by side and make signoff takes the three of the hand-off. Their jobs
-# take every core, since most of a sign-off's time is spent in single-threaded tools that wait on each other. A
-# level signed off alone takes the same jobs.
+# levels side by side held 47.1 of 48.3 GB in S23, and at most four sign-offs run at once (below), so the six
+# levels do not fit within four hours and make signoff takes the three of the hand-off. Their jobs take every core,
+# since most of a sign-off's time is spent in single-threaded tools that wait on each other. A level signed off
+# alone takes the same jobs. make signoff-all gives each level three jobs and release 1.3 four, so that the four
+# sign-offs that run at once take 13 of the 15 cores, as the four of S22 did.
 SIGNOFF_LEVELS ?= 3
 SIGNOFF_ALL_LEVELS ?= 6
 SIGNOFF_HANDOFF := signoff-meco signoff-l128 signoff-lp
@@ -164,26 +165,37 @@ SIGNOFF_JOBS_MECO ?= 4
 SIGNOFF_JOBS_L128 ?= 5
 SIGNOFF_JOBS_LP ?= 6
 
-# Memory, not cores, limits how many sign-offs can start together, since their first minutes are the heaviest. In
+# Memory, not cores, limits how many sign-offs can run together, since their first minutes are the heaviest. In
 # S21 the four levels' sign-offs started within minutes beside a fifth one, and the kernel stopped release 1.2's when
 # the five held 47 GB, 9.1 GB of it in that one's main process. The levels therefore take turns at a lock: each
 # waits there until SIGNOFF_FREE_GB is available, starts its sign-off and keeps the lock for SIGNOFF_SETTLE_S seconds
-# or until the sign-off ends. Each sign-off's peak resident memory, summed over its processes, goes into
+# or until the sign-off ends. The free memory at the start is not enough with six levels: in S27 the sixth started
+# with 16 GB free, and the kernel stopped it nine minutes later, when the other five had grown. So at most
+# SIGNOFF_RUNNING sign-offs run at once, each holding one of as many slot locks until it ends: four held 41.5 GB
+# in S22, five 47.1 of 48.3 GB in S23. Each sign-off's peak resident memory, summed over its processes, goes into
 # build/signoff-peak/CONFIG.gb.
 SIGNOFF_FREE_GB ?= 16
 SIGNOFF_SETTLE_S ?= 300
+SIGNOFF_RUNNING ?= 4
 
 # $(call run_signoff,CONFIG,JOBS[,OPTIONS]) sets start to the time the sign-off started, peak to its peak memory in
 # GB and status to 1 if it failed.
 define run_signoff
-mkdir -p build/signoff-peak; exec 9> build/signoff-start.lock; flock 9; \
+mkdir -p build/signoff-peak; slot=0; \
+while (( slot == 0 )); do \
+    for n in $$(seq $(SIGNOFF_RUNNING)); do \
+        exec 8> build/signoff-slot.$$n; if flock -n 8; then slot=$$n; break; fi; exec 8>&-; \
+    done; (( slot != 0 )) || sleep 30; \
+done; \
+exec 9> build/signoff-start.lock; flock 9; \
 while (( $$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo) < $(SIGNOFF_FREE_GB) )); do sleep 30; done; \
 start=$$(date -u +%T); \
-signoff run $(1) -j $(2) $(3) 9>&- & pid=$$!; \
-python3 flow/peak_memory.py $$pid build/signoff-peak/$(notdir $(1)).gb 9>&- & sampler=$$!; \
+signoff run $(1) -j $(2) $(3) 8>&- 9>&- & pid=$$!; \
+python3 flow/peak_memory.py $$pid build/signoff-peak/$(notdir $(1)).gb 8>&- 9>&- & sampler=$$!; \
 for second in $$(seq $(SIGNOFF_SETTLE_S)); do kill -0 $$pid 2> /dev/null || break; sleep 1; done; \
 flock -u 9; exec 9>&-; \
 wait $$pid || status=1; \
+exec 8>&-; \
 wait $$sampler; peak=$$(cat build/signoff-peak/$(notdir $(1)).gb)
 endef
 
@@ -198,8 +210,8 @@ signoff:
 signoff-all:
 	status=0; rm -f $(MECO_SIGNED); \
 	$(MAKE) splice-src meco-src l128-src lp-src || status=1; \
-	$(MAKE) --keep-going --jobs=$(SIGNOFF_ALL_LEVELS) --output-sync=recurse LP_WAIT_MECO=1 SIGNOFF_JOBS_MECO=3 SIGNOFF_JOBS_L128=3 \
-	    SIGNOFF_JOBS_LP=2 $(SIGNOFF_ALL) || status=1; \
+	$(MAKE) --keep-going --jobs=$(SIGNOFF_ALL_LEVELS) --output-sync=recurse LP_WAIT_MECO=1 SIGNOFF_JOBS_SPLICE=3 \
+	    SIGNOFF_JOBS_SPARES=3 SIGNOFF_JOBS_L128=3 SIGNOFF_JOBS_LP=3 $(SIGNOFF_ALL) || status=1; \
 	exit $$status
 
 # Each level ends with a line of its times, for the run record: layout and views ready, sign-off, own checks.
