@@ -592,7 +592,9 @@ used the respin's RTL only to confirm rows 54 and 57.
      - moderate
      - Plan change, made: make signoff signs the current hand-off (scd_meco, scd_l128, scd_lp), make signoff-all
        all six, and each sign-off's peak memory is recorded.
-     - the run record of make signoff from a clean checkout (S25, with its failed layer check and the fix after it)
+     - the run records of make signoff from a clean checkout (S25, with its failed layer check and the fix after it;
+       S26, exit 0) and of make signoff-all (S27: release 1.3's sign-off stopped for memory, so at most four now run
+       at once; not rerun)
    * - 54
      - The arrival rule is absolute and one-sided. The respin's register tree is 21 ps earlier than release 1.3's
        at SS (mean 283.9 against 305.0 ps) and 19 ps at FF, so every memory pin passes while three of them sit

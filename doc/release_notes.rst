@@ -39,7 +39,8 @@ What changed
   proved on each unit; 47 mutants of the enables are caught; each check has its failing cases.
 - Layout: new from synthesis on the frozen die, with a fit rule of its own (at most 57.5% of the frozen core), spare
   groups within 20 um of every register, and each memory's gate at the head of its branch beside the clock root.
-- ``make signoff`` signs the hand-off, and ``make signoff-all`` all six levels.
+- ``make signoff`` signs the hand-off, and ``make signoff-all`` all six levels, at most four sign-offs at a time
+  (S27 showed that six at once do not fit in memory; the rule has not been run since).
 
 Hand-off set of scd 2.0
 -----------------------

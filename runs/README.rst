@@ -481,6 +481,24 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - final DEF, GDS and views of all three equal S25's
+   * - S27
+     - make signoff-all (six levels) from a clean checkout of dcbde3e
+     - five levels SIGNOFF PASS with own checks; release 1.3's sign-off stopped by the kernel for memory, then passed alone in the same folder; make exit 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final files of the hand-off equal S26's
+   * - C4
+     - CI from a clean clone of 07f8e29 with an empty HOME
+     - scan stitching, all three parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - .ci/run exit 0 in 294 s
 
 Records:
 
@@ -517,7 +535,7 @@ Records:
 - g2_scd_lp.rst: the respin's layouts (G1, G2) and its recorded sign-off (GS1).
 - s25_release_3_0.rst: the hand-off from a clean checkout (S25) and CI on the last commit (C3).
 - m3_lp_survivor.rst: the proof that settles the respin's surviving mutant of the column-sum gate (M3).
-- s26_handoff_signoff.rst: the hand-off from a clean checkout with the Makefile fix (S26) and all six levels (S27).
+- s26_handoff_signoff.rst: the hand-off from a clean checkout with the Makefile fix (S26), all six levels (S27) and CI on the last build commit (C4).
 
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco), DS2
 (scd_l128) and GS1 (scd_lp), written by the sign-off command.

@@ -201,7 +201,7 @@ Closed in release 3.0 (`scd` 2.0, the respin `scd_lp`):
   operating point (W2). The project's own checks on the layout, 37 of 37 with their failing cases.
 - Views in `views/release-3.0` under `[[rebuilt]]`; integration notes and release notes for release 3.0.
 - `make signoff` signs the hand-off (scd_meco, scd_l128, scd_lp) with each level's time, verdict and peak memory,
-  and `make signoff-all` signs all six levels. `make signoff-l128` alone now builds the release 1.3 views that its
+  and passed from a clean checkout in 1 h 57 min (S26); `make signoff-all` signs all six levels (see Open). `make signoff-l128` alone now builds the release 1.3 views that its
   side-by-side check reads.
 - CI gains the respin's lock, design, bench, flow through scan stitching, its floorplan and pin checks with their
   failing cases, the fit rule's failing case and the early sign-off (C2: 438 s for all three parts).
@@ -354,9 +354,14 @@ Open:
 - The respin's register tree arrives about 21 ps earlier than release 1.3's, and its memory pins 29 to 67 ps earlier at
   SS, which the top's timing models carry. The arrival rule is absolute: four memory pins at FF sit later against the
   register mean than in release 1.3 (up to 6.9 ps, u_records), which sign-off's hold at FF (+7.8 ps) takes in.
-- `make signoff-all` (six levels) has not been run from a clean checkout; the six levels are not expected to fit
-  within four hours side by side (design review, row 53). No separate timed trial was run: the order, the jobs and
-  the start rule of `make signoff` come from S23's times, and S25 recorded the three levels' times and peaks.
+- `make signoff-all` (six levels) has not passed from a clean checkout. In S27 (clean checkout of dcbde3e, 2 h 45
+  min) five levels ended in SIGNOFF PASS with their own checks, but the kernel stopped release 1.3's sign-off, the
+  sixth to start, for lack of memory; signed off alone afterwards in the same folder it passed (31 checks, 21 own
+  checks). Commit 07f8e29 lets at most four sign-offs run at once; `make signoff-all` with that rule has not been
+  run, and should take about four hours. No separate timed trial was run: the order, the jobs and the start rule
+  of `make signoff` come from S23's times, and S25 and S26 recorded the three levels' times and peaks.
+- Sign-off's mutant check still counts the respin's survivor 99 (17 of 20, within its bar of 14): the proof that
+  settles it (run M3) is a project target, outside `make signoff` and CI.
 
 - Power and static drop count the memories twice over: their typical Liberty at the workload's activity (36.2 mW)
   and the specification's fixed figures (8.8 mW). At the specification's figures alone the block would draw about
