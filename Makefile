@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/splice.mk
 include flow/spares.mk
 include flow/meco.mk
+include r31/r31.mk
 include flow/l128.mk
 include l128/l128_rtl.mk
 include l128/l128_bench.mk
@@ -119,11 +120,12 @@ signoff-ci-meco: $(MECO_SRC)/applied.stamp
 ci:
 	$(MAKE) --keep-going --jobs=3 --output-sync=recurse ci-releases ci-l128 ci-lp
 
-# The respin in CI: the lock, the design description and the bench with the gates' assertions, the flow through
-# scan stitching, the floorplan and pin checks on the stitched design with their failing cases, the fit rule's
-# failing case and the early sign-off on its DEF.
+# The respin in CI: the lock, the design description and the bench with the gates' assertions, the mend's bench
+# before and after it with its failing case, the flow through scan stitching, the floorplan and pin checks on the
+# stitched design with their failing cases, the fit rule's failing case and the early sign-off on its DEF.
 ci-lp: $(LP_SRC)/applied.stamp
 	signoff run signoff/scd_lp.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-lp
+	$(MAKE) r31-bench r31-bench-bad
 	$(MAKE) lp-stitch
 	$(MAKE) check-floorplan-lp check-pin-order-lp LP_CHECK_STAGE=scan_stitch
 	$(MAKE) check-floorplan-lp-bad check-pin-order-lp-bad LP_CHECK_STAGE=scan_stitch
@@ -272,7 +274,7 @@ signoff-meco: meco meco-views meco-synth $(SPARES_BUILD)/final.gds
 # wait until release 1.3's sign-off has ended (LP_WAIT_MECO).
 LP_SIGNOFF_OPTIONS ?=
 LP_OWN_TARGETS ?= lp-lint lp-bench lp-bench-bad lp-prove lp-prove-bad lp-mutants lp-mutants-bad lp-reset-x \
-    lp-reset-x-bad checks-lp
+    lp-reset-x-bad r31-bench r31-bench-bad checks-lp
 LP_WAIT_MECO ?=
 MECO_SIGNED := build/signoff-peak/scd_meco.signed
 

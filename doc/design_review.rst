@@ -632,3 +632,45 @@ used the respin's RTL only to confirm rows 54 and 57.
      - Wording, done: roles, weights and the window edge corrected; duty is defined per gate as the share of cycles
        with a read or a write.
      - make power-breakdown and make power-point on W1 and W2
+
+Review of the mend of release 3.1
+=================================
+
+Release 3.1 mends two faults of the frame-type path in ``scd`` 2.1 and ``scd_l128`` 1.1: no flash follows a flash
+(specification, Classifier), and the records of the last frames leave at a stream end (specification, Stream end).
+The RTL patch was read against those two sections by a reviewer with no part in it, before sign-off, and short
+simulations of the mended RTL at 32, 64 and 128 lanes confirmed each row. The cases worked through were a stream end
+racing a start of frame in the pixel pipeline, a close while the classifier or the restructurer is busy or the
+frame queue holds an entry, a frame open or rejected at the stream end, a core reset in a pause, a full record
+ring, the memory clock gate of the record store, scan shift, and the flash rule after plain, flagged and aborted
+frames. No input was found on which the RTL breaks either rule or changes what an uninterrupted stream does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 58
+     - KEY_INTERVAL 0, MAX_B 0, frames lit on every other frame. The frame after a flash is a key frame at d = 2,
+       which breaks a stated bound of d <= K + 1, since K = 0 acts as K = 1 (interface specification, GOP).
+     - minor
+     - Wording, done: key frames are at most max(K, 1) + 1 frames apart with K unchanged, and the next frame is a
+       key frame when it is due by its own K (Frame types). The RTL already did so.
+     - bench ``strobe_intra`` (K = 1) and ``strobe_late`` (K = 7) in make r31-bench; K = 0 by reading only
+   * - 59
+     - A start rejected for its geometry, beats, a pause over 2^21 cycles, then beats without TUSER. The rejected
+       frame stays rejected and its beats set no flag, which Stream end did not say.
+     - minor
+     - Wording, done: a rejected frame is not open and stays as it is at a stream end (Stream end).
+     - reading and the review's simulation; no case of make r31-bench holds a rejected frame at a stream end
+   * - 60
+     - An analysis still running at a stream end would let the held frame close its group, and the analysed frame
+       then close a second one.
+     - none
+     - No change: an analysis of at most 120 x 68 takes at most about 354,000 cycles at 32 lanes (Analysis
+       budget), a sixth of 2^21, and the close waits while the classifier is busy.
+     - the bench's analysis_cycles at every size; make r31-bench

@@ -47,14 +47,18 @@ Pixel stream
 
 The pixel port has no TREADY: a beat with TVALID high is taken in the cycle it is presented. Beats are counted
 into a frame as the Salamander-SCD specification describes under Frame boundaries. The pixel rate is at most one
-sample a cycle, with gaps at any place.
+sample a cycle, with gaps at any place. A long pause without beats ends the stream, as the specification describes
+under Stream end.
 
 Record stream
 -------------
 
 m_axis_rec follows AXI4-Stream. TDATA and TLAST hold while TVALID is high and TREADY low. TREADY drives the load
-enable of the output register directly, so a record moves in every cycle that TVALID and TREADY are both high, and
-records can leave back to back. Records leave in coding order.
+enable of the output register directly, so a record moves in every cycle that TVALID and TREADY are both high. A
+record already waiting in the prefetch register leaves back to back with the one before it. Records held in the
+ring leave one every six clk_core cycles while no record is being written, so a backlog of 64 takes about 390
+cycles. Records leave in coding order. At a stream end the records of the last frames leave without waiting for
+another frame.
 
 AXI4-Lite
 ---------
@@ -120,13 +124,43 @@ STATUS bits:
 ===  ========  ==================================================================
 bit  name      set when
 ===  ========  ==================================================================
-0    SHORT     a frame is cut short by an early TUSER
+0    SHORT     a frame is cut short by an early TUSER or a stream end
 1    LINE      TLAST is missing at the end of a line or present elsewhere
 2    EXCESS    a beat arrives while no frame is open
 3    SIZE      a start of frame is rejected for its geometry
 4    OVERRUN   a start of frame arrives while the previous frame is being analysed
-5    FULL      a record is discarded because the record store is full
+5    FULL      a record is discarded because the record store or the frame queue is full
 ===  ========  ==================================================================
+
+Each STATUS bit sets, and each counter takes its new value, at a fixed distance from the event behind it. Distances
+are in clk_core cycles from the clk_core edge of that event, which is the edge that takes a beat, the edge that
+ends the last cycle of a pause, or the edge that moves a record. A clk_cfg edge falls on every second clk_core
+edge, so the first clk_cfg edge four or more cycles later comes four or five cycles later. A read returns the value
+as it stood before the clk_cfg edge that takes it, so it sees a change from the next clk_cfg edge on. L is the
+ANALYSIS_LAST of the frame whose last active pixel is named.
+
+====================  ======================================  ==============================================
+bit or counter        event                                   changes at
+====================  ======================================  ==============================================
+SHORT, LINE, EXCESS,  the beat that causes it                 the first clk_cfg edge four or more cycles
+SIZE, OVERRUN                                                 later
+SHORT at a stream     the end of the pause (specification,    the first clk_cfg edge four or more cycles
+end                   Stream end)                             later
+FULL, frame queue     the start-of-frame beat whose record    the first clk_cfg edge four or more cycles
+                      finds the queue full                    later
+FULL, record store    the classifier passing the record on,   the first clk_cfg edge four or more cycles
+                      which for the record of n-1 is L + 2    later, so L + 6 or more cycles after the last
+                      cycles after the last active pixel of   active pixel of n
+                      an analysed frame n
+FRAMES                a start-of-frame beat                   3 cycles later
+PIXELS                a beat counted into an open frame       3 cycles later
+MV_SUM                the last active pixel                   L cycles later
+CANDIDATES,           each candidate                          before MV_SUM changes for the last candidate
+SEARCH_CYCLES                                                 of an analysis
+ANALYSIS_LAST         the last active pixel                   L + 3 cycles later
+ANALYSIS_MAX          the last active pixel                   L + 4 cycles later
+RECORDS               the transfer of a record                1 cycle later
+====================  ======================================  ==============================================
 
 Record format
 =============
@@ -178,11 +212,11 @@ Register reset alone
 --------------------
 
 While rst_cfg_n is low, every clk_cfg register takes its reset value, the sticky bits clear, and the AXI4-Lite ready
-and valid outputs are low, so no transfer is taken. A transfer in progress is dropped without a response. In the
-first clk_cfg cycle after the release the ready outputs are still low; from the second they follow the rules above,
-so a request presented in the first cycle is taken one cycle later. The core keeps running. It reads the reset
-settings at the next start of frame, and if W, H or k then differ from the previous frame's, the history clears.
-Core events during the register reset are lost. Counters are not touched. A register reset disarms KEY_AT.
+and valid outputs are low, so no transfer is taken. A transfer in progress is dropped without a response. The ready
+outputs are low up to the first clk_cfg edge that samples rst_cfg_n high and follow the rules above after it. The
+core keeps running. It reads the reset settings at the next start of frame, and if W, H or k then differ from the
+previous frame's, the history clears. Core events during the register reset are lost. Counters are not touched. A
+register reset disarms KEY_AT.
 
 Where requests meet
 ===================
@@ -202,9 +236,11 @@ thumbnail macro wanted by the downscaler and    only after an overrun; the downs
 the aborted search in one cycle                 search's data is discarded
 histogram word counted by adjacent pixels       the bypass forwards the last written word; counts are exact
 next histogram still being cleared at a start   the clear stops; that frame has h = 0 and its histogram is
-of frame                                        never read
+of frame                                        never read (specification, Frame control, gives the window)
 record written while one is emitted             the write is served first; the emission waits a cycle
-record store full                               the new record is discarded and FULL sets
+record store full                               the new record is discarded and FULL sets. Up to two fetched
+                                                records wait outside the ring, so a stalled port holds 64 to
+                                                66 records before a record is discarded
 counter read while it counts                    the value at the clk_cfg edge that takes the read
 ARM written at the edge that takes the start-   as for any setting, the frame starts with the value before the
 of-frame beat of the frame that it names        write: it is not forced, ARM stays set, and that FRAME is met

@@ -44,14 +44,41 @@ the error flag SIZE, yields a flagged record at once, and its pixels are ignored
 
 Pixels are positioned by the block's own x and y counters. TLAST is only checked: a TLAST that is missing at
 x = W-1 or present elsewhere sets the error flag LINE and marks the frame bad. A frame closes at its last active
-pixel (x = W-1, y = H-1) or at a TUSER that arrives before it, whichever comes first. A frame closed by an early
-TUSER is cut short: it sets the error flag SHORT, and the TUSER beat starts the next frame. Beats that arrive while
-no frame is open (after a close, after a core reset, or before the first TUSER) are dropped and set the error flag
-EXCESS. Beats of a rejected frame set no flag.
+pixel (x = W-1, y = H-1), at a TUSER that arrives before it, or at a stream end, whichever comes first. A frame
+closed by an early TUSER or a stream end is cut short and sets the error flag SHORT. An early TUSER beat starts the
+next frame. Beats that arrive while no frame is open (after a close, after a core reset, or before the first TUSER)
+are dropped and set the error flag EXCESS. Beats of a rejected frame set no flag.
 
 Every frame that starts yields exactly one record. A frame that is cut short, marked bad, rejected, or whose
 analysis is overtaken by the next frame's start gets a flagged record (error bit set, all figures zero) and clears
 the history.
+
+Stream end
+----------
+
+The stream has ended when no beat arrives for 2,097,152 (2^21) cycles. Every cycle with s_axis_pix_tvalid high is
+a beat, whether it starts a frame, carries a pixel or is dropped or ignored. A beat in cycle c followed by none in
+cycles c+1 to c+2,097,152 ends the stream after cycle c+2,097,152, and a beat in cycle c+2,097,152 keeps it going.
+A stream without interruption never ends. The longest gap between its beats is the vertical blanking plus the
+blanking of one line, 396,000 + 560 cycles at 4Kp120 and 1,584,000 + 1,120 cycles at 8Kp30 (Frame timing), well
+below 2^21.
+
+When the stream ends:
+
+- A frame that is still open is cut short as by an early TUSER. It sets SHORT and yields a flagged record, so the
+  next frame has h = 0. Beats that follow without TUSER are dropped and set EXCESS, as beats while no frame is open
+  always are. A rejected frame is not open and stays as it is, so its beats are ignored up to the next TUSER.
+- The frame that the classifier holds for its look-ahead leaves with its marks as they stand. It is not a flash,
+  since no next frame can make it one. Its cut candidate is a confirmed cut, and its fade mark stays. The frame
+  after the pause finds no frame before it in the classifier, so it marks no flash of n-1 and does not follow a
+  flash.
+- The restructurer decides that frame's type as usual and closes the open mini-GOP with it. An inter frame becomes
+  the P anchor of the group, and the frames before it in the group are B frames. The whole group is then emitted.
+- With TREADY high, the records of every started frame have left within 2,097,152 + 100 cycles of the last beat.
+
+Nothing else changes. d keeps counting, and the history of the next frame follows the rules above, so a pause
+between complete frames keeps it. A record that finds the ring full at a stream end is discarded (FULL) like any
+other, and the open mini-GOP then waits for the next frame. A core reset still discards everything held.
 
 History
 -------
@@ -123,7 +150,8 @@ During analysis the engine reads histograms n and n-1 word by word and forms
     HD = sum over 16 regions and 16 bins of | h_n - h_n-1 |
 
 (26 bits). After each frame closes it clears the histogram macro of the next frame (128 writes of zero). A start of
-frame ends the clear early; the frame it would have served then has h = 0, and its histogram is never read.
+frame ends the clear early. The frame it would have served then has h = 0, and its histogram is never read. Frame
+control gives the window in cycles.
 
 Search engine
 =============
@@ -228,17 +256,23 @@ Classifier
 For each analysed frame n the classifier compares against the thresholds copied at n's start:
 
 - HD over threshold: HD > CUT_HD_THR.
-- Flash of n-1: n-1 was analysed, its HD was over threshold, and SAD2 of n < FLASH_SAD_THR. This holds whatever SAD1
-  of n-1 was, so a brightness flash that the weight cancels is still a flash.
+- Flash of n-1: n-1 was analysed, its HD was over the CUT_HD_THR copied at its own start, n-1 does not follow a
+  flash (n-2 was not marked a flash), and SAD2 of n < FLASH_SAD_THR. This holds whatever SAD1 of n-1 was, so a
+  brightness flash that the weight cancels is still a flash.
 - Cut candidate n: SAD1 > CUT_SAD_THR and HD over threshold, and n-1 is not a flash. The frame after a flash
   matches the frame before it, so it is never a cut candidate.
 - Fade n: n is not a cut candidate and \|w - 64\| > FADE_W_THR or \|o\| > FADE_O_THR, with the derived weight w
   and the offset that the search used.
 - A flash of n-1 removes the fade marks of n-1 and n.
 
+A frame that follows a flash is never a flash itself, so no two adjacent frames are flashes. In a picture lit on
+every other frame the marks alternate (flash, not flash, flash).
+
 A cut candidate n-1 is a confirmed cut unless it is a flash. The marks of frame n-1 are therefore final once frame n
 is classified, and its record then goes to the GOP restructurer. A frame that is not analysed closes the marks of
-the frame before it as they stand. A flagged frame is passed on at once, after the record of the frame before it.
+the frame before it as they stand. Its own record carries no marks and is held in the same way, and it goes on with
+the next frame's entry. A flagged frame is passed on at once, after the record of the frame before it. At a stream
+end the held record leaves without a next frame (Stream end).
 
 GOP restructurer
 ================
@@ -251,8 +285,10 @@ frame's own start. Let d be the number of frames since the last
 key frame (1 for the frame after it), K = KEY_INTERVAL, Wk = KEY_WINDOW:
 
 1. Key: a forced frame, a flagged frame, a frame with h = 0, a confirmed cut with d + Wk >= K, or a frame with
-   d >= K that is not a flash. A key frame restarts d. A due key frame that falls on a flash moves to the next frame
-   that is not a flash.
+   d >= K that is not a flash. A key frame restarts d. A due key frame that falls on a flash moves to the next
+   frame, which is never a flash and is a key frame when it is due by its own K. With K unchanged, key frames are
+   therefore at most max(K, 1) + 1 frames apart. Only discarded records (FULL) can delay a key frame further,
+   because a discarded frame takes no part in type decisions.
 2. I: a confirmed cut that is not a key frame.
 3. Otherwise an inter frame, P or B by its place in a mini-GOP. A flash is an ordinary inter frame.
 
@@ -266,8 +302,9 @@ decisions, like any discarded frame.
 Mini-GOPs
 ---------
 
-Inter frames gather in the open mini-GOP. It closes when it holds min(MAX_B, 4) + 1 frames, or when a key or I frame
-is decided. The last frame of a closed mini-GOP is its P anchor and the others are B. A key or I frame forms a group
+Inter frames gather in the open mini-GOP. It closes when the frame that joins it brings it to at least
+min(MAX_B, 4) + 1 frames, with that frame's MAX_B, when a key or I frame is decided, or with the last frame at a
+stream end. The last frame of a closed mini-GOP is its P anchor and the others are B. A key or I frame forms a group
 of one. So the last frame before a key frame or cut becomes a P frame, and all earlier frames are emitted before the
 key frame or cut, and no B frame refers across a segment boundary.
 
@@ -280,21 +317,34 @@ Decided records are written into a 64-slot ring in the record macro (slot i at w
 words 4i+2 and 4i+3 are not used). An anchor bit a slot marks group ends. A group is emitted once its anchor slot
 is written. A record leaves at most MAX_B + 2 frames after its analysis when TREADY is high, so the ring holds the
 look-ahead and about 58 frames of output backpressure. When the ring is full and a record must be written, that
-record is discarded, the error flag FULL is set, and the frame takes no part in type decisions. The records of the
-last frames stay in the ring until later frames decide them. A core reset discards them.
+record is discarded, the error flag FULL is set, and the frame takes no part in type decisions. A group's slots
+are freed once its last record has been fetched, and up to two fetched records wait outside the ring in the prefetch
+and output registers (interface specification, Where requests meet). The records of the last frames leave at a
+stream end. A core reset discards every record held.
 
 Frame control and counters
 ==========================
 
 Frame control rotates the frame index, tracks h, starts the histogram clear after each close, and sequences the
 analysis: it waits for the downscaler and the count pipeline to drain, then runs the weight unit and the histogram
-difference together, then the search, then the classifier and the GOP step. A start of frame during analysis
-aborts it and sets the error flag OVERRUN. A start of frame that is rejected during an analysis is an overrun too. A start of frame
-that arrives while a frame that is not analysed is still draining leaves that frame's record as it is, and the
-new frame then has h = 0.
+difference together, then the search, then the classifier and the GOP step. Distances below are counted from the
+cycle that presents the frame's last active pixel to the cycle that presents the start-of-frame beat, 1 for the
+next cycle.
 
-Results pass to the classifier through a queue of four frames. Only a burst of flagged frames a few cycles long can
-fill it; a frame that finds it full loses its record and sets FULL.
+A start of frame during analysis aborts it and sets the error flag OVERRUN. A start of frame that is rejected during
+an analysis is an overrun too. The analysis ends when its frame enters the frame queue. With the queue empty, that
+is three cycles before its ANALYSIS_LAST count ends, so a start up to ANALYSIS_LAST - 3 cycles after the last
+active pixel aborts it and a later start lets it complete.
+
+A start of frame that arrives while a frame that is not analysed is still draining, or while the histogram clear
+after it runs, leaves that frame's record as it is, and the new frame then has h = 0. The clear outlasts the drain.
+A start up to 125 cycles after the last active pixel gives h = 0, and from 132 cycles on h follows the rules of
+History. In between the outcome is free.
+
+Results pass to the classifier through a queue of four frames. A start of frame queues the record of the frame that
+it cuts short, aborts or finds draining, and a rejected start also queues its own. Up to five records queued by
+start-of-frame beats in adjacent cycles are all kept. Four such beats lose no record, and five lose none unless one
+of them queues two. A frame that finds the queue full loses its record and sets FULL.
 
 It also holds the performance counters on clk_core, which the register file reads:
 

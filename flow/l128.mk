@@ -3,7 +3,7 @@
 # synthesized as scd_l128 and laid out by the flow's stage scripts with settings of its own.
 L128_BUILD ?= build/l128
 L128_SRC := $(L128_BUILD)/src
-L128_PATCHES := $(MECO_PATCHES) $(wildcard l128/rtl.patch l128/bench.patch)
+L128_PATCHES := $(MECO_PATCHES) $(wildcard l128/rtl.patch l128/bench.patch) $(R31_PATCHES)
 L128_TOP := scd_l128
 L128_WRAPPER := u_scd.
 
@@ -54,7 +54,7 @@ $(L128_BUILD)/synth.v: $(L128_BUILD)/synth.stamp
 # The core that the synthesized netlist needs at the target utilization, with its allowances, and the pins of scd
 # on the same sides in the same order along the new edges. Written into flow/ for a deliberate change only, as
 # the pin table of scd is: the floorplan then takes them and stops on a netlist that no longer fits.
-L128_SETTINGS := flow/l128_settings.tcl flow/l128_outline.tcl flow/l128_pin_places.tcl
+L128_SETTINGS := flow/l128_settings.tcl flow/l128_outline.tcl flow/l128_pin_places.tcl flow/fit_rule.tcl
 L128_ENV = FLOW_BUILD=$(L128_BUILD) FLOW_NETLIST=$(L128_BUILD)/synth.v FLOW_LEVEL_SETTINGS=flow/l128_settings.tcl
 
 l128-outline: $(L128_BUILD)/synth.v

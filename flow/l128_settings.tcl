@@ -14,6 +14,16 @@ set region_units(east) {u_scd.u_class u_scd.u_gop u_scd.u_ctrl u_scd.u_cfg}
 set pin_table flow/l128_pin_places.tcl
 if {![info exists ::env(L128_RECORD)]} { source flow/l128_outline.tcl }
 
+# FIT RULE
+# Release 3.1 adds the stream-end counter and the flash rule's state to the netlist from which the outline was
+# recorded, so the netlist no longer fits a core derived at the 56% target. The die and the pins are frozen, as
+# those of scd are, so the derivative takes the respin's rule: the netlist with its allowances must fit the frozen
+# core at no more than 1.5 points above that target.
+if {![info exists ::env(L128_RECORD)]} {
+    set fit_utilization 0.575
+    source flow/fit_rule.tcl
+}
+
 # ALLOWANCES
 # The flow lays the spare groups itself, so the outline reserves their area: 2% of the cell area, a little more
 # than 2% of the cells, since a group's cells are smaller than the average cell.

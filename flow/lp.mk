@@ -2,10 +2,10 @@
 # The power respin of scd: release 1.3's sources with the respin's own patch (lp/lp_src.mk), synthesized as scd
 # and laid out anew by the flow's stage scripts with settings of its own, on the frozen die, pins and memory places
 # of release 1.3.
-LP_SETTINGS := flow/lp_settings.tcl
+LP_SETTINGS := flow/lp_settings.tcl flow/fit_rule.tcl
 LP_MACRO_PLACES := flow/lp_macro_places.tsv
 LP_ARRIVAL_TABLE := flow/lp_memory_arrivals.tsv
-LP_ENV = FLOW_BUILD=$(LP_BUILD) FLOW_NETLIST=$(LP_BUILD)/synth.v FLOW_LEVEL_SETTINGS=$(LP_SETTINGS)
+LP_ENV = FLOW_BUILD=$(LP_BUILD) FLOW_NETLIST=$(LP_BUILD)/synth.v FLOW_LEVEL_SETTINGS=flow/lp_settings.tcl
 
 # Sign-off's parasitics of release 1.3's final layout, for the memories' clock arrivals
 LP_REFERENCE_SPEF ?= build/signoff/scd_meco/parasitics
@@ -124,11 +124,11 @@ lp-placed-image: $(LP_BUILD)/spares.def
 lp-fit-bad: $(LP_BUILD)/synth.v
 	@mkdir -p $(LP_BUILD)/cases/outline/logs $(LP_BUILD)/logs
 	python3 flow/lp_overfull.py $< $(LP_BUILD)/cases/fit_overfull.v 4000
-	@if FLOW_BUILD=$(LP_BUILD)/cases/outline FLOW_NETLIST=$(LP_BUILD)/cases/fit_overfull.v FLOW_LEVEL_SETTINGS=$(LP_SETTINGS) \
+	@if FLOW_BUILD=$(LP_BUILD)/cases/outline FLOW_NETLIST=$(LP_BUILD)/cases/fit_overfull.v FLOW_LEVEL_SETTINGS=flow/lp_settings.tcl \
 	    $(LAYOUT_COMMAND) flow/floorplan.tcl > $(LP_BUILD)/logs/case_fit_overfull.log 2>&1; then \
 	    echo "the floorplan took a netlist over the respin's fit rule"; exit 1; fi
 	@grep '^fit rule' $(LP_BUILD)/logs/case_fit_overfull.log
-	@grep -q "no longer fits the frozen outline: .* over the respin's fit rule of 57.5%" $(LP_BUILD)/logs/case_fit_overfull.log
+	@grep -q "no longer fits the frozen outline: .* over the fit rule of 57.5%" $(LP_BUILD)/logs/case_fit_overfull.log
 
 # MEMORY PLACES
 # The eight memories at release 1.3's places and orientations, read from its final DEF. Written into flow/ for a

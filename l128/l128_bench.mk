@@ -1,6 +1,6 @@
 # BENCH OF THE DERIVATIVE
 # The patched bench at each size of the search engine: scd_l128 at 128 lanes, scd at 64 lanes on the patched RTL
-# and on release 1.3's, and scd at 32 lanes for the short runs. Every run must end with the verdict and print the
+# and on release 1.3's with the mend of release 3.1, and scd at 32 lanes for the short runs. Every run must end with the verdict and print the
 # outcome that l128/verdicts.tsv wrote down for its build before the first run.
 L128_BENCH_DESIGN := l128/design.json
 L128_BENCH_TABLE := l128/verdicts.tsv
@@ -31,13 +31,13 @@ build/l128/bench-32/obj/Vscd_tb: $(L128_SRC)/applied.stamp
 build/l128/bench-64/obj/Vscd_tb: $(L128_SRC)/applied.stamp
 	$(call l128_bench_build,build/l128/bench-64,$(call L128_BENCH_SOURCES,$(L128_RTL)))
 
-# The patched bench on release 1.3's RTL, and release 1.3's own bench on it.
-build/l128/bench-1.3/obj/Vscd_tb: $(L128_SRC)/applied.stamp $(MECO_SRC)/applied.stamp
-	$(call l128_bench_build,build/l128/bench-1.3,$(call L128_BENCH_SOURCES,$(MECO_RTL)))
+# The patched bench on release 1.3's RTL with the mend, and release 1.3's own bench with the mend on it.
+build/l128/bench-1.3/obj/Vscd_tb: $(L128_SRC)/applied.stamp $(R31_SRC)/applied.stamp
+	$(call l128_bench_build,build/l128/bench-1.3,$(call L128_BENCH_SOURCES,$(R31_RTL)))
 
-build/l128/bench-ref/obj/Vscd_tb: $(MECO_SRC)/applied.stamp
-	$(call l128_bench_build,build/l128/bench-ref,$(addprefix $(MECO_SRC)/,$(MODELS)) $(MECO_RTL) \
-	    $(addprefix $(MECO_SRC)/,$(BENCH_FILES)))
+build/l128/bench-ref/obj/Vscd_tb: $(R31_SRC)/applied.stamp
+	$(call l128_bench_build,build/l128/bench-ref,$(addprefix $(R31_SRC)/,$(MODELS)) $(R31_RTL) \
+	    $(addprefix $(R31_SRC)/,$(BENCH_FILES)))
 
 # RUNS AT 128 LANES
 # The twelve runs of the design description, then each of the derivative's cases alone, with the figures held to

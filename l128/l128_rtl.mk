@@ -34,16 +34,17 @@ l128-lint: $(L128_SRC)/applied.stamp
 	done
 
 # EQUAL AT 64 LANES
-# Release 1.3's RTL and the derivative's at LANES = 64, each synthesized with the flow's script and constraints, are
-# proved equal register by register, and the derivative's netlist also against release 1.3's RTL.
+# Release 1.3's RTL and the derivative's at LANES = 64, both with the mend of release 3.1, each synthesized with the
+# flow's script and constraints, are proved equal register by register, and the derivative's netlist also against
+# release 1.3's RTL with the mend.
 L128_EQUAL := $(L128_RTL_BUILD)/equal-64
 L128_EQUAL_BAD := $(L128_RTL_BUILD)/equal-64-bad
 L128_EQUAL_CASE := tests/cases/l128_equal_64_bad.sed
 
-$(L128_EQUAL)/golden/synth.v: $(MECO_SRC)/applied.stamp
+$(L128_EQUAL)/golden/synth.v: $(R31_SRC)/applied.stamp
 	rm -rf $(@D)
 	mkdir -p $(@D)/reports
-	SYNTH_TOP=scd SYNTH_RTL="$(MECO_RTL)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_TOP=scd SYNTH_RTL="$(R31_RTL)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
 	    $(call synthesize,$(@D)/synth.log)
 
 l128-equal-64: $(L128_SRC)/applied.stamp $(L128_EQUAL)/golden/synth.v
@@ -53,7 +54,7 @@ l128-equal-64: $(L128_SRC)/applied.stamp $(L128_EQUAL)/golden/synth.v
 	    SYNTH_REPORTS=$(L128_EQUAL)/patched/reports $(call synthesize,$(L128_EQUAL)/patched/synth.log)
 	$(MAKE) --no-print-directory synthesis-equivalence EQUIV_DIR=$(L128_EQUAL)/proof EQUIV_TOP=scd \
 	    EQUIV_GOLDEN=$(L128_EQUAL)/golden/synth.v EQUIV_SYNTH_NETLIST=$(L128_EQUAL)/patched/synth.v \
-	    EQUIV_GOLDEN_RTL="$(MECO_RTL)"
+	    EQUIV_GOLDEN_RTL="$(R31_RTL)"
 
 # The failing case changes one constant of the 64-lane schedule (the block loads that set the pass gap). The proof
 # must find the sources changed and end as not equal, with differing points named.
@@ -68,7 +69,7 @@ l128-equal-64-bad: $(L128_SRC)/applied.stamp $(L128_EQUAL)/golden/synth.v
 	    SYNTH_REPORTS=$(L128_EQUAL_BAD)/reports $(call synthesize,$(L128_EQUAL_BAD)/synth.log)
 	@if $(MAKE) --no-print-directory synthesis-equivalence EQUIV_DIR=$(L128_EQUAL_BAD)/proof EQUIV_TOP=scd \
 	    EQUIV_GOLDEN=$(L128_EQUAL)/golden/synth.v EQUIV_SYNTH_NETLIST=$(L128_EQUAL_BAD)/synth.v \
-	    EQUIV_GOLDEN_RTL="$(MECO_RTL)" > $(L128_EQUAL_BAD)/proof.log 2>&1; then \
+	    EQUIV_GOLDEN_RTL="$(R31_RTL)" > $(L128_EQUAL_BAD)/proof.log 2>&1; then \
 	    tail -n 5 $(L128_EQUAL_BAD)/proof.log; echo "equivalence passed a changed 64-lane schedule"; exit 1; fi
 	@grep -E 'Found difference|Verdict' $(L128_EQUAL_BAD)/proof.log | cut -c1-200
 	@grep -q 'Found difference for' $(L128_EQUAL_BAD)/proof.log

@@ -61,10 +61,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=splice_phase",
-      "+test=flash +cases=splice_gop",
-      "+test=gop +cases=splice_order",
+      "+test=flash +cases=splice_gop,strobe_key",
+      "+test=gop +cases=splice_order,strobe_intra",
       "+test=scales +cases=splice_cfg_reset",
-      "+test=ready +cases=splice_strobe,splice_write_start",
+      "+test=ready +cases=splice_strobe,splice_write_start,strobe_late",
       "+test=malformed +cases=splice_flagged,splice_reset_open",
       "+test=overrun +cases=splice_back_to_back,splice_cancel_reset",
       "+test=bins +cases=splice_wrap",

@@ -1,7 +1,8 @@
 # BENCH OF THE RESPIN
-# Release 1.3's bench on the respin's RTL with the gate checks bound in, against the same bench on release 1.3's RTL.
-# The runs are the bench's twelve tests alone, the runs of the design descriptions of releases 1.1 and 1.3, and each
-# of their cases alone. Every run must pass, its log must equal release 1.3's line for line, and every memory clock
+# Release 1.3's bench on the respin's RTL with the gate checks bound in, against the same bench on release 1.3's RTL,
+# both with the mend of release 3.1 (the reference tree of r31/r31.mk). The runs are the bench's twelve tests alone,
+# the runs of the design descriptions of releases 1.1 and 1.3, and each of their cases alone. Every run must pass,
+# its log must equal the reference's line for line, and every memory clock
 # gate must be open in exactly the cycles in which its memory is read or written. The respin's own case then rejects
 # starts of frame while the downscaler writes a frame's last tiles, which moves the open thumbnail under those writes
 # and which no run of release 1.3's bench does.
@@ -15,7 +16,8 @@ LP_BENCH_OWN_FILES = $(addprefix $(LP_SRC)/,$(LP_BENCH_ENABLE_CHECK) $(LP_BENCH_
 LP_BENCH_SOURCES = $(addprefix $(LP_SRC)/,$(MODELS)) $(LP_RTL) $(addprefix $(LP_SRC)/,$(BENCH_FILES)) \
     $(LP_BENCH_OWN_FILES)
 LP_BENCH_CHECK = python3 checks/lp_bench.py --parallel 4
-LP_BENCH_RUNS = $(addprefix --test ,$(BENCH_TESTS)) --design eco/design.json --design $(MECO_BENCH_DESIGN)
+LP_BENCH_RUNS = $(addprefix --test ,$(BENCH_TESTS)) --design eco/design.json --design $(MECO_BENCH_DESIGN) \
+    --design $(R31_BENCH_DESIGN)
 LP_WORKLOAD_RUN := +test=workload +cases=splice_phase
 
 .PHONY: lp-lint lp-bench lp-bench-bad lp-gate-counts
@@ -38,20 +40,20 @@ lp-lint: $(LP_SRC)/applied.stamp
 $(LP_BENCH)/obj/Vscd_tb: $(LP_SRC)/applied.stamp
 	$(call lp_bench_build,$(LP_BENCH),scd_tb,$(LP_BENCH_SOURCES))
 
-$(LP_BENCH_REF)/obj/Vscd_tb: $(MECO_SRC)/applied.stamp
-	$(call lp_bench_build,$(LP_BENCH_REF),scd_tb,$(addprefix $(MECO_SRC)/,$(MODELS)) $(MECO_RTL) \
-	    $(addprefix $(MECO_SRC)/,$(BENCH_FILES)))
+$(LP_BENCH_REF)/obj/Vscd_tb: $(R31_SRC)/applied.stamp
+	$(call lp_bench_build,$(LP_BENCH_REF),scd_tb,$(addprefix $(R31_SRC)/,$(MODELS)) $(R31_RTL) \
+	    $(addprefix $(R31_SRC)/,$(BENCH_FILES)))
 
 $(LP_BENCH_REJECT)/obj/Vlp_reject_tb: $(LP_SRC)/applied.stamp
 	$(call lp_bench_build,$(LP_BENCH_REJECT),lp_reject_tb,$(addprefix $(LP_SRC)/,$(MODELS)) $(LP_RTL) \
 	    $(LP_BENCH_OWN_FILES) $(LP_SRC)/tb/lp_reject_tb.sv)
 
 # RUNS
-# The respin's copy of the locked bench must be release 1.3's, file for file. The own case must meet a reject with
+# The respin's copy of the locked bench must be the reference's, file for file. The own case must meet a reject with
 # a tile access due in at least one cycle.
 lp-bench: $(LP_BENCH)/obj/Vscd_tb $(LP_BENCH_REF)/obj/Vscd_tb $(LP_BENCH_REJECT)/obj/Vlp_reject_tb
 	@for file in $(BENCH_FILES); do \
-	    cmp $(LP_SRC)/$$file $(MECO_SRC)/$$file || { echo "bench: $$file differs from release 1.3's"; exit 1; }; done
+	    cmp $(LP_SRC)/$$file $(R31_SRC)/$$file || { echo "bench: $$file differs from the reference's"; exit 1; }; done
 	$(LP_BENCH_CHECK) --binary $(LP_BENCH_REF)/obj/Vscd_tb --logs $(LP_BENCH_REF)/logs $(LP_BENCH_RUNS) \
 	    | tee $(LP_BENCH_REF)/verdicts.log
 	$(LP_BENCH_CHECK) --binary $(LP_BENCH)/obj/Vscd_tb --logs $(LP_BENCH)/logs --same-as $(LP_BENCH_REF)/logs \

@@ -1,0 +1,1 @@
+/^+test=stream_edge_hold\t/s/\t[^\t]*$//

@@ -1,0 +1,1 @@
+/^+test=strobe_late\t/d

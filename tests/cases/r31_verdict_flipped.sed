@@ -1,0 +1,1 @@
+/^+test=stream_end\t/s/^\(\([^\t]*\t\)\{5\}\)BENCH PASS/\1BENCH FAIL/
