@@ -51,35 +51,9 @@ meco-bench: $(addprefix $(MECO_BENCH_BUILD)/,$(addsuffix /obj/Vscd_tb,$(MECO_BEN
 	done
 	@$(MECO_BENCH_COMPARE) $(MECO_BENCH_EXPECTED) $(MECO_BENCH_BUILD)/verdicts.tsv
 
-# The verdicts against a table. A verdict that differs, a run missing on either side, a line that does not parse
-# and a count of runs that differs from the design description's each fail.
-MECO_BENCH_COMPARE = awk -F '\t' -v runs=$$(wc -l < $(MECO_BENCH_BUILD)/runs.txt) "$$MECO_BENCH_TABLE_CHECK"
-
-define MECO_BENCH_TABLE_CHECK
-FNR == NR {
-    if ($$0 ~ /^#/ || $$0 == "") next
-    if (NF != 4) { print "FAIL " FILENAME ":" FNR ": not four fields"; bad++; next }
-    rows++
-    want[$$1 "\t" "rtl-1.1"] = $$2
-    want[$$1 "\t" "rtl-1.3"] = $$3
-    next
-}
-{
-    key = $$1 "\t" $$2
-    seen[key]++
-    count++
-    if (!(key in want)) { print "FAIL " $$1 " on " $$2 ": not in the table"; bad++ }
-    else if (want[key] != $$3) { print "FAIL " $$1 " on " $$2 ": " $$3 ", expected " want[key]; bad++ }
-    else { print "pass " $$1 " on " $$2 ": " $$3; good++ }
-}
-END {
-    for (key in want) if (!(key in seen)) { split(key, part, "\t"); print "FAIL " part[1] " on " part[2] ": not run"; bad++ }
-    if (rows != runs || count != 2 * runs) { print "FAIL " count " verdicts of " runs " runs on two RTLs, " rows " runs in the table"; bad++ }
-    print good + 0 " verdicts as expected, " bad + 0 " failures"
-    exit (bad > 0)
-}
-endef
-export MECO_BENCH_TABLE_CHECK
+# The verdicts against the table, one column for each RTL (checks/verdict_table.awk).
+MECO_BENCH_COMPARE = awk -F '\t' -v runs=$$(wc -l < $(MECO_BENCH_BUILD)/runs.txt) -v rtls="$(MECO_BENCH_RELEASES)" \
+    -f checks/verdict_table.awk
 
 # The last verdicts against a table that wants the first run to fail on the fixed RTL.
 meco-bench-bad:

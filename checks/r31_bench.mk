@@ -12,7 +12,7 @@ R31_BENCH_RTLS := $(R31_BENCH_BEFORE) $(R31_BENCH_AFTER)
 R31_BENCH_JOBS ?= 4
 R31_BENCH_CASES := r31_verdict_flipped r31_run_dropped r31_reason_lost
 
-.PHONY: r31-bench r31-bench-bad
+.PHONY: r31-bench r31-bench-bad r31-mutants r31-mutants-bad
 
 # SOURCES BEFORE THE MEND
 # Each level's own patches without r31/rtl.patch, then the mend's bench patch. The derivative's tree serves both of
@@ -124,46 +124,9 @@ r31-bench: $(addprefix $(R31_BENCH_BUILD)/,$(addsuffix /obj/Vscd_tb,$(R31_BENCH_
 	done
 	@$(R31_BENCH_COMPARE) $(R31_BENCH_EXPECTED) $(R31_BENCH_BUILD)/verdicts.tsv
 
-# The verdicts against a table with a column for each RTL. A verdict that differs, a run missing on either side or
-# given twice, a line that does not parse and a count of runs that differs from the design description's each fail.
+# The verdicts against the table, one column for each RTL (checks/verdict_table.awk).
 R31_BENCH_COMPARE = awk -F '\t' -v runs=$$(wc -l < $(R31_BENCH_BUILD)/runs.txt) -v rtls="$(R31_BENCH_RTLS)" \
-    "$$R31_BENCH_TABLE_CHECK"
-
-define R31_BENCH_TABLE_CHECK
-BEGIN { columns = split(rtls, names, " ") }
-FNR == NR {
-    if ($$0 ~ /^#/ || $$0 == "") next
-    if (NF != columns + 2) { print "FAIL " FILENAME ":" FNR ": " NF " fields, not " columns + 2; bad++; next }
-    if ($$1 in listed) { print "FAIL " FILENAME ":" FNR ": " $$1 " listed twice"; bad++; next }
-    listed[$$1] = 1
-    rows++
-    for (column = 1; column <= columns; column++) {
-        if ($$(column + 1) !~ /^BENCH (PASS|FAIL)$$/) { print "FAIL " FILENAME ":" FNR ": no verdict for " names[column]; bad++ }
-        want[$$1 "\t" names[column]] = $$(column + 1)
-    }
-    next
-}
-{
-    if (NF != 3) { print "FAIL " FILENAME ":" FNR ": not three fields"; bad++; next }
-    key = $$1 "\t" $$2
-    seen[key]++
-    count++
-    if (seen[key] > 1) { print "FAIL " $$1 " on " $$2 ": run twice"; bad++ }
-    else if (!(key in want)) { print "FAIL " $$1 " on " $$2 ": not in the table"; bad++ }
-    else if (want[key] != $$3) { print "FAIL " $$1 " on " $$2 ": " $$3 ", expected " want[key]; bad++ }
-    else { print "pass " $$1 " on " $$2 ": " $$3; good++ }
-}
-END {
-    for (key in want) if (!(key in seen)) { split(key, part, "\t"); print "FAIL " part[1] " on " part[2] ": not run"; bad++ }
-    if (rows != runs || count != columns * runs) {
-        print "FAIL " count " verdicts of " runs " runs on " columns " RTLs, " rows " runs in the table"
-        bad++
-    }
-    print good + 0 " verdicts as expected, " bad + 0 " failures"
-    exit (bad > 0)
-}
-endef
-export R31_BENCH_TABLE_CHECK
+    -f checks/verdict_table.awk
 
 # BAD TABLES
 # The last verdicts against three spoilt copies of the table: stream_end said to fail after the mend, strobe_late
@@ -184,3 +147,24 @@ r31-bench-bad:
 	@grep -q '^FAIL +test=strobe_late on l32-1.1: not in the table$$' $(R31_BENCH_BUILD)/bad/r31_run_dropped.log
 	@grep -q '^FAIL [0-9]* verdicts of [0-9]* runs on 8 RTLs, [0-9]* runs in the table$$' $(R31_BENCH_BUILD)/bad/r31_run_dropped.log
 	@grep -q '^FAIL $(R31_BENCH_BUILD)/bad/r31_reason_lost.tsv:[0-9]*: 9 fields, not 10$$' $(R31_BENCH_BUILD)/bad/r31_reason_lost.log
+
+# MUTANTS OF THE MEND
+# Each mutant changes one line that r31/rtl.patch adds, in release 1.3's sources with the mend (tests/mutants/r31.tsv),
+# and a case of the mend's design description, run alone, must fail on it.
+R31_MUTANTS_BUILD := build/r31-mutants
+R31_MUTANTS = python3 checks/splice_mutants.py --source $(R31_SRC) --design $(R31_BENCH_DESIGN) --parallel 3 --jobs 2 \
+    --logic mend --cases "case of the mend"
+
+r31-mutants: $(R31_SRC)/applied.stamp
+	@mkdir -p $(R31_MUTANTS_BUILD)/logs
+	$(R31_MUTANTS) tests/mutants/r31.tsv --build $(R31_MUTANTS_BUILD)/run | tee $(R31_MUTANTS_BUILD)/logs/mutants.log
+
+# A mutant that changes nothing must survive and fail the check.
+r31-mutants-bad: $(R31_SRC)/applied.stamp
+	@mkdir -p $(R31_MUTANTS_BUILD)/logs
+	@if $(R31_MUTANTS) tests/cases/r31_mutant_unseen.tsv --build $(R31_MUTANTS_BUILD)/unseen \
+	    > $(R31_MUTANTS_BUILD)/logs/unseen.log 2>&1; then \
+	    cat $(R31_MUTANTS_BUILD)/logs/unseen.log; echo "the check passed a mutant that no case can see"; exit 1; fi
+	@cat $(R31_MUTANTS_BUILD)/logs/unseen.log
+	@grep -q '^mutants      FAIL  01 rtl/gop_restructurer.sv: .*survives every case of the mend$$' $(R31_MUTANTS_BUILD)/logs/unseen.log
+	@! grep -q 'cannot run' $(R31_MUTANTS_BUILD)/logs/unseen.log

@@ -1,5 +1,6 @@
-"""Mutants of the splice-point logic: each changes one line of the patched RTL, and a splice case of the bench
-must fail on it. A run may name several cases, which are then run one at a time."""
+"""Mutants of a change's logic (release 1.1's splice point by default): each changes one line of the patched RTL,
+and a case of the design description's runs must fail on it. A run may name several cases, which are then run one
+at a time."""
 
 import argparse
 import concurrent.futures
@@ -75,13 +76,15 @@ def main():
     parser.add_argument("--parallel", type=int, default=3)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--logic", default="splice logic", help="what the mutants change, for the messages")
+    parser.add_argument("--cases", default="splice case", help="what the cases are, for the messages")
     args = parser.parse_args()
 
     try:
         runs = json.load(open(args.design))["bench"]["plusargs"]
         cases = [case for run in runs if "+cases=" in run for case in run.split("+cases=")[1].split(",") if case]
         if not cases:
-            raise CannotRun("the design description names no splice case")
+            raise CannotRun("the design description names no %s" % args.cases)
         mutants = read_mutants(args.mutants)
         if not mutants:
             raise CannotRun("no mutant in %s" % args.mutants)
@@ -100,8 +103,8 @@ def main():
             caught += 1
             verdict("mutants", True, "%s, caught by %s" % (label, failed[0]))
         else:
-            verdict("mutants", False, "%s, survives every splice case" % label)
-    verdict("mutants", caught == len(mutants), "%d of %d mutants of the splice logic caught" % (caught, len(mutants)))
+            verdict("mutants", False, "%s, survives every %s" % (label, args.cases))
+    verdict("mutants", caught == len(mutants), "%d of %d mutants of the %s caught" % (caught, len(mutants), args.logic))
     return 0 if caught == len(mutants) else 1
 
 
