@@ -125,7 +125,8 @@ ci:
 # stitched design with their failing cases, the fit rule's failing case and the early sign-off on its DEF.
 ci-lp: $(LP_SRC)/applied.stamp
 	signoff run signoff/scd_lp.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-lp
-	$(MAKE) r31-bench r31-bench-bad
+	$(MAKE) r31-bench
+	$(MAKE) r31-bench-bad
 	$(MAKE) lp-stitch
 	$(MAKE) check-floorplan-lp check-pin-order-lp LP_CHECK_STAGE=scan_stitch
 	$(MAKE) check-floorplan-lp-bad check-pin-order-lp-bad LP_CHECK_STAGE=scan_stitch
@@ -141,8 +142,8 @@ ci-releases: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) check-outline-bad
 
 # SIGN-OFF OF THE LEVELS
-# make signoff rebuilds the current hand-off, release 1.3 (scd_meco), the derivative scd_l128 and the respin
-# scd_lp, and signs the three off side by side; make signoff-all does the same for all six levels, releases 1.0 to
+# make signoff rebuilds the current hand-off, release 3.1 (scd 2.1 as the level scd_lp and scd_l128 1.1), with
+# release 1.3 (scd_meco), whose sign-off the respin's checks read, and signs the three off side by side; make signoff-all does the same for all six levels, releases 1.0 to
 # 1.2 included. The releases' layouts chain, since each ECO stage starts from the final database of the release
 # before, while the derivative and the respin are laid out from synthesis. Each level's sign-off starts as soon as
 # its own layout and views exist, and its own checks follow its sign-off. The patched sources, which several levels
