@@ -11,7 +11,66 @@ Release 2.0 adds the derivative ``scd_l128``, a separate hard macro with 128 SAD
 The last chapter (Derivative scd_l128) gives what its top needs. A chip may hold both blocks.
 
 Release 3.0 replaces ``scd`` release 1.3 with ``scd`` 2.0, the power respin, which drops into the same place in the
-top. The next chapter gives what changes for the top and what does not.
+top. Release 3.1 replaces ``scd`` 2.0 with ``scd`` 2.1 and ``scd_l128`` 1.0 with ``scd_l128`` 1.1, each in the same
+place. The next two chapters give what changes for the top and what does not.
+
+Release 3.1
+===========
+
+``scd`` 2.1 and ``scd_l128`` 1.1 mend two faults of the frame-type path (specification, Classifier, Frame types and
+Stream end). Both were laid out anew from synthesis on their frozen dies, pins and memory places (runs G3 and D4).
+The figures are those of the recorded sign-offs of run S29 and of the project's own checks on them
+(runs/r31_release_3_1.rst).
+
+What does not change for the top:
+
+- The abstracts: views/release-3.1/scd.lef equals release 3.0's and views/release-3.1/scd_l128/scd_l128.lef equals
+  scd_l128 1.0's, byte for byte. Outlines, pins, pin places, supply pins and keep-outs are unchanged.
+- The port budgets, clocks, modes and constraints; the SDC of each mode is written from the same constraints, and
+  only the reference registers of the port delays are other registers of the new layouts.
+- The register map, the record format and ID.
+
+What changes:
+
+- Function at the ports. A frame that follows a flash is no longer marked a flash, so records of strobing content
+  differ from release 3.0's. After 2^21 clk_core cycles (1.77 ms) without a pixel beat the stream has ended: an open
+  frame is cut short (STATUS SHORT, a flagged record), and the records of every started frame leave within
+  2^21 + 100 cycles of the last beat. A source that pauses longer than that between frames gets its open mini-GOP
+  closed at each pause; an uninterrupted stream at 4Kp120 or 8Kp30 never pauses that long.
+- Timing models (views/release-3.1): every arc is new. Worst setup inside the block at SS is +50.3 ps (``scd``) and
+  +22.4 ps (``scd_l128``), worst hold at FF +8.0 ps and +7.6 ps. The AXI4-Lite inputs have +10.3 ps and +8.7 ps of
+  hold at FF, the record port +89.3 ps and +73.3 ps of setup at SS (margins on S29), so the 10 ps of hold margin
+  that the top leaves on its paths into the block still holds.
+- Clock insertion from the clock pin to the sinks (``make check-arrivals-lp`` and ``make clock-report-l128`` on
+  S29):
+
+  ==========  =========  ===================  ====================  ====================
+  block       clock      sinks                SS (ps)               FF (ps)
+  ==========  =========  ===================  ====================  ====================
+  scd 2.1     clk_core   11,071 registers     295 to 310, mean 301  157 to 177, mean 168
+  scd 2.1     clk_core   memory clock pins    229 to 278            129 to 152
+  scd 2.1     clk_cfg    264 registers        318 to 321, mean 320  173 to 176, mean 175
+  scd_l128    clk_core   14,341 registers     291 to 308, mean 302  153 to 175, mean 168
+  scd_l128    clk_core   memory clock pins    286 to 321            148 to 164
+  scd_l128    clk_cfg    264 registers        320 to 322, mean 321  174 to 176, mean 175
+  ==========  =========  ===================  ====================  ====================
+
+  The timing models fold these delays into their arcs. A top that balances by insertion delay must use these means
+  in place of release 3.0's. Every memory clock pin of ``scd`` 2.1 still arrives before its release 1.3 time, by
+  20.7 to 57.9 ps at SS and 2.3 to 24.2 ps at FF.
+- The skew between clk_core and clk_cfg at the pins that the block tolerates, from the hold slack of the worst
+  crossing paths at FF: 27.9 ps with clk_cfg late and 31.9 ps early on ``scd`` 2.1, 35.3 ps late and 27.8 ps early on
+  ``scd_l128`` 1.1 (margins on S29). The 20 ps each way that we ask of the top still holds.
+- Power: an estimated 20.38 mW (``scd``) and 58.41 mW (``scd_l128``) on the sign-off workload at SS, on the basis
+  of release 3.0. The blocks' own static drop is 0.53% (3.3 mV) and 1.89% (11.9 mV).
+- Scan: the chains are stitched anew by location. ``scd`` 2.1 has seven clk_core chains of 1,581 or 1,582
+  flip-flops and one clk_cfg chain of 264 (11,335 in all); ``scd_l128`` 1.1 seven of 2,048 or 2,049 and one of 264
+  (14,605). The tester's patterns must be generated again from the new netlists. Scan ports and the shift mode are
+  unchanged.
+- Spares: the flow lays 60 groups (840 cells) in ``scd`` 2.1 and 70 groups (980 cells) in ``scd_l128`` 1.1, and
+  every register lies within 17.4 and 16.8 um of a spare. The spare-group table of ``scd_l128`` in the chapter
+  Derivative scd_l128 is that of 1.1 (D4).
+- GDS: all masks are new; the memories stay black boxes for the top to fill.
 
 Release 3.0
 ===========
@@ -365,8 +424,10 @@ Derivative scd_l128
 
 ``scd_l128`` is release 1.3's design with 128 SAD lanes and a search range of 24, hardened on an outline of its own
 (specification, Derivative scd_l128). Its ports, port budgets, modes, resets, memories and register map are those of
-``scd``, and it is handed over as a separate macro. Unless a figure names another run, it comes from the recorded
-sign-off DS2 on layout D3, or from the project's own checks on that layout and run (runs/d3_l128.rst).
+``scd``, and it is handed over as a separate macro. Unless a figure names another run, it is that of ``scd_l128``
+1.0 and comes from the recorded sign-off DS2 on layout D3, or from the project's own checks on that layout and run
+(runs/d3_l128.rst). The chapter Release 3.1 gives the figures of 1.1, and the pin and spare-group tables below are
+written from its layout D4.
 
 What differs from scd
 ---------------------
@@ -487,7 +548,7 @@ Spare cells
 
 Every group holds the cells of a ``scd`` group (Spare cells above), named spare_GROUP_ROLE and tied the same way.
 The groups lie on a lattice of control and data-path points, and every register of each unit lies within 16.8 um
-of a group (D3, ``make check-spare-reach``). A metal-only fix on ``scd_l128`` picks its group from this table:
+of a group (D3, and D4 for 1.1, ``make check-spare-reach``). A metal-only fix on ``scd_l128`` picks its group from this table:
 
 .. include:: spare_groups_l128.rst
 

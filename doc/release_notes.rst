@@ -2,6 +2,119 @@
 Release notes
 =============
 
+Release 3.1
+===========
+
+Release 3.1 holds ``scd`` 2.1, signed off as the level ``scd_lp``, and ``scd_l128`` 1.1. Both mend two faults of
+the frame-type path that ``scd`` 2.0 and ``scd_l128`` 1.0 shared, and that the shared sources held at every LANES.
+Both blocks keep their die, pins, pin places, supply pins, memory places and abstracts byte for byte, so each drops
+into the top in place of its release 3.0 version; timing models, constraints' reference pins, scan chains and masks
+are new, since both were laid out anew from synthesis.
+
+Run S29 built the hand-off (``scd_meco``, ``scd_l128``, ``scd_lp``) from an empty build folder with ``make
+signoff`` and wrote both blocks' rows of runs/signoff.csv: SIGNOFF PASS on all three, 29 checks passed on each block.
+Every own check of ``scd_meco`` and ``scd_l128`` passed, and 35 of 37 of ``scd_lp``'s: the check of the constraint
+views misses its tolerance by 0.068 ps (Known limitations below). Run S30 built the same from a clean checkout of commit 9e095fc and ran both
+blocks' sign-offs with ``--release``: SIGNOFF PASS, release true, 30 checks passed on each, with S29's figures and
+final layouts byte for byte. Release 3.1 is commit 9e095fc; commit 931b119 after it only orders two steps of CI. Release 3.0 (``scd`` 2.0) still builds from commit dcbde3e and
+``scd_l128`` 1.0 from commit b04acd0.
+
+What changed
+------------
+
+- Function: a frame that follows a flash is not a flash, so a due key frame moves by at most one frame and, with
+  KEY_INTERVAL unchanged, key frames are at most max(K, 1) + 1 frames apart (specification, Classifier and Frame
+  types). Before, a picture lit on every other frame was a flash on every frame and held the key frame back for as
+  long as it lasted.
+- Function: after 2^21 clk_core cycles without a pixel beat (1.77 ms at 1.188 GHz) the stream has ended. An open
+  frame is cut short as by an early TUSER (SHORT, a flagged record), the frame held for the classifier's
+  look-ahead leaves with its marks as they stand and closes the open mini-GOP as its anchor, and with TREADY high
+  the records of every started frame leave within 2^21 + 100 cycles of the last beat (specification, Stream end).
+  Before, they waited for the next start of frame. An uninterrupted stream at 4Kp120 or 8Kp30 never pauses that
+  long, so its records are unchanged.
+- RTL: release 3.1's patch (r31/rtl.patch) after those of each block: a 21-bit pause counter in the pixel input,
+  the flash rule and the stream-end release in the classifier, and the group close in the GOP restructurer.
+- Verification: the mend's bench (``make r31-bench``) runs seven new cases and the earlier runs on four RTLs
+  without the mend and four with it, 280 verdicts as written down before the runs (run N1); the respin's bench with
+  its gate assertions and the derivative's benches run the new cases too. Sign-off's bench of ``scd_lp`` takes the
+  three strobe cases.
+- Layout: both blocks anew from synthesis with the flow of release 3.0 (runs G3 and D4). The derivative now takes
+  the respin's fit rule (at most 57.5% of its frozen core), since the mend grows its netlist 16 um2 past the
+  56% derivation of its frozen outline.
+- Documents: the specification and the interface specification state both rules and close ten places where the
+  outcome was left open; the design review gains rows 58 to 60.
+
+Hand-off set of release 3.1
+---------------------------
+
+The views of ``scd`` 2.1 come from the final layout of G3 by ``make lp-views`` and are named ``scd``, as release
+3.0's are; those of ``scd_l128`` 1.1 come from D4 by ``make l128-views``. The committed ones are compared with each
+rebuild by the sign-off command.
+
+===================  ====================================  ==================================================
+view                 where it comes from                   where it is
+===================  ====================================  ==================================================
+scd.gds              KLayout merge of the final DEF with   build/lp/views
+                     the kit's cell layouts
+scd.lef              abstract of the final database,       views/release-3.1 and build/lp/views
+                     equal to release 3.0's
+scd_slow.lib,        timing models at SS and FF, one       views/release-3.1 and build/lp/views
+scd_fast.lib         corner a session
+scd_func.sdc,        constraints of both modes, written    views/release-3.1 and build/lp/views
+scd_shift.sdc        flat
+scd.v                final netlist with scan               build/lp/views
+scd_slow.spef,       extraction of the final DEF with the  build/lp/views
+scd_fast.spef        kit's rules
+scd_l128.*           the same set of ``scd_l128`` 1.1,     views/release-3.1/scd_l128 (LEF, models,
+                     its LEF equal to 1.0's                constraints) and build/l128/views
+===================  ====================================  ==================================================
+
+The integration notes (Release 3.1) say what changes for the top.
+
+Figures of release 3.1
+----------------------
+
+==============================  ==========================  ==========================  ======
+figure                          scd 2.1                     scd_l128 1.1                run
+==============================  ==========================  ==========================  ======
+setup slack, clk_core at SS     +50.3 ps                    +22.4 ps                    S29
+hold slack at FF, TT, SS        +8.0, +16.6, +27.1 ps       +7.6, +15.7, +26.8 ps       S29
+AXI4-Lite hold at FF            +10.3 ps                    +8.7 ps                     S29
+tolerated clk_cfg skew at FF    27.9 ps late, 31.9 early    35.3 ps late, 27.8 early    S29
+power at SS on the workload     20.38 mW, estimate          58.41 mW, estimate          S29
+static IR drop                  0.53% (3.3 mV), estimate    1.89% (11.9 mV), estimate   S29
+die                             33,704 um2, unchanged       38,323 um2, unchanged       S29
+utilization                     56.6%                       56.1%                       S29
+placed cells                    46,086 (39,155              59,015 (49,944              S29
+                                synthesized)                synthesized)
+hold buffers                    3,152                       3,477                       G3, D4
+SLVT share, routed              6.18%                       6.83%                       S29
+coverage, lines and branches    99.74%, 98.27%              99.75%, 99.38%              S29
+mutants                         30 of 30, 17 of 20          30 of 30, 17 of 20          S29
+last record after a stream      2^21 + 45 cycles measured   the same                    N1
+end (at most 2^21 + 100)
+==============================  ==========================  ==========================  ======
+
+Known limitations of release 3.1
+--------------------------------
+
+Those of release 3.0 and of ``scd_l128`` 1.0 hold, but for the key frame under a strobe and the records at a stream
+end. And:
+
+- The respin's own check of the constraint views (``make check-sdc-lp``) misses its 1 ps tolerance by 0.068 ps:
+  written with both corners loaded, the views take a reference register for the port delays that arrives 1.07 ps
+  from sign-off's at SS, so input hold at SS reads 1.07 ps pessimistic and input setup as much optimistic (README,
+  Open).
+- Four of the eighteen mutants of the mend survive its cases; by reading they cannot change an output, but this is
+  not proved (README, Open).
+- Sign-off's benches do not run the stream-end cases (each lasts 2^21 cycles), and the derivative's holds none of
+  the mend's cases; they run in the project's own benches. The bound at a stream end is checked in two cases, not
+  shown to be the worst.
+- A source that pauses longer than 2^21 cycles between frames ends the stream at each pause, so the open mini-GOP
+  closes there.
+- The scan chains and the timing models are new, so the tester's patterns must be generated again and the top's
+  timing redone with the release 3.1 views.
+
 Release 3.0
 ===========
 

@@ -499,6 +499,87 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 
      - 
      - .ci/run exit 0 in 294 s
+   * - N1
+     - the mend of release 3.1 (r31/rtl.patch, r31/bench.patch): seven cases on four RTLs without the mend and four with it
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 280 verdicts as written
+   * - G3
+     - scd 2.1: the respin with the mend, laid out anew from synthesis
+     - GDS and views
+     - +39.4 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0 router violations
+     - 46,086 placed cells, 56.6%
+   * - D4
+     - scd_l128 1.1: the derivative with the mend, laid out anew, with the fit rule at 57.5%
+     - GDS and views
+     - +17.8 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0 router violations
+     - 59,015 placed cells, 56.1%
+   * - S28
+     - make signoff with --release and --record together
+     - refused by the sign-off command
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - GS2, DS3
+     - the recorded sign-offs of G3 and D4
+     - cut off by the machine's shutdown
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S29
+     - make signoff of the hand-off from an empty build folder, --record for scd_lp and scd_l128
+     - SIGNOFF PASS on all three; checks-lp 35 of 37 (check-sdc-lp misses by 0.068 ps); make exit 2
+     - +50.3 ps (scd_lp), +22.4 ps (scd_l128), sign-off
+     - 0
+     - +8.0 ps, +7.6 ps, sign-off
+     - 0
+     - 0
+     - layouts and views equal G3's and D4's
+   * - N2
+     - mutants of the mend (make r31-mutants)
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 of 18 caught
+   * - S30
+     - make signoff from a clean checkout of 9e095fc, --release for scd_lp and scd_l128
+     - SIGNOFF PASS on all three, release true on both blocks; own checks as in S29, checks-lp 35 of 37; make exit 2 in 2 h 22 min
+     - +50.3 ps (scd_lp), +22.4 ps (scd_l128), sign-off
+     - 0
+     - +8.0 ps, +7.6 ps, sign-off
+     - 0
+     - 0
+     - figures and final layouts equal S29's
+   * - C5
+     - CI from a clean clone of 931b119 with the documents, HOME unwritable (first try on 9e095fc failed: bench steps side by side)
+     - scan stitching, all three parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - .ci/run exit 0 in 1,011 s
 
 Records:
 
@@ -536,13 +617,16 @@ Records:
 - s25_release_3_0.rst: the hand-off from a clean checkout (S25) and CI on the last commit (C3).
 - m3_lp_survivor.rst: the proof that settles the respin's surviving mutant of the column-sum gate (M3).
 - s26_handoff_signoff.rst: the hand-off from a clean checkout with the Makefile fix (S26), all six levels (S27) and CI on the last build commit (C4).
+- r31_release_3_1.rst: release 3.1: the mend's bench (N1) and mutants (N2), the layouts (G3, D4), the sign-offs
+  (S28 to S30) and CI (C5).
 
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco), DS2
-(scd_l128) and GS1 (scd_lp), written by the sign-off command.
+(scd_l128) and GS1 (scd_lp) until release 3.1; since then its rows of scd_lp and scd_l128 hold S29's, written by
+the sign-off command.
 
-scd_lp_layout.png shows the respin's final layout of G2 by unit (``make lp-picture``), with the memories named.
+scd_lp_layout.png shows the final layout of scd 2.1, G3, by unit (``make lp-picture``), with the memories named.
 
-scd_l128_layout.png shows the derivative's final layout of D3 by unit (``make l128-picture``), with the memories
+scd_l128_layout.png shows the final layout of scd_l128 1.1, D4, by unit (``make l128-picture``), with the memories
 named and the widened search channel.
 
 The picture scd_layout.png shows the floorplan of F1 by unit, with the memories named; scd_routed.png shows R2

@@ -19,22 +19,36 @@ restructurer, frame control and register file in the east. Registers take their 
 from its neighbours in the netlist. Pixels enter on the west edge, records leave on the east edge, AXI4-Lite is on
 the north edge, and clocks, resets and scan are on the south edge.
 
-Release 3.0 is the current hand-off. It holds `scd` 2.0, the power respin `scd_lp`, and beside it the derivative
-`scd_l128` 1.0 of release 2.0, which stays byte for byte as released. `scd` 2.0 has the function, die, pins, pin
-places and memory places of release 1.3 and drops into the top in its place, but every memory's clock runs behind a
-clock gate of its own that opens only on the cycles in which the memory is read or written (specification, Power).
-It is laid out anew from synthesis and signed off as the level `scd_lp`: run GS1 gave SIGNOFF PASS with 20.36 mW
-on the sign-off workload at SS, against release 1.3's 55.0 mW, and the 4Kp120 operating point fell from 52.68 mW
-(run W1) to 23.93 mW (run W2), 54.6% lower (`runs/g2_scd_lp.rst`, `runs/w1_power_basis.rst`). Run S26 built the
-hand-off, `scd_meco`, `scd_l128` and `scd_lp`, from a clean checkout of commit dcbde3e with `make signoff` in 1 h 57
-min, exit 0: all three ended in SIGNOFF PASS, the respin's with sign-off's release bars passed, and the own checks of
-all three passed (`runs/s26_handoff_signoff.rst`). Run S25, on commit 06a1bee, had ended with an error in one own
-check of release 1.3, fixed in commit 433976e (`runs/s25_release_3_0.rst`). Release 3.0 is commit dcbde3e; the
-final layouts and views that S26 built from it equal those that S25 built from 06a1bee, byte for byte.
+Release 3.1 is the current hand-off. It holds `scd` 2.1, signed off as the level `scd_lp`, and `scd_l128` 1.1, which
+mend two faults of the frame-type path that `scd` 2.0 and `scd_l128` 1.0 shared at every LANES. A frame that follows
+a flash is no longer a flash, so a picture lit on every other frame no longer postpones the key frame without bound:
+with KEY_INTERVAL unchanged, key frames are at most max(K, 1) + 1 frames apart (specification, Classifier and Frame
+types). And after 2^21 clk_core cycles without a pixel beat the stream has ended: an open frame is cut short, the
+frame held for the classifier's look-ahead leaves with its marks as they stand and closes the open mini-GOP, and the
+records of every started frame leave within 2^21 + 100 cycles of the last beat (specification, Stream end). Both
+blocks keep their die, pins, pin places, memory places and abstracts, byte for byte, and were laid out anew from
+synthesis (runs G3 and D4). Run S29 built the hand-off (`scd_meco`, `scd_l128`, `scd_lp`) from an empty build folder
+with `make signoff` in 2 h 4 min and recorded the sign-offs of both blocks: SIGNOFF PASS on all three, every own
+check of `scd_meco` and `scd_l128` passing, and 35 of 37 of `scd_lp`'s (see Open). Run S30 built the same from a
+clean checkout of commit 9e095fc and ran both blocks' sign-offs with sign-off's release bars: SIGNOFF PASS with
+release true and 30 checks passed on each, figures and final layouts equal to S29's. Release 3.1 is commit 9e095fc,
+and commit 931b119 after it runs CI's two steps of the mend's bench in order (`runs/r31_release_3_1.rst`).
+
+Release 3.0 held `scd` 2.0, the power respin `scd_lp`, and beside it the derivative `scd_l128` 1.0 of release 2.0.
+`scd` 2.0 has the function, die, pins, pin places and memory places of release 1.3 and drops into the top in its
+place, but every memory's clock runs behind a clock gate of its own that opens only on the cycles in which the
+memory is read or written (specification, Power). It was laid out anew from synthesis and signed off as the level
+`scd_lp`: run GS1 gave SIGNOFF PASS with 20.36 mW on the sign-off workload at SS, against release 1.3's 55.0 mW,
+and the 4Kp120 operating point fell from 52.68 mW (run W1) to 23.93 mW (run W2), 54.6% lower
+(`runs/g2_scd_lp.rst`, `runs/w1_power_basis.rst`). Run S26 built the hand-off of then, `scd_meco`, `scd_l128` and
+`scd_lp`, from a clean checkout of commit dcbde3e with `make signoff` in 1 h 57 min, exit 0: all three ended in
+SIGNOFF PASS, the respin's with sign-off's release bars passed, and the own checks of all three passed
+(`runs/s26_handoff_signoff.rst`). Release 3.0 is commit dcbde3e and still builds from it: this checkout builds
+`scd` 2.1 under the same targets.
 
 ![Final layout of the respin](runs/scd_lp_layout.png)
 
-The respin's final layout (run G2, `make lp-picture`) keeps release 1.3's floorplan. Its eight memory clock gates
+The final layout of `scd` 2.1 (run G3, `make lp-picture`) keeps release 1.3's floorplan, as `scd` 2.0's did. Its eight memory clock gates
 stand beside the clock root on the south edge, each heading its memory's own branch.
 
 Release 2.0 added the derivative `scd_l128` 1.0: the same design with 128 SAD lanes, two candidates a cycle and a
@@ -88,9 +102,46 @@ release 1.0 from run S6 (commit ef61bde).
 Power and drop rest on the memories' typical-only Liberty plus the specification's fixed macro figures, which the
 sign-off command adds together, so they are estimates above the specification's basis (see Open).
 
+## Release 3.1 (scd 2.1 and scd_l128 1.1)
+
+Both blocks are release 3.0's designs with release 3.1's mend (`r31/rtl.patch`) applied after their own patches, laid
+out anew from synthesis with their flows of release 3.0 on their frozen dies, pins and memory places (runs G3 and
+D4). No ECO stage was written for them, and the ECO stages of releases 1.1 to 1.3 still build those releases. The
+mend's bench runs seven new cases and the earlier runs on four RTLs without the mend and four with it against
+verdicts written down before the runs (`make r31-bench`, run N1: 280 verdicts as written). Figures from the recorded
+sign-offs of run S29, in both modes at SS, TT and FF, where a row names no other run (`runs/r31_release_3_1.rst`):
+
+| target | specification | scd 2.1 (scd_lp) | scd_l128 1.1 |
+|---|---|---|---|
+| key frames under a strobe | Requirement 5: at the interval, never on a flash | at most max(K, 1) + 1 frames apart with K unchanged (specification, Frame types); strobe cases pass (N1) | the same, at 128 and 32 lanes (N1) |
+| records at a stream end | one record for every frame | all leave within 2^21 + 100 cycles of the last beat; at most 2^21 + 45 measured (N1) | the same (N1) |
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | +50.3 ps, u_hist.mom_q[0] to u_hist.mom_q[29] | +22.4 ps, u_scd.u_search.u_strips.block[480] to u_scd.u_search.u_sad.pair_sum[278] |
+| hold | 8 ps uncertainty | +8.0 ps at FF, +16.6 ps at TT, +27.1 ps at SS | +7.6 ps at FF, +15.7 ps at TT, +26.8 ps at SS |
+| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; record port setup +89.3 ps, AXI4-Lite hold +10.3 ps at FF (margins on S29) | met; record port setup +73.3 ps, AXI4-Lite hold +8.7 ps at FF (margins on S29) |
+| shift mode | 10 ns | setup +6.64 ns at SS | setup +6.61 ns at SS |
+| clk_cfg skew at the pins | stated for the top | 27.9 ps late or 31.9 ps early at FF | 35.3 ps late or 27.8 ps early at FF |
+| memory clock pins (scd) | at or before release 1.3's arrival at SS and FF | 20.7 to 57.9 ps earlier at SS, 2.3 to 24.2 ps at FF (make check-arrivals-lp) | - |
+| power on the workload at SS | scd: at most 25.0 mW | 20.38 mW, estimate | 58.41 mW, estimate, no target |
+| die area | 33,710 and 38,330 um2 at most | 33,704 um2, die and pins unmoved | 38,323 um2, die and pins unmoved |
+| utilization | 56%; fit rule at most 57.5% of the frozen core | 56.6% | 56.1% |
+| SLVT share | at most 28% of cells | 6.18% routed, 4.96% synthesized (own check) | 6.83% routed, 5.33% synthesized (own check) |
+| cells | about 50,000 and 58,600 placed (estimates) | 46,086 placed, 39,155 synthesized, 3,152 hold buffers | 59,015 placed, 49,944 synthesized, 3,477 hold buffers |
+| spares | within 20 um of every register | 60 groups, 840 cells; farthest register 17.4 um | 70 groups, 980 cells; farthest register 16.8 um |
+| routing | signals M1 to M7 | M2 to M7, 0 router violations, 328,346 um | M2 to M7, 0 router violations, 428,506 um |
+| DRC and LVS | no class of error beyond a stock block's | pass | pass |
+| static IR drop | 3% per rail | 0.53% (3.3 mV), estimate | 1.89% (11.9 mV), estimate |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.74%, 98.27%; 30 of 30 and 17 of 20 | 99.75%, 99.38%; 30 of 30 and 17 of 20 |
+| own checks | each with its failing case | 35 of 37 (`make checks-lp`; check-sdc-lp and its failing case miss, see Open) | 25 of 25 (`make checks-l128`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (S29), and with the release bars, release true, 30 passed (S30) | SIGNOFF PASS, 29 passed, recorded (S29), and with the release bars, release true, 30 passed (S30) |
+
+The abstracts of both are byte for byte those of release 3.0 (`views/release-3.0/scd.lef`, `views/scd_l128/scd_l128.lef`),
+and the timing models and constraints are new (`views/release-3.1`). Power and drop are estimates on the basis of
+release 3.0.
+
 ## Respin scd_lp (scd 2.0)
 
-`scd_lp` is release 1.3's RTL with the respin's own patch applied after it (`lp/rtl.patch`, `make lp-src`): a clock
+`scd_lp` is release 1.3's RTL with the respin's own patch applied after it (`lp/rtl.patch`, `make lp-src`, which
+from `scd` 2.1 applies release 3.1's mend after it): a clock
 gate in front of each of the eight memories, whose enable is a register loaded with the memory's access of the next
 cycle, so the gate is open on exactly the cycles of release 1.3's reads and writes. Release 1.3's twelve bench runs
 and the 1.1 and 1.3 cases give the same logs on both RTLs, and two checkers bound into the respin's RTL assert both
@@ -134,8 +185,9 @@ thumbnail pixels a frame that `scd` follows: 128 SAD lanes, two candidates a cyc
 ports, clocks, modes, memories, register map and records are those of release 1.3; ID reads 0x53434402, and
 CANDIDATES counts candidates x 64 / 128. The specification (Derivative scd_l128) gives the search, the loader, edge
 replication, the counters, the timing of the hardest units and the floorplan. Its sources are release 1.3's with
-the derivative's own patches (`l128/rtl.patch`, `l128/bench.patch`) applied after them (`make l128-src`). The placement
-of run D3 is drawn in `runs/scd_l128_layout.png`.
+the derivative's own patches (`l128/rtl.patch`, `l128/bench.patch`) and, from `scd_l128` 1.1, release 3.1's mend
+(`r31/rtl.patch`) applied after them (`make l128-src`). The final layout of run D4 (`scd_l128` 1.1) is drawn in
+`runs/scd_l128_layout.png`.
 
 RTL freeze of the derivative: commit 0ea05d4, the last change of `l128/rtl.patch` before the idle clamp came out
 (commit d9e168a, which changes no output). Die area of its outline: 38,323 um2 (221.778 x 172.800 um; core
@@ -171,6 +223,38 @@ names no other run (`runs/d3_l128.rst`):
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (DS2); again from a clean checkout (S23); release bars passed, release true, 30 passed (S24) |
 
 ## Closed and open
+
+Closed in release 3.1 (`scd` 2.1 and `scd_l128` 1.1):
+
+- A frame that follows a flash is not a flash, so a picture lit on every other frame no longer postpones the key
+  frame: with K unchanged, key frames are at most max(K, 1) + 1 frames apart (specification, Classifier and Frame
+  types). The strobe cases strobe_key, strobe_intra and strobe_late fail on the four RTLs without the mend and pass
+  on the four with it (N1).
+- The stream ends after 2^21 cycles without a beat: an open frame is cut short, the held frame leaves with its marks
+  as they stand and closes the open mini-GOP, and every started frame's record leaves within 2^21 + 100 cycles of
+  the last beat (specification, Stream end; interface specification, Pixel stream and Record stream). The cases
+  stream_end, stream_end_open and stream_edge_end fail without the mend and pass with it; stream_edge_hold, beats
+  exactly 2^21 cycles apart, passes on all eight (N1).
+- The mend as a patch of its own after the patches of each block (`r31/rtl.patch`, `r31/bench.patch`), the
+  reference model changed in the same way; release 1.3's sources with the mend are the reference tree of the
+  respin's bench (58 of 58 with the gate assertions) and of the derivative's 64-lane equality, which still holds
+  byte for byte (`make l128-equal-64`).
+- Mutants of the mend: one from each line that it adds (`make r31-mutants`, run N2), with a mutant that changes
+  nothing as its failing case (`make r31-mutants-bad`); 14 of 18 caught, see Open.
+- The specification and the interface specification state both rules and close ten places where the outcome was
+  left open (record store slots, register reset, the drain and clear window, event and counter latencies, the
+  frame queue, the flash threshold copy, the group close with a smaller MAX_B, the ring's emission rate, the abort
+  window, and when a plain frame's record moves on). The design review gains rows 58 to 60 from a reading of the
+  mend.
+- Layouts G3 and D4 from synthesis on the frozen dies, pins and memory places; the derivative takes the respin's fit
+  rule (flow/fit_rule.tcl, at most 57.5% of the frozen core), since the mend grows its netlist 16 um2 past the 56%
+  derivation of its frozen outline. The last stage of each, the scripted ECO on the extracted routed database, had
+  nothing to repair.
+- Sign-off S29: SIGNOFF PASS on both, recorded in runs/signoff.csv; release 1.3 passed beside them. From a clean checkout of 9e095fc,
+  S30 passed sign-off's release bars on both (release true, 30 passed) with the same figures and final layouts.
+  CI (`.ci/run`) passed on 931b119 with this change's documents (C5).
+- Views of both in `views/release-3.1`, compared with each rebuild under `[[rebuilt]]`; the abstracts equal release
+  3.0's byte for byte. Integration notes and release notes for release 3.1.
 
 Closed in release 3.0 (`scd` 2.0, the respin `scd_lp`):
 
@@ -334,6 +418,40 @@ Closed in release 1.0:
 
 Open:
 
+- Release 3.1: `make check-sdc-lp` fails on G3 and S29, and so does its failing case, whose expectation that hold
+  passes at both corners no longer holds. The functional and shift views' worst hold at SS is 1.068 ps below
+  sign-off's (+26.065 against +27.133 ps, on the record port's m_axis_rec_tready input), over the check's 1 ps
+  tolerance; setup at SS and FF and hold at FF agree within 0.2 ps. The views are written with both corners loaded,
+  so each port delay takes one register nearest the mean clock arrival at both corners as its reference, while
+  sign-off takes the register nearest the mean at the corner it times; on G3 the two arrive 1.07 ps apart at SS.
+  The view is therefore 1.07 ps pessimistic for input hold at SS and as much optimistic for input setup at SS,
+  where the ports have at least +89.3 ps (margins on S29). The check and its tolerance stay as they are, and
+  `make signoff` ends with status 1 for the respin's own checks.
+- Release 3.1: 4 of the 18 mutants of the mend survive the mend's cases (`make r31-mutants`, N2): the pause counter
+  wrapping instead of holding at its last value, and the close of the held frame without each of its guards
+  ~fq_valid, ~deciding and out_free. By reading, none can change an output: every frame-queue entry and every record
+  emission but the one that the stream end itself causes comes within one analysis of a beat (296,101 cycles on
+  the workload, at most 396,000 by the specification), far inside 2^21 cycles, so when the stream ends the queue is empty, no frame is being decided and the output register is free, and
+  the held frame leaves in the first cycle of the end, which a wrapping counter also gives. This is not proved, and
+  no case drives TREADY low, a full ring or a core reset at a stream end, which would be the first place to look.
+- Release 3.1: sign-off's benches do not run the stream cases, since each lasts 2^21 cycles and sign-off asks that all
+  runs of a bench take under 40 seconds together; they run in `make r31-bench` and in the respin's own bench. So
+  sign-off's coverage leaves the stall close of the pixel input (two lines) and the branch of its saturated pause
+  counter uncovered, beside the restructurer's default state (two lines), which no input reaches (scd 2.1: 99.74% of
+  lines, 4 of 1,541 left; scd_l128 1.1: 99.75%, 4 of 1,573). Sign-off's bench of the derivative holds none of the mend's cases either,
+  since its table of expected outcomes would need new rows at three lane counts; they run at 128 and 32 lanes in
+  `make r31-bench`. Sign-off's mutant check on the derivative keeps one survivor of the mend, the pause counter's
+  compare stuck at 0 (survivor 98 of S29): its effect is that of mutant 01 of `make r31-mutants`, which the
+  stream_end_open case catches.
+- Release 3.1: the bound of 2^21 + 100 cycles at a stream end is checked in two cases; the largest figure measured
+  is 2^21 + 45 cycles with six records released, and the worst case is not shown. The key-frame bound with K = 0 rests
+  on reading (design review, row 58). Not covered by any case: a full ring, TREADY low or a core reset at a stream
+  end, a rejected frame at a stream end, ignored beats keeping a stream alive, a held frame that becomes a key frame
+  at the end, KEY_AT near a stream end, KEY_INTERVAL 0, a flagged or unanalysed frame between two flashes, and SAD2
+  near FLASH_SAD_THR (N1).
+- Release 3.1: a source whose pause between frames exceeds 2^21 cycles (1.77 ms at 1.188 GHz) ends the stream at
+  each pause, as the specification says: the open mini-GOP then closes at the pause, so its records differ from
+  those of the same frames without the pause.
 - The respin's power and drop are estimates on the basis of release 1.3's, and the operating point rests on scale-2
   windows, which overstate the respin's pixel phase at scale 32 by about 1.2 mW by arithmetic (W2).
 - Sign-off's bench cannot hold the gate assertions, since its bench may not reach inside the design; they run in
@@ -401,12 +519,13 @@ alone), release 1.2 into `build/spares/views`, release 1.1 into `build/splice/vi
 `build/flow/views`. Each holds GDS, abstract (LEF), Liberty at SS and FF, the final netlist, SPEF and the
 constraints of both modes. The abstracts, models and constraints are committed, in `views/release-1.3`,
 `views/release-1.2`, `views/release-1.1` and `views/`, and each sign-off compares them with a rebuild.
-`make l128-views` writes the same set of `scd_l128` into `build/l128/views`, named after it, and its abstract,
-models and constraints are committed in `views/scd_l128`. `make lp-views` writes the set of release 3.0 (`scd` 2.0)
-into `build/lp/views`, named `scd` as release 1.3's, and its abstract, models and constraints are committed in
-`views/release-3.0`. `doc/integration.rst` gives the top level's owner the pin
-table, clocks, budgets, keep-out, power, scan, the spare cells and what each release changed for the top, a chapter
-for release 3.0 and a chapter for `scd_l128`.
+`make l128-views` writes the same set of `scd_l128` 1.1 into `build/l128/views`, named after it, and `make lp-views`
+the set of `scd` 2.1 into `build/lp/views`, named `scd` as release 1.3's; their abstracts, models and constraints are
+committed in `views/release-3.1` and `views/release-3.1/scd_l128`. Those of release 3.0 (`scd` 2.0, in
+`views/release-3.0`) and of `scd_l128` 1.0 (in `views/scd_l128`) stay as released and rebuild from commits dcbde3e
+and b04acd0. `doc/integration.rst` gives the top level's owner the pin
+table, clocks, budgets, keep-out, power, scan, the spare cells and what each release changed for the top, chapters
+for releases 3.1 and 3.0 and a chapter for `scd_l128`.
 
 ## Building
 
@@ -416,13 +535,14 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three parts side by side. Releases: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of releases 1.2 and 1.3, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case. Derivative (`make ci-l128`): the lock and design of `scd_l128`, its bench at 128 lanes and short runs at 32, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, and the early sign-off. Respin (`make ci-lp`): the lock, design and bench of `scd_lp`, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, the fit rule's failing case and the early sign-off |
+| `make ci` | the test command, in three parts side by side. Releases: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench of release 1.1, the lock and design of releases 1.2 and 1.3, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off on the placed DEF, the floorplan check with its failing case, and the frozen outline's failing case. Derivative (`make ci-l128`): the lock and design of `scd_l128`, its bench at 128 lanes and short runs at 32, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, and the early sign-off. Respin (`make ci-lp`): the lock, design and bench of `scd_lp`, the bench of release 3.1's mend before and after it (`make r31-bench`) with its failing case, its flow through scan stitching, the floorplan and pin-order checks with their failing cases, the fit rule's failing case and the early sign-off |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place`, `make route`, `make final` | the flow through detailed placement, routing, and GDS |
 | `make views` | hand-off views of the four releases: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the hand-off from a clean checkout, side by side: release 1.3 (`scd_meco`), `scd_l128` and `scd_lp`, for each the flow or the ECO stages, the views, the sign-off command and the project's own checks on its final layout; for release 1.3 also its bench on both RTLs and its mutants, for the respin its bench with the gate assertions, proofs, mutants and reset check. Each sign-off starts in turn once 16 GB are free (`SIGNOFF_FREE_GB`), jobs by level in `SIGNOFF_JOBS_MECO` and the like, and each level prints its times, verdict and peak memory. `LP_SIGNOFF_OPTIONS=--release` runs the respin's sign-off with the release bars |
+| `make signoff` | the hand-off from a clean checkout, side by side: release 1.3 (`scd_meco`), `scd_l128` and `scd_lp`, for each the flow or the ECO stages, the views, the sign-off command and the project's own checks on its final layout; for release 1.3 also its bench on both RTLs and its mutants, for the respin its bench with the gate assertions, proofs, mutants and reset check, and the bench of release 3.1's mend. Each sign-off starts in turn once 16 GB are free (`SIGNOFF_FREE_GB`), jobs by level in `SIGNOFF_JOBS_MECO` and the like, and each level prints its times, verdict and peak memory. `LP_SIGNOFF_OPTIONS=--release` runs the respin's sign-off with the release bars |
 | `make signoff-all` | the same for all six levels, releases 1.0 to 1.2 included, at fewer jobs a level |
 | `make signoff-lp` | the respin alone: its flow to GDS and views, its sign-off and its own checks (`make checks-lp`) |
+| `make r31-src`, `make r31-bench`, `make r31-bench-bad`, `make r31-mutants`, `make r31-mutants-bad` | release 1.3's sources with release 3.1's mend (the reference tree of the respin's bench and the derivative's 64-lane equality), the mend's bench on four RTLs before and four after the mend against `r31/expected.tsv` with its failing tables, and the mutants of the mend (14 of 18 caught, a listed miss; outside `make signoff` and CI) with a mutant that changes nothing as the failing case |
 | `make lp-src`, `make lp-synth`, `make lp-place`, `make lp-cts`, `make lp-route`, `make lp-final`, `make lp-views`, `make lp-picture` | the respin's sources, synthesis, layout stages, GDS, views and picture |
 | `make lp-bench`, `make lp-bench-bad`, `make lp-gate-counts` | release 1.3's runs and the 1.1 and 1.3 cases on both RTLs with the gate assertions, their failing cases, and each memory's access and open cycles on the workload |
 | `make lp-prove`, `make lp-prove-bad`, `make lp-mutants`, `make lp-mutants-bad`, `make lp-reset-x` | the gate proofs, the mutants of the enables and the four-state reset on the respin's RTL, each with its failing case |
@@ -460,10 +580,11 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `tb/` | the reference model and the self-checking bench |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules; the derivative's settings, recorded outline, pin table and spare stage (`flow/l128_*`); the respin's settings, memory places, release 1.3's memory arrivals and the memory gates' branches (`flow/lp_*`) |
-| `views/` | the committed abstract, timing models and constraints of release 1.0, of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3`, of release 3.0 in `views/release-3.0`, and of `scd_l128` in `views/scd_l128` |
+| `views/` | the committed abstract, timing models and constraints of release 1.0, of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3`, of release 3.0 in `views/release-3.0`, of `scd_l128` 1.0 in `views/scd_l128`, and of release 3.1 (`scd` 2.1 and `scd_l128` 1.1) in `views/release-3.1` |
 | `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed; release 1.3 in `eco/meco`: the fix's patches of RTL and bench, its design description and the bench's expected verdicts |
 | `lp/` | the respin `scd_lp`: its RTL patch, its own bench files (the gate checkers and a case of rejected starts), its design description and its make rules for bench, proofs, mutants and reset |
 | `l128/` | the derivative `scd_l128`: its patches of RTL and bench, its design description, the bench's expected verdicts and its make rules |
+| `r31/` | release 3.1's mend of the frame-type path: its patches of RTL and bench, applied after those of `scd_lp` and `scd_l128`, the mend's design description and expected verdicts, and the reference tree's make rules |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail on |
 | `formal/` | the proofs about the surviving mutants |
