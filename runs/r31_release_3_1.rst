@@ -26,7 +26,7 @@ of three spoilt tables.
 ================  ==========================================================  ==========================
 case              what it does                                                without the mend
 ================  ==========================================================  ==========================
-strobe_key        the issue's strobe: 32 x 16 at k = 1, frames 7 to 45 lit    frames 7 to 45 all flashes,
+strobe_key        a strobe: 32 x 16 at k = 1, frames 7 to 45 lit              frames 7 to 45 all flashes,
                   on odd frames, K 8, W 2, MAX_B 3                            no key frame from 1 to 45
 strobe_intra      the same at K 1, W 0, MAX_B 0                               no key frame on the strobe
 strobe_late       K 7, so every due key frame falls on a lit frame            the key frames never come
