@@ -1,39 +1,45 @@
-# BENCH OF RELEASE 3.1
-# The mend's bench built on every RTL that the mend changes, before and after it: release 1.3, scd 2.0 and scd_l128
-# 1.0 at 128 and at 32 lanes without the mend, then the reference tree, scd 2.1 and scd_l128 1.1 at 128 and at 32
-# lanes with it. Every run of the mend's design description and every case alone must give on each RTL the verdict
-# that r31/expected.tsv lists for it.
+# BENCH OF RELEASES 3.1 AND 3.2
+# The mends' bench built on every RTL that the mends change, before and after each: release 1.3, scd 2.0 and
+# scd_l128 1.0 at 128 and at 32 lanes without either mend, the reference tree, scd 2.1 and scd_l128 1.1 at 128 and at
+# 32 lanes with release 3.1's alone, then the same with both (release 3.2, scd 2.2 and scd_l128 1.2). Every run of
+# the mends' design description and every case alone must give on each RTL the verdict that r31/expected.tsv lists
+# for it.
 R31_BENCH_BUILD := build/r31-bench
 R31_BENCH_DESIGN := r31/design.json
 R31_BENCH_EXPECTED := r31/expected.tsv
 R31_BENCH_BEFORE := rtl-1.3 scd-2.0 l128-1.0 l32-1.0
-R31_BENCH_AFTER := rtl-3.1 scd-2.1 l128-1.1 l32-1.1
-R31_BENCH_RTLS := $(R31_BENCH_BEFORE) $(R31_BENCH_AFTER)
+R31_BENCH_FIRST := rtl-3.1 scd-2.1 l128-1.1 l32-1.1
+R31_BENCH_AFTER := rtl-3.2 scd-2.2 l128-1.2 l32-1.2
+R31_BENCH_RTLS := $(R31_BENCH_BEFORE) $(R31_BENCH_FIRST) $(R31_BENCH_AFTER)
+R31_BENCH_PATCHES := $(wildcard r31/bench.patch r32/bench.patch)
 R31_BENCH_JOBS ?= 4
 R31_BENCH_CASES := r31_verdict_flipped r31_run_dropped r31_reason_lost
 
 .PHONY: r31-bench r31-bench-bad r31-mutants r31-mutants-bad
 
-# SOURCES BEFORE THE MEND
-# Each level's own patches without r31/rtl.patch, then the mend's bench patch. The derivative's tree serves both of
-# its sizes.
+# SOURCES BEFORE THE MENDS
+# Each level's own patches without r31/rtl.patch, or with it but without r32/rtl.patch, then both bench patches.
+# The derivative's tree serves both of its sizes.
 R31_BENCH_SRC := $(R31_BENCH_BUILD)/src
 
 define r31_bench_tree
 $(R31_BENCH_SRC)/$(1).stamp: FORCE
-	$$(call stamp,$(RTL_FILES) $(sort $(wildcard tb/*.sv models/*.sv)) $(2) r31/bench.patch)
+	$$(call stamp,$(RTL_FILES) $(sort $(wildcard tb/*.sv models/*.sv)) $(2) $(R31_BENCH_PATCHES))
 
 $(R31_BENCH_SRC)/$(1)/applied.stamp: $(R31_BENCH_SRC)/$(1).stamp
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp -r rtl tb models $$(@D)/
-	for patch in $(2) r31/bench.patch; do patch -s -p1 -d $$(@D) --no-backup-if-mismatch < $$$$patch; done
+	for patch in $(2) $(R31_BENCH_PATCHES); do patch -s -p1 -d $$(@D) --no-backup-if-mismatch < $$$$patch; done
 	cp $$< $$@
 endef
 
 $(eval $(call r31_bench_tree,rtl-1.3,$(MECO_PATCHES)))
 $(eval $(call r31_bench_tree,scd-2.0,$(MECO_PATCHES) lp/rtl.patch))
 $(eval $(call r31_bench_tree,l128-1.0,$(MECO_PATCHES) l128/rtl.patch l128/bench.patch))
+$(eval $(call r31_bench_tree,rtl-3.1,$(MECO_PATCHES) r31/rtl.patch))
+$(eval $(call r31_bench_tree,scd-2.1,$(MECO_PATCHES) lp/rtl.patch r31/rtl.patch))
+$(eval $(call r31_bench_tree,l128-1.1,$(MECO_PATCHES) l128/rtl.patch l128/bench.patch r31/rtl.patch))
 
 # BUILDS
 # $(call r31_bench_build,RTL,TREE,RTL FILES,OPTIONS)
@@ -60,17 +66,29 @@ $(R31_BENCH_BUILD)/l128-1.0/obj/Vscd_tb: $(R31_BENCH_SRC)/l128-1.0/applied.stamp
 $(R31_BENCH_BUILD)/l32-1.0/obj/Vscd_tb: $(R31_BENCH_SRC)/l128-1.0/applied.stamp
 	$(call r31_bench_build,l32-1.0,$(R31_BENCH_SRC)/l128-1.0,$(call r31_tree_rtl,l128-1.0,$(L128_ADDED)),$(R31_BENCH_32))
 
-$(R31_BENCH_BUILD)/rtl-3.1/obj/Vscd_tb: $(R31_SRC)/applied.stamp
-	$(call r31_bench_build,rtl-3.1,$(R31_SRC),$(R31_RTL))
+$(R31_BENCH_BUILD)/rtl-3.1/obj/Vscd_tb: $(R31_BENCH_SRC)/rtl-3.1/applied.stamp
+	$(call r31_bench_build,rtl-3.1,$(R31_BENCH_SRC)/rtl-3.1,$(call r31_tree_rtl,rtl-3.1))
 
-$(R31_BENCH_BUILD)/scd-2.1/obj/Vscd_tb: $(LP_SRC)/applied.stamp
-	$(call r31_bench_build,scd-2.1,$(LP_SRC),$(LP_RTL))
+$(R31_BENCH_BUILD)/scd-2.1/obj/Vscd_tb: $(R31_BENCH_SRC)/scd-2.1/applied.stamp
+	$(call r31_bench_build,scd-2.1,$(R31_BENCH_SRC)/scd-2.1,$(call r31_tree_rtl,scd-2.1,$(LP_ADDED)))
 
-$(R31_BENCH_BUILD)/l128-1.1/obj/Vscd_tb: $(L128_SRC)/applied.stamp
-	$(call r31_bench_build,l128-1.1,$(L128_SRC),$(L128_RTL),$(R31_BENCH_128))
+$(R31_BENCH_BUILD)/l128-1.1/obj/Vscd_tb: $(R31_BENCH_SRC)/l128-1.1/applied.stamp
+	$(call r31_bench_build,l128-1.1,$(R31_BENCH_SRC)/l128-1.1,$(call r31_tree_rtl,l128-1.1,$(L128_ADDED)),$(R31_BENCH_128))
 
-$(R31_BENCH_BUILD)/l32-1.1/obj/Vscd_tb: $(L128_SRC)/applied.stamp
-	$(call r31_bench_build,l32-1.1,$(L128_SRC),$(L128_RTL),$(R31_BENCH_32))
+$(R31_BENCH_BUILD)/l32-1.1/obj/Vscd_tb: $(R31_BENCH_SRC)/l128-1.1/applied.stamp
+	$(call r31_bench_build,l32-1.1,$(R31_BENCH_SRC)/l128-1.1,$(call r31_tree_rtl,l128-1.1,$(L128_ADDED)),$(R31_BENCH_32))
+
+$(R31_BENCH_BUILD)/rtl-3.2/obj/Vscd_tb: $(R31_SRC)/applied.stamp
+	$(call r31_bench_build,rtl-3.2,$(R31_SRC),$(R31_RTL))
+
+$(R31_BENCH_BUILD)/scd-2.2/obj/Vscd_tb: $(LP_SRC)/applied.stamp
+	$(call r31_bench_build,scd-2.2,$(LP_SRC),$(LP_RTL))
+
+$(R31_BENCH_BUILD)/l128-1.2/obj/Vscd_tb: $(L128_SRC)/applied.stamp
+	$(call r31_bench_build,l128-1.2,$(L128_SRC),$(L128_RTL),$(R31_BENCH_128))
+
+$(R31_BENCH_BUILD)/l32-1.2/obj/Vscd_tb: $(L128_SRC)/applied.stamp
+	$(call r31_bench_build,l32-1.2,$(L128_SRC),$(L128_RTL),$(R31_BENCH_32))
 
 # VERDICTS
 # Each run of the design description, then each of its cases alone, on every RTL, R31_BENCH_JOBS at a time and each
@@ -145,26 +163,27 @@ r31-bench-bad:
 	done
 	@grep -q '^FAIL +test=stream_end on rtl-3.1: BENCH PASS, expected BENCH FAIL$$' $(R31_BENCH_BUILD)/bad/r31_verdict_flipped.log
 	@grep -q '^FAIL +test=strobe_late on l32-1.1: not in the table$$' $(R31_BENCH_BUILD)/bad/r31_run_dropped.log
-	@grep -q '^FAIL [0-9]* verdicts of [0-9]* runs on 8 RTLs, [0-9]* runs in the table$$' $(R31_BENCH_BUILD)/bad/r31_run_dropped.log
-	@grep -q '^FAIL $(R31_BENCH_BUILD)/bad/r31_reason_lost.tsv:[0-9]*: 9 fields, not 10$$' $(R31_BENCH_BUILD)/bad/r31_reason_lost.log
+	@grep -q '^FAIL [0-9]* verdicts of [0-9]* runs on 12 RTLs, [0-9]* runs in the table$$' $(R31_BENCH_BUILD)/bad/r31_run_dropped.log
+	@grep -q '^FAIL $(R31_BENCH_BUILD)/bad/r31_reason_lost.tsv:[0-9]*: 13 fields, not 14$$' $(R31_BENCH_BUILD)/bad/r31_reason_lost.log
 
-# MUTANTS OF THE MEND
-# Each mutant changes one line that r31/rtl.patch adds, in release 1.3's sources with the mend (tests/mutants/r31.tsv),
-# and a case of the mend's design description, run alone, must fail on it.
-R31_MUTANTS_BUILD := build/r31-mutants
+# MUTANTS OF THE MENDS
+# Each mutant changes one line that r31/rtl.patch or r32/rtl.patch adds, in release 1.3's sources with both mends
+# (tests/mutants/r31.tsv and r32.tsv), and a case of the mends' design description, run alone, must fail on it.
 R31_MUTANTS = python3 checks/splice_mutants.py --source $(R31_SRC) --design $(R31_BENCH_DESIGN) --parallel 3 --jobs 2 \
     --logic mend --cases "case of the mend"
 
-r31-mutants: $(R31_SRC)/applied.stamp
-	@mkdir -p $(R31_MUTANTS_BUILD)/logs
-	$(R31_MUTANTS) tests/mutants/r31.tsv --build $(R31_MUTANTS_BUILD)/run | tee $(R31_MUTANTS_BUILD)/logs/mutants.log
+.PHONY: r32-mutants r32-mutants-bad
+
+r31-mutants r32-mutants: r%-mutants: $(R31_SRC)/applied.stamp
+	@mkdir -p build/r$*-mutants/logs
+	$(R31_MUTANTS) tests/mutants/r$*.tsv --build build/r$*-mutants/run | tee build/r$*-mutants/logs/mutants.log
 
 # A mutant that changes nothing must survive and fail the check.
-r31-mutants-bad: $(R31_SRC)/applied.stamp
-	@mkdir -p $(R31_MUTANTS_BUILD)/logs
-	@if $(R31_MUTANTS) tests/cases/r31_mutant_unseen.tsv --build $(R31_MUTANTS_BUILD)/unseen \
-	    > $(R31_MUTANTS_BUILD)/logs/unseen.log 2>&1; then \
-	    cat $(R31_MUTANTS_BUILD)/logs/unseen.log; echo "the check passed a mutant that no case can see"; exit 1; fi
-	@cat $(R31_MUTANTS_BUILD)/logs/unseen.log
-	@grep -q '^mutants      FAIL  01 rtl/gop_restructurer.sv: .*survives every case of the mend$$' $(R31_MUTANTS_BUILD)/logs/unseen.log
-	@! grep -q 'cannot run' $(R31_MUTANTS_BUILD)/logs/unseen.log
+r31-mutants-bad r32-mutants-bad: r%-mutants-bad: $(R31_SRC)/applied.stamp
+	@mkdir -p build/r$*-mutants/logs
+	@if $(R31_MUTANTS) tests/cases/r$*_mutant_unseen.tsv --build build/r$*-mutants/unseen \
+	    > build/r$*-mutants/logs/unseen.log 2>&1; then \
+	    cat build/r$*-mutants/logs/unseen.log; echo "the check passed a mutant that no case can see"; exit 1; fi
+	@cat build/r$*-mutants/logs/unseen.log
+	@grep -q '^mutants      FAIL  01 rtl/gop_restructurer.sv: .*survives every case of the mend$$' build/r$*-mutants/logs/unseen.log
+	@! grep -q 'cannot run' build/r$*-mutants/logs/unseen.log

@@ -74,11 +74,14 @@ When the stream ends:
   flash.
 - The restructurer decides that frame's type as usual and closes the open mini-GOP with it. An inter frame becomes
   the P anchor of the group, and the frames before it in the group are B frames. The whole group is then emitted.
-- With TREADY high, the records of every started frame have left within 2,097,152 + 100 cycles of the last beat.
+- A record that finds the ring full at a stream end is discarded (FULL), and the open mini-GOP closes with its last
+  recorded frame as the P anchor.
+- With TREADY high throughout, the records of every started frame have left within 2,097,152 + 100 cycles of the
+  last beat. After backpressure, every record that the ring holds leaves once TREADY is high, without waiting for
+  another frame (interface specification, Record stream).
 
 Nothing else changes. d keeps counting, and the history of the next frame follows the rules above, so a pause
-between complete frames keeps it. A record that finds the ring full at a stream end is discarded (FULL) like any
-other, and the open mini-GOP then waits for the next frame. A core reset still discards everything held.
+between complete frames keeps it. A core reset still discards everything held.
 
 History
 -------
@@ -303,10 +306,10 @@ Mini-GOPs
 ---------
 
 Inter frames gather in the open mini-GOP. It closes when the frame that joins it brings it to at least
-min(MAX_B, 4) + 1 frames, with that frame's MAX_B, when a key or I frame is decided, or with the last frame at a
-stream end. The last frame of a closed mini-GOP is its P anchor and the others are B. A key or I frame forms a group
-of one. So the last frame before a key frame or cut becomes a P frame, and all earlier frames are emitted before the
-key frame or cut, and no B frame refers across a segment boundary.
+min(MAX_B, 4) + 1 frames, with that frame's MAX_B, when a key or I frame is decided, or with the last recorded
+frame at a stream end. The last frame of a closed mini-GOP is its P anchor and the others are B. A key or I frame
+forms a group of one. So the last frame before a key frame or cut becomes a P frame, and all earlier frames are
+emitted before the key frame or cut, and no B frame refers across a segment boundary.
 
 Each group is emitted anchor first, then its B frames in display order. TLAST marks the last record of a group.
 

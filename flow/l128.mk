@@ -3,7 +3,7 @@
 # synthesized as scd_l128 and laid out by the flow's stage scripts with settings of its own.
 L128_BUILD ?= build/l128
 L128_SRC := $(L128_BUILD)/src
-L128_PATCHES := $(MECO_PATCHES) $(wildcard l128/rtl.patch l128/bench.patch) $(R31_PATCHES)
+L128_PATCHES := $(MECO_PATCHES) $(wildcard l128/rtl.patch l128/bench.patch) $(MEND_PATCHES)
 L128_TOP := scd_l128
 L128_WRAPPER := u_scd.
 

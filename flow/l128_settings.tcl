@@ -24,6 +24,10 @@ if {![info exists ::env(L128_RECORD)]} {
     source flow/fit_rule.tcl
 }
 
+# PORT BUFFERS
+# Held from detailed placement on (flow/detail_place.tcl), since setup repair removed one of them in run D5.
+set hold_port_nets 1
+
 # ALLOWANCES
 # The flow lays the spare groups itself, so the outline reserves their area: 2% of the cell area, a little more
 # than 2% of the cells, since a group's cells are smaller than the average cell.

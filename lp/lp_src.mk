@@ -3,7 +3,7 @@
 # files beside the locked bench.
 LP_BUILD ?= build/lp
 LP_SRC := $(LP_BUILD)/src
-LP_PATCHES := $(MECO_PATCHES) $(wildcard lp/rtl.patch) $(R31_PATCHES)
+LP_PATCHES := $(MECO_PATCHES) $(wildcard lp/rtl.patch) $(MEND_PATCHES)
 LP_ADDED := $(if $(wildcard lp/rtl.patch),$(shell sed -n 's|^+++ [^/]*/\(rtl/[^[:space:]]*\.sv\).*|\1|p' lp/rtl.patch))
 LP_RTL ?= $(addprefix $(LP_SRC)/,$(sort $(RTL_FILES) $(LP_ADDED)))
 LP_BENCH_OWN := $(sort $(wildcard lp/tb/*.sv))

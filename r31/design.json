@@ -61,17 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=splice_phase",
-      "+test=flash +cases=splice_gop,strobe_key",
+      "+test=flash +cases=splice_gop,strobe_key,stream_edge_full",
       "+test=gop +cases=splice_order,strobe_intra",
-      "+test=scales +cases=splice_cfg_reset",
+      "+test=scales +cases=splice_cfg_reset,stream_end_full_flagged",
       "+test=ready +cases=splice_strobe,splice_write_start,strobe_late",
       "+test=malformed +cases=splice_flagged,splice_reset_open,stream_end_open",
-      "+test=overrun +cases=splice_back_to_back,splice_cancel_reset",
+      "+test=overrun +cases=splice_back_to_back,splice_cancel_reset,stream_end_full_open",
       "+test=bins +cases=splice_wrap,stream_edge_hold",
       "+test=registers +cases=splice_power_up,stream_end",
-      "+test=resets +cases=splice_core_reset,splice_reset_start",
+      "+test=resets +cases=splice_core_reset,splice_reset_start,stream_end_full_held",
       "+test=settings +cases=splice_write_window,stream_edge_end",
-      "+test=full +cases=splice_full"
+      "+test=full +cases=splice_full,stream_end_full,full_discard_join"
     ]
   },
   "spec": "doc/spec.rst",
