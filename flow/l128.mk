@@ -129,7 +129,7 @@ $(L128_VIEWS)/$(L128_TOP)_slow.spef $(L128_VIEWS)/$(L128_TOP)_fast.spef &: $(L12
 
 # PIN TABLE
 # The integration notes' pin table of the derivative, written from its abstract.
-L128_PIN_TABLE_RUN ?= D4
+L128_PIN_TABLE_RUN ?= D5
 
 l128-pin-table:
 	python3 checks/pin_table.py --lef $(L128_VIEWS)/$(L128_TOP).lef --top $(L128_TOP) --run $(L128_PIN_TABLE_RUN) \

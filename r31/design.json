@@ -62,13 +62,13 @@
     "plusargs": [
       "+test=workload +cases=splice_phase",
       "+test=flash +cases=splice_gop,strobe_key,stream_edge_full",
-      "+test=gop +cases=splice_order,strobe_intra",
+      "+test=gop +cases=splice_order,strobe_intra,full_flagged_join",
       "+test=scales +cases=splice_cfg_reset,stream_end_full_flagged",
       "+test=ready +cases=splice_strobe,splice_write_start,strobe_late",
-      "+test=malformed +cases=splice_flagged,splice_reset_open,stream_end_open",
+      "+test=malformed +cases=splice_flagged,splice_reset_open,stream_end_open,stream_end_wrap",
       "+test=overrun +cases=splice_back_to_back,splice_cancel_reset,stream_end_full_open",
       "+test=bins +cases=splice_wrap,stream_edge_hold",
-      "+test=registers +cases=splice_power_up,stream_end",
+      "+test=registers +cases=splice_power_up,stream_end,stream_end_drained",
       "+test=resets +cases=splice_core_reset,splice_reset_start,stream_end_full_held",
       "+test=settings +cases=splice_write_window,stream_edge_end",
       "+test=full +cases=splice_full,stream_end_full,full_discard_join"
