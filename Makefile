@@ -142,7 +142,7 @@ ci-releases: signoff-ci signoff-ci-splice signoff-ci-spares signoff-ci-meco
 	$(MAKE) check-outline-bad
 
 # SIGN-OFF OF THE LEVELS
-# make signoff rebuilds the current hand-off, release 3.1 (scd 2.1 as the level scd_lp and scd_l128 1.1), with
+# make signoff rebuilds the current hand-off, release 3.2 (scd 2.2 as the level scd_lp and scd_l128 1.2), with
 # release 1.3 (scd_meco), whose sign-off the respin's checks read, and signs the three off side by side; make signoff-all does the same for all six levels, releases 1.0 to
 # 1.2 included. The releases' layouts chain, since each ECO stage starts from the final database of the release
 # before, while the derivative and the respin are laid out from synthesis. Each level's sign-off starts as soon as

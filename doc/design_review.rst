@@ -674,3 +674,53 @@ frames. No input was found on which the RTL breaks either rule or changes what a
      - No change: an analysis of at most 120 x 68 takes at most about 354,000 cycles at 32 lanes (Analysis
        budget), a sixth of 2^21, and the close waits while the classifier is busy.
      - the bench's analysis_cycles at every size; make r31-bench
+
+Review of the mend of release 3.2
+=================================
+
+Release 3.2 mends the close of the open mini-GOP at a stream end in ``scd`` 2.2 and ``scd_l128`` 1.2: the group
+closes with its last recorded frame as the P anchor whatever becomes of the records of the end (specification,
+Stream end). Row 61 was found after release 3.1 had been signed off, although the review of release 3.1 lists a
+full record ring among its cases. The first form of the patch closed the group only when the held frame's record
+was discarded. Cases written from the specification, apart from the patch, found two more inputs on which that form
+broke the rule (rows 62 and 63), so the close became a request of its own that the classifier sends once the held
+frame has left. Each row below has a case in make r31-bench that fails on release 3.1 at 32, 64 and 128 lanes and
+passes on release 3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 61
+     - TREADY low from the core reset until the ring is full, then a stream end. The held frame's record is
+       discarded (FULL), and the frames of the open mini-GOP that the ring took stay held after TREADY rises, until
+       another frame starts.
+     - major
+     - RTL, done: after the stream end the classifier requests the close once the held frame has left, and the
+       restructurer sets the anchor of the last written slot (r32/rtl.patch). Specification, Stream end, states
+       the rule.
+     - bench ``stream_end_full`` and ``stream_end_full_held``
+   * - 62
+     - The same ring, but no held frame carries the end: the last frame is open and cut short, so the only record
+       of the end is its flagged record, which is discarded, or the last records were discarded before the pause
+       and the end brings no record at all.
+     - major
+     - RTL, done: the close request does not depend on a record of the end.
+     - bench ``stream_end_full_open`` and ``stream_end_full_flagged``
+   * - 63
+     - Beats without TUSER 2^21 + 1 cycles after the last beat end the stream for one cycle only. A close that
+       looks at the pause when the flagged record leaves finds the stream going again.
+     - major
+     - RTL, done: the request is armed in the first cycle of the end and held until it is sent.
+     - bench ``stream_edge_full``
+   * - 64
+     - Records discarded in mid-stream while a mini-GOP is open. The overflow rule keeps the group open, and the
+       frames that follow join it.
+     - none
+     - No change: only the end closes a group without a frame that closes it.
+     - bench ``full_discard_join`` on every RTL

@@ -1,6 +1,6 @@
 .. make l128-pin-table writes this file from the abstract (LEF) of the hand-off views.
 
-The abstract of run D4 is 221.778 um wide and 172.8 um high, 38,323.2 um2, with its origin at the lower-left
+The abstract of run D5 is 221.778 um wide and 172.8 um high, 38,323.2 um2, with its origin at the lower-left
 corner. Its obstructions cover the whole outline on M1 to M9, so the top routes nothing across the block.
 
 Every signal pin is a 0.024 um wide rectangle that reaches 0.192 um into the block from its edge. Positions are pin

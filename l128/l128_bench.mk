@@ -1,6 +1,6 @@
 # BENCH OF THE DERIVATIVE
 # The patched bench at each size of the search engine: scd_l128 at 128 lanes, scd at 64 lanes on the patched RTL
-# and on release 1.3's with the mend of release 3.1, and scd at 32 lanes for the short runs. Every run must end with the verdict and print the
+# and on release 1.3's with the mends of releases 3.1 and 3.2, and scd at 32 lanes for the short runs. Every run must end with the verdict and print the
 # outcome that l128/verdicts.tsv wrote down for its build before the first run.
 L128_BENCH_DESIGN := l128/design.json
 L128_BENCH_TABLE := l128/verdicts.tsv

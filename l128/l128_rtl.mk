@@ -34,9 +34,9 @@ l128-lint: $(L128_SRC)/applied.stamp
 	done
 
 # EQUAL AT 64 LANES
-# Release 1.3's RTL and the derivative's at LANES = 64, both with the mend of release 3.1, each synthesized with the
-# flow's script and constraints, are proved equal register by register, and the derivative's netlist also against
-# release 1.3's RTL with the mend.
+# Release 1.3's RTL and the derivative's at LANES = 64, both with the mends of releases 3.1 and 3.2, each
+# synthesized with the flow's script and constraints, are proved equal register by register, and the derivative's
+# netlist also against release 1.3's RTL with the mends.
 L128_EQUAL := $(L128_RTL_BUILD)/equal-64
 L128_EQUAL_BAD := $(L128_RTL_BUILD)/equal-64-bad
 L128_EQUAL_CASE := tests/cases/l128_equal_64_bad.sed

@@ -1,11 +1,11 @@
 # BENCH OF THE RESPIN
-# Release 1.3's bench on the respin's RTL with the gate checks bound in, against the same bench on release 1.3's RTL,
-# both with the mend of release 3.1 (the reference tree of r31/r31.mk). The runs are the bench's twelve tests alone,
-# the runs of the design descriptions of releases 1.1 and 1.3, and each of their cases alone. Every run must pass,
-# its log must equal the reference's line for line, and every memory clock
-# gate must be open in exactly the cycles in which its memory is read or written. The respin's own case then rejects
-# starts of frame while the downscaler writes a frame's last tiles, which moves the open thumbnail under those writes
-# and which no run of release 1.3's bench does.
+# Release 1.3's bench on the respin's RTL with the gate checks bound in, against the same bench on release 1.3's
+# RTL, both with the mends of releases 3.1 and 3.2 (the reference tree of r31/r31.mk). The runs are the bench's
+# twelve tests alone, the runs of the design descriptions of releases 1.1 and 1.3, and each of their cases alone.
+# Every run must pass, its log must equal the reference's line for line, and every memory clock gate must be open in
+# exactly the cycles in which its memory is read or written. The respin's own case then rejects starts of frame
+# while the downscaler writes a frame's last tiles, which moves the open thumbnail under those writes and which no
+# run of release 1.3's bench does.
 LP_BENCH := $(LP_BUILD)/bench
 LP_BENCH_REF := $(LP_BUILD)/bench-ref
 LP_BENCH_REJECT := $(LP_BUILD)/bench-reject

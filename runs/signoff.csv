@@ -21,35 +21,35 @@ scd_l128,bench_candidates_per_cycle,0.98
 scd_l128,bench_pixels_per_cycle,1
 scd_l128,bench_search_blocks,135
 scd_l128,bench_search_cycles,330750
-scd_l128,cell_area_um2,10127
+scd_l128,cell_area_um2,10297.4
 scd_l128,core_area_um2,36637.3
 scd_l128,die_area_um2,38323.2
 scd_l128,excepted_endpoints,0
 scd_l128,exceptions,2
-scd_l128,hold_slack_ns,0.007568
+scd_l128,hold_slack_ns,0.006917
 scd_l128,period_ns,0.8417
-scd_l128,power_mw,58.407
-scd_l128,setup_slack_ns,0.022423
-scd_l128,synth_cells,49944
-scd_l128,timed_endpoints,61326
-scd_l128,wire_length_um,428506
+scd_l128,power_mw,58.5108
+scd_l128,setup_slack_ns,0.023559
+scd_l128,synth_cells,49349
+scd_l128,timed_endpoints,61338
+scd_l128,wire_length_um,442221
 scd_lp,bench_analysis_cycles,296101
 scd_lp,bench_candidates_per_cycle,1
 scd_lp,bench_pixels_per_cycle,1
 scd_lp,bench_search_blocks,135
 scd_lp,bench_search_cycles,294030
-scd_lp,cell_area_um2,7773.21
+scd_lp,cell_area_um2,7791.87
 scd_lp,core_area_um2,32133.9
 scd_lp,die_area_um2,33704.3
 scd_lp,excepted_endpoints,0
 scd_lp,exceptions,2
-scd_lp,hold_slack_ns,0.008006
+scd_lp,hold_slack_ns,0.007289
 scd_lp,period_ns,0.8417
-scd_lp,power_mw,20.3777
-scd_lp,setup_slack_ns,0.050316
-scd_lp,synth_cells,39155
-scd_lp,timed_endpoints,48264
-scd_lp,wire_length_um,328346
+scd_lp,power_mw,20.3292
+scd_lp,setup_slack_ns,0.032228
+scd_lp,synth_cells,39166
+scd_lp,timed_endpoints,48276
+scd_lp,wire_length_um,337441
 scd_meco,bench_analysis_cycles,296101
 scd_meco,bench_candidates_per_cycle,1
 scd_meco,bench_pixels_per_cycle,1
