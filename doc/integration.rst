@@ -11,8 +11,51 @@ Release 2.0 adds the derivative ``scd_l128``, a separate hard macro with 128 SAD
 The last chapter (Derivative scd_l128) gives what its top needs. A chip may hold both blocks.
 
 Release 3.0 replaces ``scd`` release 1.3 with ``scd`` 2.0, the power respin, which drops into the same place in the
-top. Release 3.1 replaces ``scd`` 2.0 with ``scd`` 2.1 and ``scd_l128`` 1.0 with ``scd_l128`` 1.1, each in the same
-place. The next two chapters give what changes for the top and what does not.
+top. Release 3.1 replaces ``scd`` 2.0 with ``scd`` 2.1 and ``scd_l128`` 1.0 with ``scd_l128`` 1.1, and release 3.2
+replaces those with ``scd`` 2.2 and ``scd_l128`` 1.2, each in the same place. The next three chapters give what
+changes for the top and what does not.
+
+Release 3.2
+===========
+
+``scd`` 2.2 and ``scd_l128`` 1.2 close the open mini-GOP at every stream end (specification, Stream end). Both were
+laid out anew from synthesis on their frozen dies, pins and memory places (runs G4 and D5). The figures are those
+of the recorded sign-offs of run S31 and of the project's own checks on them (runs/r32_release_3_2.rst).
+
+What does not change for the top:
+
+- The abstracts: views/release-3.2/scd.lef and views/release-3.2/scd_l128/scd_l128.lef equal release 3.1's byte
+  for byte. Outlines, pins, pin places, supply pins and keep-outs are unchanged.
+- The port budgets, clocks, modes and constraints, the register map, the record format and ID.
+
+What changes:
+
+- Function at the ports: after backpressure, the records that the ring holds at a stream end leave once TREADY is
+  high, closing the open mini-GOP at its last recorded frame, without waiting for another frame.
+- Timing models (views/release-3.2): every arc is new. Worst setup inside the block at SS is +32.2 ps (``scd``) and
+  +23.6 ps (``scd_l128``), worst hold at FF +7.3 ps and +6.9 ps. The AXI4-Lite inputs have +10.9 ps and +10.4 ps
+  of hold at FF, the record port +41.8 ps and +84.7 ps of setup at SS (margins on S31), so the 10 ps of hold margin
+  that the top leaves on its paths into the block still holds.
+- Clock insertion from the clock pin to the sinks (``make check-arrivals-lp`` and ``make clock-report-l128`` on
+  S31):
+
+  ==========  =========  ===================  ====================  ====================
+  block       clock      sinks                SS (ps)               FF (ps)
+  ==========  =========  ===================  ====================  ====================
+  scd 2.2     clk_core   11,074 registers     284 to 311, mean 296  157 to 184, mean 169
+  scd 2.2     clk_core   memory clock pins    239 to 280            133 to 155
+  scd 2.2     clk_cfg    264 registers        309 to 311, mean 310  168 to 171, mean 170
+  scd_l128    clk_core   14,344 registers     319 to 340, mean 329  170 to 194, mean 185
+  scd_l128    clk_core   memory clock pins    323 to 352            166 to 184
+  scd_l128    clk_cfg    264 registers        312 to 314, mean 313  171 to 173, mean 172
+  ==========  =========  ===================  ====================  ====================
+
+  A top that balances by insertion delay must use these means in place of release 3.1's; the derivative's clock
+  now arrives about 27 ps later at SS and 17 ps later at FF than in release 3.1. Every memory clock pin of ``scd``
+  2.2 still arrives before its release 1.3 time (``make check-arrivals-lp``).
+- clk_cfg skew that the block tolerates at its pins, at FF: 31.0 ps late or 37.8 ps early (``scd``), 36.3 ps late
+  or 22.9 ps early (``scd_l128``).
+- The pin and spare tables of the derivative (doc/pin_table_l128.rst, doc/spare_groups_l128.rst) come from D5.
 
 Release 3.1
 ===========

@@ -2,6 +2,55 @@
 Release notes
 =============
 
+Release 3.2
+===========
+
+Release 3.2 holds ``scd`` 2.2, signed off as the level ``scd_lp``, and ``scd_l128`` 1.2. Both mend a fault of the
+stream end that ``scd`` 2.1 and ``scd_l128`` 1.1 shared, and that the shared sources held at every LANES. Both
+blocks keep their die, pins, pin places, supply pins, memory places and abstracts byte for byte, so each drops into
+the top in place of its release 3.1 version; timing models, constraints' reference pins, scan chains and masks are
+new, since both were laid out anew from synthesis (runs G4 and D5).
+
+Run S31 recorded the sign-offs of both blocks with ``make signoff``: SIGNOFF PASS on ``scd_lp``, ``scd_l128`` and
+``scd_meco``, and runs/signoff.csv rows of both blocks written anew. Run S32 ran both blocks' sign-offs with
+``--release`` on the final commit: SIGNOFF PASS, release true, 30 checks passed on each, and every own check passed. Release 3.1 still builds from
+commit 9e095fc.
+
+What changed
+------------
+
+- Function: at a stream end the open mini-GOP closes with its last recorded frame as the P anchor, whatever becomes
+  of the records of the end, and every record that the ring holds leaves once TREADY is high without waiting for
+  another frame (specification, Stream end). Before, a full ring at the end, or an end that brought no record, left
+  those frames held until the next start of frame. A stream with room in the ring at its end is unchanged.
+- RTL: release 3.2's patch (r32/rtl.patch) after release 3.1's: the classifier's close request and the
+  restructurer's close at the last written slot.
+- Verification: the mends' bench (``make r31-bench``) runs nine new cases on twelve RTLs, 528 verdicts as written
+  down before the runs (run N3); ten mutants of the new lines, 8 caught (``make r32-mutants``, run N4).
+- Layout: both blocks anew from synthesis; the derivative holds the nets between its functional ports and their
+  buffers from detailed placement on, since setup repair removed one port buffer in its first try.
+- Documents: the specification states the close at a stream end; the design review gains rows 61 to 64.
+
+Hand-off set of release 3.2
+---------------------------
+
+The views come from the final layouts of G4 (``make lp-views``, named ``scd``) and D5 (``make l128-views``) and are
+committed in views/release-3.2 and views/release-3.2/scd_l128, where each rebuild is compared with them by the
+sign-off command. GDS, netlist and parasitics are written to build/lp/views and build/l128/views, as for release
+3.1.
+
+Known limitations
+-----------------
+
+Those of release 3.1 hold, but for the records held at a stream end with a full ring and the constraint views'
+check, which passes on G4. And:
+
+- Two mutants of the close request survive its cases: its wait for the held frame, which by reading never holds
+  it, and its arming on every idle cycle, which changes no output but keeps the restructurer's clock running through
+  the pause (README, Open).
+- The scan chains and the timing models are new, so the tester's patterns must be generated again and the top's
+  timing redone with the release 3.2 views.
+
 Release 3.1
 ===========
 

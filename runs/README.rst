@@ -580,6 +580,69 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 
      - 
      - .ci/run exit 0 in 1,011 s
+   * - G4
+     - scd 2.2: the respin with both mends, laid out anew from synthesis
+     - GDS and views
+     - +25.2 ps
+     - 0
+     - +7.4 ps
+     - 0
+     - 0 router violations
+     - 46,369 placed cells, 56.7%
+   * - D5
+     - scd_l128 1.2: the derivative with both mends, port nets held from detailed placement (first try lost a port buffer)
+     - GDS and views
+     - +17.8 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0 router violations
+     - 61,077 placed cells, 56.6%
+   * - N3
+     - the mends' bench on twelve RTLs (r32/bench.patch: nine cases; first try failed twelve verdicts, cases not composable)
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 528 verdicts as written
+   * - S31
+     - make signoff of the hand-off, --record for scd_lp and scd_l128
+     - SIGNOFF PASS on all three; checks-lp 37 of 37, checks-l128 25 of 25; lp-bench and r31-bench failed on the interim cases; make exit 2 in 2 h 2 min
+     - +32.2 ps (scd_lp), +23.6 ps (scd_l128), sign-off
+     - 0
+     - +7.3 ps, +6.9 ps, sign-off
+     - 0
+     - 0
+     - layouts and views those of G4 and D5
+   * - N4, N5
+     - mutants of release 3.2's mend (make r32-mutants) and of release 3.1's on release 3.2's sources (make r31-mutants)
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 of 10 and 12 of 18 caught
+   * - C6
+     - CI from a clean clone of fc14b7f, HOME unwritable
+     - scan stitching, all three parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - .ci/run exit 0 in 1,157 s
+   * - S32
+     - make signoff-l128 signoff-lp with --release on the working build of the final commit
+     - SIGNOFF PASS with release true on both blocks, 30 passed; own checks all pass; make exit 0 in 2 h 1 min
+     - +32.2 ps (scd_lp), sign-off
+     - 0
+     - +7.3 ps, sign-off
+     - 0
+     - 0
+     - figures equal S31's
 
 Records:
 
@@ -619,10 +682,12 @@ Records:
 - s26_handoff_signoff.rst: the hand-off from a clean checkout with the Makefile fix (S26), all six levels (S27) and CI on the last build commit (C4).
 - r31_release_3_1.rst: release 3.1: the mend's bench (N1) and mutants (N2), the layouts (G3, D4), the sign-offs
   (S28 to S30) and CI (C5).
+- r32_release_3_2.rst: release 3.2: the stream-end close, the mends' bench on twelve RTLs (N3), the layouts (G4,
+  D5), the mutants (N4, N5), the sign-offs (S31, S32) and CI (C6).
 
 runs/signoff.csv holds the main figures of S5 (scd), S8 (scd_splice), S12 (scd_spares), S16 (scd_meco), DS2
-(scd_l128) and GS1 (scd_lp) until release 3.1; since then its rows of scd_lp and scd_l128 hold S29's, written by
-the sign-off command.
+(scd_l128) and GS1 (scd_lp) until release 3.1, and S29's rows of scd_lp and scd_l128 in release 3.1; since release
+3.2 those two rows hold S31's, written by the sign-off command.
 
 scd_lp_layout.png shows the final layout of scd 2.1, G3, by unit (``make lp-picture``), with the memories named.
 

@@ -19,20 +19,22 @@ restructurer, frame control and register file in the east. Registers take their 
 from its neighbours in the netlist. Pixels enter on the west edge, records leave on the east edge, AXI4-Lite is on
 the north edge, and clocks, resets and scan are on the south edge.
 
-Release 3.1 is the current hand-off. It holds `scd` 2.1, signed off as the level `scd_lp`, and `scd_l128` 1.1, which
-mend two faults of the frame-type path that `scd` 2.0 and `scd_l128` 1.0 shared at every LANES. A frame that follows
-a flash is no longer a flash, so a picture lit on every other frame no longer postpones the key frame without bound:
-with KEY_INTERVAL unchanged, key frames are at most max(K, 1) + 1 frames apart (specification, Classifier and Frame
-types). And after 2^21 clk_core cycles without a pixel beat the stream has ended: an open frame is cut short, the
-frame held for the classifier's look-ahead leaves with its marks as they stand and closes the open mini-GOP, and the
-records of every started frame leave within 2^21 + 100 cycles of the last beat (specification, Stream end). Both
-blocks keep their die, pins, pin places, memory places and abstracts, byte for byte, and were laid out anew from
-synthesis (runs G3 and D4). Run S29 built the hand-off (`scd_meco`, `scd_l128`, `scd_lp`) from an empty build folder
-with `make signoff` in 2 h 4 min and recorded the sign-offs of both blocks: SIGNOFF PASS on all three, every own
-check of `scd_meco` and `scd_l128` passing, and 35 of 37 of `scd_lp`'s (see Open). Run S30 built the same from a
-clean checkout of commit 9e095fc and ran both blocks' sign-offs with sign-off's release bars: SIGNOFF PASS with
-release true and 30 checks passed on each, figures and final layouts equal to S29's. Release 3.1 is commit 9e095fc,
-and commit 931b119 after it runs CI's two steps of the mend's bench in order (`runs/r31_release_3_1.rst`).
+Release 3.2 is the current hand-off. It holds `scd` 2.2, signed off as the level `scd_lp`, and `scd_l128` 1.2, which
+mend a fault of the stream end that `scd` 2.1 and `scd_l128` 1.1 shared at every LANES: when the record ring had no
+room for the last records, or the end brought no record at all, the frames of the open mini-GOP that the ring held
+stayed there until another frame started. Now the open mini-GOP closes at every stream end with its last recorded
+frame as the P anchor, and every record that the ring holds leaves once TREADY is high (specification, Stream end).
+Both blocks keep their die, pins, pin places, memory places and abstracts, byte for byte, and were laid out anew
+from synthesis (runs G4 and D5). Run S31 recorded the sign-offs of both blocks with `make signoff`, release 1.3
+(`scd_meco`) beside them: SIGNOFF PASS on all three, every own check of `scd_meco`, `scd_l128` and `scd_lp` passing
+but the respin's bench and the mends' bench, which failed on an interim form of the new cases and passed once they
+were mended (N3). Run S32 then passed sign-off's release bars on both blocks (release true, 30 passed) and
+every own check of both on the final commit (`runs/r32_release_3_2.rst`).
+
+Release 3.1 held `scd` 2.1 and `scd_l128` 1.1, which mended two faults of the frame-type path that `scd` 2.0 and
+`scd_l128` 1.0 shared: a frame that follows a flash is no longer a flash, so key frames are at most max(K, 1) + 1
+frames apart with KEY_INTERVAL unchanged, and after 2^21 clk_core cycles without a pixel beat the stream has ended
+(runs G3, D4, S29 and S30). Release 3.1 is commit 9e095fc and still builds from it.
 
 Release 3.0 held `scd` 2.0, the power respin `scd_lp`, and beside it the derivative `scd_l128` 1.0 of release 2.0.
 `scd` 2.0 has the function, die, pins, pin places and memory places of release 1.3 and drops into the top in its
@@ -48,7 +50,7 @@ SIGNOFF PASS, the respin's with sign-off's release bars passed, and the own chec
 
 ![Final layout of the respin](runs/scd_lp_layout.png)
 
-The final layout of `scd` 2.1 (run G3, `make lp-picture`) keeps release 1.3's floorplan, as `scd` 2.0's did. Its eight memory clock gates
+The final layout of `scd` 2.2 (run G4, `make lp-picture`) keeps release 1.3's floorplan, as `scd` 2.0's did. Its eight memory clock gates
 stand beside the clock root on the south edge, each heading its memory's own branch.
 
 Release 2.0 added the derivative `scd_l128` 1.0: the same design with 128 SAD lanes, two candidates a cycle and a
@@ -101,6 +103,45 @@ release 1.0 from run S6 (commit ef61bde).
 
 Power and drop rest on the memories' typical-only Liberty plus the specification's fixed macro figures, which the
 sign-off command adds together, so they are estimates above the specification's basis (see Open).
+
+## Release 3.2 (scd 2.2 and scd_l128 1.2)
+
+Both blocks are release 3.1's designs with release 3.2's mend (`r32/rtl.patch`) applied after release 3.1's, laid out
+anew from synthesis with their flows of release 3.1 on their frozen dies, pins and memory places (runs G4 and D5).
+After the stream end, once the held frame has left, the classifier sends the restructurer one close request, and the
+restructurer sets the anchor of the last written slot if the open group holds frames. The mends' bench (`make
+r31-bench`, run N3) runs nine new cases and the earlier runs on twelve RTLs, four without either mend, four with
+release 3.1's alone and four with both, against verdicts written down before the runs: 528 verdicts as written.
+Figures from the recorded sign-offs of run S31, in both modes at SS, TT and FF, where a row names no other run
+(`runs/r32_release_3_2.rst`):
+
+| target | specification | scd 2.2 (scd_lp) | scd_l128 1.2 |
+|---|---|---|---|
+| records at a stream end with a full ring | one record for every frame; the open mini-GOP closes at the end | frames 61 to 64 leave as 64 P, 61 B, 62 B, 63 B without another frame; 380 cycles of drain after TREADY rises (N3) | the same, at 128 and 32 lanes (N3) |
+| records at a stream end, TREADY high | within 2^21 + 100 cycles of the last beat | at most 2^21 + 45 measured (N3) | the same (N3) |
+| clk_core setup at SS | 841.7 ps, 25 ps uncertainty, 5% OCV | +32.2 ps, u_search.u_strips.working[1312] to u_search.u_sad.pair_sum[169] | +23.6 ps, u_scd.u_search.u_strips.block[81] to u_scd.u_search.u_sad.pair_sum[52] |
+| hold | 8 ps uncertainty | +7.3 ps at FF, +16.0 ps at TT, +26.8 ps at SS | +6.9 ps at FF, +13.6 ps at TT, +18.0 ps at SS |
+| port budgets | pixels 337 ps in, records 463 ps, AXI4-Lite 842 ps | met; record port setup +41.8 ps, AXI4-Lite hold +10.9 ps at FF (margins on S31) | met; record port setup +84.7 ps, AXI4-Lite hold +10.4 ps at FF (margins on S31) |
+| shift mode | 10 ns | setup +6.65 ns at SS | setup +6.62 ns at SS |
+| clk_cfg skew at the pins | stated for the top | 31.0 ps late or 37.8 ps early at FF | 36.3 ps late or 22.9 ps early at FF |
+| memory clock pins (scd) | at or before release 1.3's arrival at SS and FF | every pin earlier (make check-arrivals-lp) | - |
+| power on the workload at SS | scd: at most 25.0 mW | 20.33 mW, estimate | 58.51 mW, estimate, no target |
+| die area | 33,710 and 38,330 um2 at most | 33,704 um2, die and pins unmoved | 38,323 um2, die and pins unmoved |
+| utilization | 56%; fit rule at most 57.5% of the frozen core | 56.7% | 56.6% |
+| SLVT share | at most 28% of cells | 5.28% routed, 4.71% synthesized (own check) | 6.44% routed, 5.36% synthesized (own check) |
+| cells | about 50,000 and 58,600 placed (estimates) | 46,369 placed, 39,166 synthesized, 3,358 hold buffers | 61,077 placed, 49,349 synthesized |
+| spares | within 20 um of every register | farthest register 17.3 um | farthest register 17.0 um |
+| routing | signals M1 to M7 | M2 to M7, 0 router violations, 337,441 um | M2 to M7, 0 router violations, 442,221 um |
+| DRC and LVS | no class of error beyond a stock block's | pass | pass |
+| static IR drop | 3% per rail | 0.62% (3.9 mV), estimate | 1.89% (11.9 mV), estimate |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.36%, 97.83%; 30 of 30 and 16 of 20 | 99.37%, 98.92%; 29 of 30 and 17 of 20 |
+| own checks | each with its failing case | 37 of 37 (`make checks-lp`, check-sdc-lp included) | 25 of 25 (`make checks-l128`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (S31), and with the release bars, release true, 30 passed (S32) | SIGNOFF PASS, 29 passed, recorded (S31), and with the release bars, release true, 30 passed (S32) |
+
+The abstracts of both are byte for byte those of release 3.1 and 3.0 (`views/release-3.2/scd.lef`,
+`views/release-3.2/scd_l128/scd_l128.lef`); timing models and constraints are new (`views/release-3.2`). Power and
+drop are estimates on the basis of release 3.0. No ECO stage was written for either block, and no script or patch of
+an earlier ECO was retired: those of releases 1.1 to 1.3 still build those releases from this checkout.
 
 ## Release 3.1 (scd 2.1 and scd_l128 1.1)
 
@@ -223,6 +264,28 @@ names no other run (`runs/d3_l128.rst`):
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (DS2); again from a clean checkout (S23); release bars passed, release true, 30 passed (S24) |
 
 ## Closed and open
+
+Closed in release 3.2 (`scd` 2.2 and `scd_l128` 1.2):
+
+- A stream end closes the open mini-GOP with its last recorded frame as the P anchor whatever becomes of the
+  records of the end: the held frame's record discarded at a full ring, the only record of the end a discarded
+  flagged record, no record at all, beats without TUSER one cycle after the end, and a drained ring with the
+  restructurer's clock stopped (specification, Stream end and Mini-GOPs). The cases stream_end_full,
+  stream_end_full_held, stream_end_full_open, stream_end_full_flagged, stream_edge_full and stream_end_drained fail
+  on the eight RTLs without release 3.2's mend and pass on the four with it; stream_end_wrap, full_discard_join and
+  full_flagged_join hold what must not change (N3, 528 verdicts as written).
+- The mend as a patch of its own after release 3.1's (`r32/rtl.patch`, `r32/bench.patch`), the reference model
+  changed in the same way; the mends' bench now has twelve RTL columns.
+- Mutants of the mend: one from each line that it adds (`make r32-mutants`, run N4), with a mutant that changes
+  nothing as its failing case (`make r32-mutants-bad`); 8 of 10 caught, see Open.
+- Layouts G4 and D5 from synthesis; the derivative holds the nets between its functional ports and their buffers
+  from detailed placement on, since setup repair removed the buffer of m_axis_rec_tready in D5's first try, which
+  sign-off's port-buffer check failed. The scripted ECO stage had nothing to repair on either.
+- Sign-off S31: SIGNOFF PASS on both blocks, recorded in runs/signoff.csv, and on release 1.3, whose layout chain
+  rebuilt equal. `make check-sdc-lp` and its failing case pass on G4 (the rows of the pending list for them are
+  met; see Open for what that does and does not show).
+- Views of both in `views/release-3.2`, compared with each rebuild under `[[rebuilt]]`. Integration notes and
+  release notes for release 3.2; the design review gains rows 61 to 64.
 
 Closed in release 3.1 (`scd` 2.1 and `scd_l128` 1.1):
 
@@ -418,37 +481,48 @@ Closed in release 1.0:
 
 Open:
 
-- Release 3.1: `make check-sdc-lp` fails on G3 and S29, and so does its failing case, whose expectation that hold
-  passes at both corners no longer holds. The functional and shift views' worst hold at SS is 1.068 ps below
-  sign-off's (+26.065 against +27.133 ps, on the record port's m_axis_rec_tready input), over the check's 1 ps
-  tolerance; setup at SS and FF and hold at FF agree within 0.2 ps. The views are written with both corners loaded,
-  so each port delay takes one register nearest the mean clock arrival at both corners as its reference, while
-  sign-off takes the register nearest the mean at the corner it times; on G3 the two arrive 1.07 ps apart at SS.
-  The view is therefore 1.07 ps pessimistic for input hold at SS and as much optimistic for input setup at SS,
-  where the ports have at least +89.3 ps (margins on S29). The check and its tolerance stay as they are, and
-  `make signoff` ends with status 1 for the respin's own checks.
-- Release 3.1: 4 of the 18 mutants of the mend survive the mend's cases (`make r31-mutants`, N2): the pause counter
-  wrapping instead of holding at its last value, and the close of the held frame without each of its guards
-  ~fq_valid, ~deciding and out_free. By reading, none can change an output: every frame-queue entry and every record
-  emission but the one that the stream end itself causes comes within one analysis of a beat (296,101 cycles on
-  the workload, at most 396,000 by the specification), far inside 2^21 cycles, so when the stream ends the queue is empty, no frame is being decided and the output register is free, and
-  the held frame leaves in the first cycle of the end, which a wrapping counter also gives. This is not proved, and
-  no case drives TREADY low, a full ring or a core reset at a stream end, which would be the first place to look.
-- Release 3.1: sign-off's benches do not run the stream cases, since each lasts 2^21 cycles and sign-off asks that all
-  runs of a bench take under 40 seconds together; they run in `make r31-bench` and in the respin's own bench. So
-  sign-off's coverage leaves the stall close of the pixel input (two lines) and the branch of its saturated pause
-  counter uncovered, beside the restructurer's default state (two lines), which no input reaches (scd 2.1: 99.74% of
-  lines, 4 of 1,541 left; scd_l128 1.1: 99.75%, 4 of 1,573). Sign-off's bench of the derivative holds none of the mend's cases either,
-  since its table of expected outcomes would need new rows at three lane counts; they run at 128 and 32 lanes in
-  `make r31-bench`. Sign-off's mutant check on the derivative keeps one survivor of the mend, the pause counter's
-  compare stuck at 0 (survivor 98 of S29): its effect is that of mutant 01 of `make r31-mutants`, which the
-  stream_end_open case catches.
-- Release 3.1: the bound of 2^21 + 100 cycles at a stream end is checked in two cases; the largest figure measured
-  is 2^21 + 45 cycles with six records released, and the worst case is not shown. The key-frame bound with K = 0 rests
-  on reading (design review, row 58). Not covered by any case: a full ring, TREADY low or a core reset at a stream
-  end, a rejected frame at a stream end, ignored beats keeping a stream alive, a held frame that becomes a key frame
-  at the end, KEY_AT near a stream end, KEY_INTERVAL 0, a flagged or unanalysed frame between two flashes, and SAD2
-  near FLASH_SAD_THR (N1).
+- Release 3.2: `make check-sdc-lp` and its failing case pass on G4 (S31), so the two rows of the pending list
+  (tb/pending) for them are met. The views are still written with both corners loaded, and each port delay still
+  takes the register nearest the mean arrival at both corners as its reference. On G4 the worst hold at SS is a
+  scan path between registers of the search engine (+26.767 ps in the views and at sign-off, S31), so the check no
+  longer sees the port reference's offset, which was 1.07 ps on G3, and the input hold at SS of the views may still
+  be that much pessimistic. A view written with the slow corner alone, tried on an earlier layout of the mend, missed
+  fast-corner setup by 1.6 ps against the same 1 ps tolerance, so the both-corner view stays.
+- Release 3.2: 2 of the 10 mutants of the mend survive its cases (`make r32-mutants`, N4). The close request
+  without its wait for the held frame (03): the held frame leaves in the first cycle of the end, before the request
+  is armed, so by reading the wait never holds it. The request armed on every idle cycle instead of the first (05):
+  its repeats find the group count at zero and change no output, but they keep the restructurer's clock running
+  through the whole pause (1,903,141 clock edges against 104 in stream_end), which no bench check sees. With the
+  close request in place, mutants 17 and 18 of release 3.1's mend (the held frame's own close) now survive too,
+  since the request closes the same group a few cycles later (`make r31-mutants`, N5: 12 of 18). Sign-off's mutant
+  check keeps two survivors in the new logic: on the respin the request's clear inverted (survivor 97, which
+  full_flagged_join catches in the project's bench), and on the derivative the request's reset stuck (survivor 20
+  of all, a request at reset, which finds the group count at zero).
+- Release 3.1: 6 of the 18 mutants of release 3.1's mend survive the mends' cases (`make r31-mutants`, N5 on release
+  3.2's sources; N2 found 4 of them on release 3.1's): the pause counter wrapping instead of holding at its last
+  value (05), the close of the held frame without each of its guards ~fq_valid, ~deciding and out_free (12 to 14),
+  and the held frame's own close of its group (17, 18), which release 3.2's close request now repeats. By reading,
+  none can change an output: every frame-queue entry and every record emission but the one that the stream end
+  itself causes comes within one analysis of a beat (296,101 cycles on the workload, at most 396,000 by the
+  specification), far inside 2^21 cycles, so when the stream ends the queue is empty, no frame is being decided and
+  the output register is free, and the held frame leaves in the first cycle of the end, which a wrapping counter
+  also gives. This is not proved. The cases now drive TREADY low and a full ring at a stream end; none drives a core
+  reset there.
+- Sign-off's benches do not run the stream cases, since each lasts 2^21 cycles and sign-off asks that all runs of a
+  bench take under 40 seconds together; they run in `make r31-bench` and in the respin's own bench. So sign-off's
+  coverage leaves the stall close of the pixel input, the branch of its saturated pause counter and the close
+  request's arming uncovered, beside the restructurer's default state, which no input reaches (scd 2.2: 99.36% of
+  lines, 10 of 1,555 left; scd_l128 1.2: 99.37%, 10 of 1,587; S31). Sign-off's bench of the derivative holds none of
+  the mends' cases either, since its table of expected outcomes would need new rows at three lane counts; they run at
+  128 and 32 lanes in `make r31-bench`. Sign-off's mutant check on the derivative keeps the survivor of release 3.1's
+  mend, the pause counter's compare stuck at 0 (survivor 98): its effect is that of mutant 01 of `make r31-mutants`,
+  which stream_edge_full catches.
+- The bound of 2^21 + 100 cycles at a stream end with TREADY high is checked in four cases (stream_end,
+  stream_end_open, stream_end_drained, stream_end_wrap); the largest figure measured is 2^21 + 45 cycles, and the
+  worst case is not shown. The key-frame bound with K = 0 rests on reading (design review, row 58). Not covered by
+  any case: a core reset at a stream end, a rejected frame at a stream end, ignored beats keeping a stream alive, a
+  held frame that becomes a key frame at the end, KEY_AT near a stream end, KEY_INTERVAL 0, a flagged or unanalysed
+  frame between two flashes, and SAD2 near FLASH_SAD_THR (N1, N3).
 - Release 3.1: a source whose pause between frames exceeds 2^21 cycles (1.77 ms at 1.188 GHz) ends the stream at
   each pause, as the specification says: the open mini-GOP then closes at the pause, so its records differ from
   those of the same frames without the pause.
@@ -519,13 +593,13 @@ alone), release 1.2 into `build/spares/views`, release 1.1 into `build/splice/vi
 `build/flow/views`. Each holds GDS, abstract (LEF), Liberty at SS and FF, the final netlist, SPEF and the
 constraints of both modes. The abstracts, models and constraints are committed, in `views/release-1.3`,
 `views/release-1.2`, `views/release-1.1` and `views/`, and each sign-off compares them with a rebuild.
-`make l128-views` writes the same set of `scd_l128` 1.1 into `build/l128/views`, named after it, and `make lp-views`
-the set of `scd` 2.1 into `build/lp/views`, named `scd` as release 1.3's; their abstracts, models and constraints are
-committed in `views/release-3.1` and `views/release-3.1/scd_l128`. Those of release 3.0 (`scd` 2.0, in
-`views/release-3.0`) and of `scd_l128` 1.0 (in `views/scd_l128`) stay as released and rebuild from commits dcbde3e
-and b04acd0. `doc/integration.rst` gives the top level's owner the pin
+`make l128-views` writes the same set of `scd_l128` 1.2 into `build/l128/views`, named after it, and `make lp-views`
+the set of `scd` 2.2 into `build/lp/views`, named `scd` as release 1.3's; their abstracts, models and constraints are
+committed in `views/release-3.2` and `views/release-3.2/scd_l128`. Those of release 3.1 (`views/release-3.1`), of
+release 3.0 (`scd` 2.0, in `views/release-3.0`) and of `scd_l128` 1.0 (in `views/scd_l128`) stay as released and
+rebuild from commits 9e095fc, dcbde3e and b04acd0. `doc/integration.rst` gives the top level's owner the pin
 table, clocks, budgets, keep-out, power, scan, the spare cells and what each release changed for the top, chapters
-for releases 3.1 and 3.0 and a chapter for `scd_l128`.
+for releases 3.2, 3.1 and 3.0 and a chapter for `scd_l128`.
 
 ## Building
 
@@ -542,7 +616,7 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `make signoff` | the hand-off from a clean checkout, side by side: release 1.3 (`scd_meco`), `scd_l128` and `scd_lp`, for each the flow or the ECO stages, the views, the sign-off command and the project's own checks on its final layout; for release 1.3 also its bench on both RTLs and its mutants, for the respin its bench with the gate assertions, proofs, mutants and reset check, and the bench of release 3.1's mend. Each sign-off starts in turn once 16 GB are free (`SIGNOFF_FREE_GB`), jobs by level in `SIGNOFF_JOBS_MECO` and the like, and each level prints its times, verdict and peak memory. `LP_SIGNOFF_OPTIONS=--release` runs the respin's sign-off with the release bars |
 | `make signoff-all` | the same for all six levels, releases 1.0 to 1.2 included, at fewer jobs a level |
 | `make signoff-lp` | the respin alone: its flow to GDS and views, its sign-off and its own checks (`make checks-lp`) |
-| `make r31-src`, `make r31-bench`, `make r31-bench-bad`, `make r31-mutants`, `make r31-mutants-bad` | release 1.3's sources with release 3.1's mend (the reference tree of the respin's bench and the derivative's 64-lane equality), the mend's bench on four RTLs before and four after the mend against `r31/expected.tsv` with its failing tables, and the mutants of the mend (14 of 18 caught, a listed miss; outside `make signoff` and CI) with a mutant that changes nothing as the failing case |
+| `make r31-src`, `make r31-bench`, `make r31-bench-bad`, `make r31-mutants`, `make r31-mutants-bad`, `make r32-mutants`, `make r32-mutants-bad` | release 1.3's sources with the mends of releases 3.1 and 3.2 (the reference tree of the respin's bench and the derivative's 64-lane equality), the mends' bench on twelve RTLs (four without either mend, four with release 3.1's, four with both) against `r31/expected.tsv` with its failing tables, and the mutants of each mend (12 of 18 and 8 of 10 caught, listed misses; outside `make signoff` and CI) with a mutant that changes nothing as each failing case |
 | `make lp-src`, `make lp-synth`, `make lp-place`, `make lp-cts`, `make lp-route`, `make lp-final`, `make lp-views`, `make lp-picture` | the respin's sources, synthesis, layout stages, GDS, views and picture |
 | `make lp-bench`, `make lp-bench-bad`, `make lp-gate-counts` | release 1.3's runs and the 1.1 and 1.3 cases on both RTLs with the gate assertions, their failing cases, and each memory's access and open cycles on the workload |
 | `make lp-prove`, `make lp-prove-bad`, `make lp-mutants`, `make lp-mutants-bad`, `make lp-reset-x` | the gate proofs, the mutants of the enables and the four-state reset on the respin's RTL, each with its failing case |
@@ -580,7 +654,7 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `tb/` | the reference model and the self-checking bench |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | one Tcl script per layout stage, settings by stage, the frozen pin places, the ECO stages of releases 1.1 to 1.3, the spare group's table and the used spares, make rules; the derivative's settings, recorded outline, pin table and spare stage (`flow/l128_*`); the respin's settings, memory places, release 1.3's memory arrivals and the memory gates' branches (`flow/lp_*`) |
-| `views/` | the committed abstract, timing models and constraints of release 1.0, of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3`, of release 3.0 in `views/release-3.0`, of `scd_l128` 1.0 in `views/scd_l128`, and of release 3.1 (`scd` 2.1 and `scd_l128` 1.1) in `views/release-3.1` |
+| `views/` | the committed abstract, timing models and constraints of release 1.0, of releases 1.1 to 1.3 in `views/release-1.1` to `views/release-1.3`, of release 3.0 in `views/release-3.0`, of `scd_l128` 1.0 in `views/scd_l128`, of release 3.1 (`scd` 2.1 and `scd_l128` 1.1) in `views/release-3.1`, and of release 3.2 (`scd` 2.2 and `scd_l128` 1.2) in `views/release-3.2` |
 | `eco/` | release 1.1: the patches of RTL and bench, its design description, and the cells that its ECO removed; release 1.3 in `eco/meco`: the fix's patches of RTL and bench, its design description and the bench's expected verdicts |
 | `lp/` | the respin `scd_lp`: its RTL patch, its own bench files (the gate checkers and a case of rejected starts), its design description and its make rules for bench, proofs, mutants and reset |
 | `l128/` | the derivative `scd_l128`: its patches of RTL and bench, its design description, the bench's expected verdicts and its make rules |
