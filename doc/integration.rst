@@ -55,7 +55,15 @@ What changes:
   2.2 still arrives before its release 1.3 time (``make check-arrivals-lp``).
 - clk_cfg skew that the block tolerates at its pins, at FF: 31.0 ps late or 37.8 ps early (``scd``), 36.3 ps late
   or 22.9 ps early (``scd_l128``).
-- The pin and spare tables of the derivative (doc/pin_table_l128.rst, doc/spare_groups_l128.rst) come from D5.
+- Scan: the chains are stitched anew by location. ``scd`` 2.2 has seven clk_core chains of 1,582 flip-flops and
+  one clk_cfg chain of 264 (11,338 in all); ``scd_l128`` 1.2 six of 2,049, one of 2,050 and one of 264 (14,608)
+  (``make checks-lp`` and ``make checks-l128`` on S32). The tester's patterns must be generated again from the new
+  netlists. Scan ports and the shift mode are unchanged.
+- Spares: the flow lays 59 groups (826 cells) in ``scd`` 2.2 and 72 groups (1,008 cells) in ``scd_l128`` 1.2, and
+  every register lies within 17.3 and 17.0 um of a spare (``make check-spare-reach-lp`` and ``make
+  check-spare-reach`` on S32).
+- The pin and spare-group tables of the derivative in the chapter Derivative scd_l128 are written from D5 and hold
+  for ``scd_l128`` 1.2; a metal-only fix on it picks its group from them.
 
 Release 3.1
 ===========
@@ -111,8 +119,7 @@ What changes:
   (14,605). The tester's patterns must be generated again from the new netlists. Scan ports and the shift mode are
   unchanged.
 - Spares: the flow lays 60 groups (840 cells) in ``scd`` 2.1 and 70 groups (980 cells) in ``scd_l128`` 1.1, and
-  every register lies within 17.4 and 16.8 um of a spare. The spare-group table of ``scd_l128`` in the chapter
-  Derivative scd_l128 is that of 1.1 (D4).
+  every register lies within 17.4 and 16.8 um of a spare.
 - GDS: all masks are new; the memories stay black boxes for the top to fill.
 
 Release 3.0
@@ -469,8 +476,8 @@ Derivative scd_l128
 (specification, Derivative scd_l128). Its ports, port budgets, modes, resets, memories and register map are those of
 ``scd``, and it is handed over as a separate macro. Unless a figure names another run, it is that of ``scd_l128``
 1.0 and comes from the recorded sign-off DS2 on layout D3, or from the project's own checks on that layout and run
-(runs/d3_l128.rst). The chapter Release 3.1 gives the figures of 1.1, and the pin and spare-group tables below are
-written from its layout D4.
+(runs/d3_l128.rst). The chapters Release 3.1 and Release 3.2 give the figures of 1.1 and 1.2, and the pin and
+spare-group tables below are written from the layout of 1.2, D5.
 
 What differs from scd
 ---------------------
@@ -590,8 +597,9 @@ Spare cells
 -----------
 
 Every group holds the cells of a ``scd`` group (Spare cells above), named spare_GROUP_ROLE and tied the same way.
-The groups lie on a lattice of control and data-path points, and every register of each unit lies within 16.8 um
-of a group (D3, and D4 for 1.1, ``make check-spare-reach``). A metal-only fix on ``scd_l128`` picks its group from this table:
+The groups lie on a lattice of control and data-path points, and on D5, whose 72 groups the table lists, every
+register of each unit lies within 17.0 um of a group (``make check-spare-reach`` on S32; 16.8 um on D3 and D4). A
+metal-only fix on ``scd_l128`` 1.2 picks its group from this table:
 
 .. include:: spare_groups_l128.rst
 

@@ -45,6 +45,11 @@ Known limitations
 Those of release 3.1 hold, but for the records held at a stream end with a full ring and the constraint views'
 check, which passes on G4. And:
 
+- The constraint views' check passes on G4 because the worst hold at SS there is a path between registers. Each
+  port delay of the views still takes the register nearest the mean clock arrival at both corners as its reference,
+  so the input hold at SS that they give may be pessimistic by about the 1.07 ps seen on G3. A view written with
+  the slow corner alone, tried on an earlier layout of the mend, was 1.6 ps off sign-off's fast-corner setup in
+  the same check, against its 1 ps tolerance, so the view written with both corners stays (README, Open).
 - Two mutants of the close request survive its cases: its wait for the held frame, which by reading never holds
   it, and its arming on every idle cycle, which changes no output but keeps the restructurer's clock running through
   the pause (README, Open).

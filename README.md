@@ -46,7 +46,7 @@ and the 4Kp120 operating point fell from 52.68 mW (run W1) to 23.93 mW (run W2),
 `scd_lp`, from a clean checkout of commit dcbde3e with `make signoff` in 1 h 57 min, exit 0: all three ended in
 SIGNOFF PASS, the respin's with sign-off's release bars passed, and the own checks of all three passed
 (`runs/s26_handoff_signoff.rst`). Release 3.0 is commit dcbde3e and still builds from it: this checkout builds
-`scd` 2.1 under the same targets.
+`scd` 2.2 under the same targets.
 
 ![Final layout of the respin](runs/scd_lp_layout.png)
 
@@ -175,19 +175,19 @@ sign-offs of run S29, in both modes at SS, TT and FF, where a row names no other
 | own checks | each with its failing case | 35 of 37 (`make checks-lp`; check-sdc-lp and its failing case miss, see Open) | 25 of 25 (`make checks-l128`) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded (S29), and with the release bars, release true, 30 passed (S30) | SIGNOFF PASS, 29 passed, recorded (S29), and with the release bars, release true, 30 passed (S30) |
 
-The abstracts of both are byte for byte those of release 3.0 (`views/release-3.0/scd.lef`, `views/scd_l128/scd_l128.lef`),
-and the timing models and constraints are new (`views/release-3.1`). Power and drop are estimates on the basis of
-release 3.0.
+The abstracts of both are byte for byte those of release 3.0 (`views/release-3.0/scd.lef`,
+`views/scd_l128/scd_l128.lef`), and the timing models and constraints are new (`views/release-3.1`). Power and drop
+are estimates on the basis of release 3.0.
 
 ## Respin scd_lp (scd 2.0)
 
-`scd_lp` is release 1.3's RTL with the respin's own patch applied after it (`lp/rtl.patch`, `make lp-src`, which
-from `scd` 2.1 applies release 3.1's mend after it): a clock
-gate in front of each of the eight memories, whose enable is a register loaded with the memory's access of the next
-cycle, so the gate is open on exactly the cycles of release 1.3's reads and writes. Release 1.3's twelve bench runs
-and the 1.1 and 1.3 cases give the same logs on both RTLs, and two checkers bound into the respin's RTL assert both
-directions in every run (`make lp-bench`, 44 of 44). The layout is new, from synthesis, on release 1.3's frozen die,
-pins and memory places; its abstract equals release 1.3's LEF but for its comment line.
+`scd_lp` is release 1.3's RTL with the respin's own patch applied after it (`lp/rtl.patch`, `make lp-src`, which from
+`scd` 2.2 applies the mends of releases 3.1 and 3.2 after it, in that order: `r31/rtl.patch`, then `r32/rtl.patch`):
+a clock gate in front of each of the eight memories, whose enable is a register loaded with the memory's access of
+the next cycle, so the gate is open on exactly the cycles of release 1.3's reads and writes. Release 1.3's twelve
+bench runs and the 1.1 and 1.3 cases give the same logs on both RTLs, and two checkers bound into the respin's RTL
+assert both directions in every run (`make lp-bench`, 44 of 44). The layout is new, from synthesis, on release 1.3's
+frozen die, pins and memory places; its abstract equals release 1.3's LEF but for its comment line.
 
 Figures of `scd` 2.0, from the recorded sign-off GS1 on layout G2 in both modes at SS, TT and FF, where a row names
 no other run:
@@ -227,8 +227,8 @@ ports, clocks, modes, memories, register map and records are those of release 1.
 CANDIDATES counts candidates x 64 / 128. The specification (Derivative scd_l128) gives the search, the loader, edge
 replication, the counters, the timing of the hardest units and the floorplan. Its sources are release 1.3's with
 the derivative's own patches (`l128/rtl.patch`, `l128/bench.patch`) and, from `scd_l128` 1.1, release 3.1's mend
-(`r31/rtl.patch`) applied after them (`make l128-src`). The final layout of run D4 (`scd_l128` 1.1) is drawn in
-`runs/scd_l128_layout.png`.
+(`r31/rtl.patch`) applied after them, and from `scd_l128` 1.2 release 3.2's mend (`r32/rtl.patch`) after that
+(`make l128-src`). The final layout of run D5 (`scd_l128` 1.2) is drawn in `runs/scd_l128_layout.png`.
 
 RTL freeze of the derivative: commit 0ea05d4, the last change of `l128/rtl.patch` before the idle clamp came out
 (commit d9e168a, which changes no output). Die area of its outline: 38,323 um2 (221.778 x 172.800 um; core
@@ -282,8 +282,8 @@ Closed in release 3.2 (`scd` 2.2 and `scd_l128` 1.2):
   from detailed placement on, since setup repair removed the buffer of m_axis_rec_tready in D5's first try, which
   sign-off's port-buffer check failed. The scripted ECO stage had nothing to repair on either.
 - Sign-off S31: SIGNOFF PASS on both blocks, recorded in runs/signoff.csv, and on release 1.3, whose layout chain
-  rebuilt equal. `make check-sdc-lp` and its failing case pass on G4 (the rows of the pending list for them are
-  met; see Open for what that does and does not show).
+  rebuilt equal. `make check-sdc-lp` and its failing case pass on G4 (S31, S32), and the pending list holds no
+  row; see Open for what the check does not show.
 - Views of both in `views/release-3.2`, compared with each rebuild under `[[rebuilt]]`. Integration notes and
   release notes for release 3.2; the design review gains rows 61 to 64.
 
@@ -481,13 +481,13 @@ Closed in release 1.0:
 
 Open:
 
-- Release 3.2: `make check-sdc-lp` and its failing case pass on G4 (S31), so the two rows of the pending list
-  (tb/pending) for them are met. The views are still written with both corners loaded, and each port delay still
-  takes the register nearest the mean arrival at both corners as its reference. On G4 the worst hold at SS is a
-  scan path between registers of the search engine (+26.767 ps in the views and at sign-off, S31), so the check no
-  longer sees the port reference's offset, which was 1.07 ps on G3, and the input hold at SS of the views may still
-  be that much pessimistic. A view written with the slow corner alone, tried on an earlier layout of the mend, missed
-  fast-corner setup by 1.6 ps against the same 1 ps tolerance, so the both-corner view stays.
+- Release 3.2: `make check-sdc-lp` and its failing case pass on G4 (S31, S32). The check compares only the worst
+  setup and hold slack of each mode and corner in the constraint views with sign-off's. The views are written with
+  both corners loaded, so each port delay takes as its reference the register nearest the mean clock arrival at
+  both corners, where sign-off takes the one nearest at the corner it times. On G4 the worst hold at SS is a scan
+  path between registers of the search engine (+26.767 ps in the views and at sign-off, S31), so the check does not
+  see that offset at the ports: it was 1.07 ps on G3, and the input hold at SS that the views give may still be
+  pessimistic by about as much.
 - Release 3.2: 2 of the 10 mutants of the mend survive its cases (`make r32-mutants`, N4). The close request
   without its wait for the held frame (03): the held frame leaves in the first cycle of the end, before the request
   is armed, so by reading the wait never holds it. The request armed on every idle cycle instead of the first (05):
@@ -659,6 +659,7 @@ OpenROAD, OpenSTA, KLayout and Verilator, and the synthesis, layout, simulation 
 | `lp/` | the respin `scd_lp`: its RTL patch, its own bench files (the gate checkers and a case of rejected starts), its design description and its make rules for bench, proofs, mutants and reset |
 | `l128/` | the derivative `scd_l128`: its patches of RTL and bench, its design description, the bench's expected verdicts and its make rules |
 | `r31/` | release 3.1's mend of the frame-type path: its patches of RTL and bench, applied after those of `scd_lp` and `scd_l128`, the mend's design description and expected verdicts, and the reference tree's make rules |
+| `r32/` | release 3.2's mend of the stream end: its patches of RTL and bench, applied after release 3.1's; the mends' bench, its design description, expected verdicts and make rules are those in `r31/` |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
 | `checks/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail on |
 | `formal/` | the proofs about the surviving mutants |
