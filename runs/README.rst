@@ -643,6 +643,15 @@ area without fill and taps, and the utilization counts cells, taps and macros ov
      - 0
      - 0
      - figures equal S31's
+   * - C7
+     - CI from a clean clone of 71f9134 (documents of release 3.2 only), HOME unwritable
+     - scan stitching, all three parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - .ci/run exit 0 in 1,203 s
 
 Records:
 
